@@ -273,7 +273,7 @@ outside the block, counted from the mean clock arrival at its registers.
      - 1
      - west
      - out 4 ns
-     - Ends a transfer, low while the APB side is in reset
+     - High in the cycle that ends a transfer
    * - ``apb_pslverr``
      - out
      - 1
@@ -543,11 +543,12 @@ act one cycle later.
      - ``sfc_ready`` is high from t+3, and requests presented in t+3 are
        served.
    * - ``rst_apb_n`` low
-     - The APB bridge is cleared at the edge that ends t+2. ``apb_pready``
-       is low from t+3 (``clk_apb`` cycles).
+     - The APB bridge is cleared at the edge that ends t+2 (``clk_apb``
+       cycles), and ``apb_pready`` stays low from t+3.
    * - ``rst_apb_n`` high again
-     - ``apb_pready`` is high from t+3, and a transfer with its setup phase
-       in t+3 is served.
+     - The bridge runs from t+2. It first waits for the core domain to drop
+       any answer of a transfer that the reset cut off, then serves the
+       transfer on the bus.
 
 A request on any traffic port (load, store, commit, done, retire, squash) is
 accepted when ``sfc_ready`` was high in the cycle it was presented. A request
@@ -563,11 +564,11 @@ runs on and its registers keep their values.
 APB
 ---
 
-The APB side is an APB3 slave on ``clk_apb``. ``apb_pready`` is high while
-the bridge is idle and out of reset, low from the first cycle of an access
-phase until the answer, and high in the cycle that ends the transfer.
-``apb_prdata`` and ``apb_pslverr`` are 0 except in that last cycle, and
-``apb_prdata`` is 0 for writes.
+The APB side is an APB3 slave on ``clk_apb``. ``apb_pready`` is high only in
+the cycle that ends a transfer, so every transfer has wait states.
+``apb_prdata`` and ``apb_pslverr`` are 0 except in that cycle, and
+``apb_prdata`` is 0 for writes. The bridge registers the bus pins and starts
+a transfer from its access phase.
 
 Every access is performed in the core domain through a four-phase request and
 acknowledge handshake, so the number of wait states is not fixed. With the
@@ -721,9 +722,9 @@ The core must keep these rules. The block checks some of them (see
    in flight in the core, and numbering restarts. The first store after the
    reset has number 0, and loads before it carry L = 1023. No request is
    presented while ``sfc_ready`` is low.
-8. **APB.** Transfers follow APB3. The APB master is reset with
-   ``rst_apb_n`` and starts no transfer before ``apb_pready`` is high after
-   that reset.
+8. **APB.** Transfers follow APB3, and the master holds a transfer until
+   ``apb_pready`` is high. A transfer may start at any time, also during
+   either reset.
 
 
 Where requests meet
@@ -805,31 +806,32 @@ Registers and resets
    * - CLEAR_COUNTERS or COUNT_OFF and events in one core cycle
      - The order is free. The events of that cycle may or may not be counted.
    * - Error and its W1C clear in one core cycle
-     - The order is free. The bit may stay set.
+     - The bit stays set, so no error is lost.
    * - Counter read during traffic
      - Returns the value at some core cycle inside the transfer.
    * - Core reset alone, in traffic
      - See `Resets and sfc_ready`_. The APB side runs on. A transfer that
-       starts during the reset waits with ``apb_pready`` low.
+       starts during the reset waits with ``apb_pready`` low and ends with
+       ``apb_pslverr`` = 1 after it.
    * - APB transfer overlapping a core reset
-     - One outcome, decided in the core domain. Either the access was
-       performed before the reset and the transfer ends normally, or it was
-       not and ends with ``apb_pslverr`` = 1 once the core domain is out of
-       reset. A request already raised when the core domain leaves reset is
-       never performed. Every register holds its reset value afterwards.
+     - One outcome, decided in the core domain. The transfer ends normally
+       when its answer left the core domain before the reset, and otherwise
+       with ``apb_pslverr`` = 1 once the core domain is out of reset. A
+       request already raised when the core domain leaves reset is never
+       performed, and every register holds its reset value afterwards.
    * - APB transfer after that
      - Served normally.
    * - APB reset alone, in traffic
      - The core domain runs on, traffic is unaffected and the registers keep
-       their values. A transfer in progress is abandoned, and whether its
-       access was performed is free. Its answer is never taken by a later
-       transfer.
+       their values. A transfer that the master holds across the reset is
+       served after it, and its access may then be performed twice. An
+       answer cut off by the reset is never taken by a later transfer.
    * - Requests while ``sfc_ready`` is low
      - Ignored, with no response, flag or state change.
    * - Request in the first cycle with ``sfc_ready`` high
      - Served normally against an empty table and C = A = R = 0.
-   * - Transfer in the first cycle with ``apb_pready`` high after its reset
-     - Served normally.
+   * - Transfer started in the cycle the APB reset ends
+     - Served normally once the bridge runs.
 
 
 Rule breaks
