@@ -1,0 +1,588 @@
+Anchor-SFC specification
+========================
+
+Anchor-SFC is the store-forwarding cache of a server core's load-store unit.
+In-flight stores are written into a set-associative table indexed by physical
+address, and each of three load pipelines looks a load up in one set instead
+of searching an age-ordered store queue. Forwarding is speculative. A commit
+filter checks every retiring load and flags those that may have read stale
+data. The table may therefore lose a store (eviction, a late store) without
+breaking memory order, but it must never forward from a dead store.
+
+The block is one flat level, ``sfc``, on ASAP7 with RVT and LVT cells only,
+clocked at 1,066.7 MHz (937.5 ps). We keep it flat because the critical path
+runs from the shared partial-tag array through every load pipeline, and a
+partition boundary would cut it.
+
+What the core sees at the pins is specified in *Anchor-SFC interface*
+(doc/interface.rst). The protocol model, and what it leaves out, is
+described in :doc:`model`.
+
+
+Table organization
+------------------
+
+- 64 sets by ``WAYS`` ways, 64 stores per way. ``WAYS`` is a parameter,
+  planned at 4 (256 stores) and accepted from 2 to 5.
+- The granule is the doubleword. Set index PA[8:3], partial tag PA[18:9]
+  (10 bits), remainder tag PA[45:19] (27 bits). The core splits accesses that
+  cross a doubleword.
+- Each entry keeps its partial tag (10), sequence number (10), byte mask (8)
+  and valid bit (1) in flops. Data (64) and remainder tag (27) are in SRAM.
+- Store port 0 owns the even ways and port 1 the odd ways. Each takes an
+  invalid or stale way of its own first, and otherwise the way under its
+  round-robin pointer for the set. A store always takes a new way, even when
+  an older store to the same doubleword is present.
+
+Sequence numbers are the core's 10-bit store numbers in program order. The
+core keeps fewer than 512 stores in flight, so two live numbers compare
+correctly modulo 1024. A load carries the number of the youngest store older
+than it.
+
+The lookup selects ways on the partial tag and confirms the full tag one
+stage later, replaying the load on a mismatch. This follows the way select
+and hit confirmation of the first-level data cache described in "Pipeline
+Depth Tradeoffs and the Intel Pentium 4 Processor", section "L1 Data Cache".
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Job
+     - State
+   * - Load pipeline (x3), ``sfc_load_pipe``
+     - Set decode, array read, partial-tag and age compares, per-byte
+       youngest pick, SRAM byte mux, tag confirmation, response
+     - Pipeline registers, own copy of the data and tag macros
+   * - Store port (x2), ``sfc_store_port``
+     - Victim choice, array write, data and tag macro writes into all three
+       copies
+     - 64 round-robin pointers, pipeline registers
+   * - Partial-tag array, ``sfc_tag_array``
+     - 64 sets by ``WAYS`` entries, three load read ports, two store read
+       ports, two write ports, per-entry clock gate, stale clear
+     - 7,424 flops at 4 ways
+   * - Window tracker, ``sfc_window``
+     - Committed pointer C and allocated pointer A, squash capture, error
+       pulses
+     - 20 pointer flops, one live comparator per entry
+   * - Commit filter, ``sfc_commit_filter``
+     - 256 hashed entries of the last committed number, one commit and three
+       retire checks per cycle, commit pointer R
+     - Three SRAM copies, 256 valid flops
+   * - APB bridge and registers, ``sfc_apb_bridge``, ``sfc_regs``
+     - Control, status, event counters, clock-domain crossing
+     - APB and core domains
+
+
+Pipelines
+---------
+
+Cycle t is the cycle in which a request is on the pins. Every input pin goes
+into a register with no logic in front of it, so each pipeline starts with a
+capture stage.
+
+Load pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Load pipeline K
+   * - capture
+     - t
+     - Pins registered at the end of t
+   * - L0
+     - t+1
+     - Accept check against the registered ``sfc_ready``. Set PA[8:3]
+       decoded one-hot, request byte mask formed. Registered: one-hot set,
+       set index, partial and remainder tags, L, byte mask
+   * - L1
+     - t+2
+     - Array read through the one-hot select (64:1 per field and way). Per
+       way: valid and live, partial tag equal, number at or before L, byte
+       overlap. The set index goes to the read address of port K's macros.
+       C - 1 is captured
+   * - L2
+     - t+3
+     - Pairwise order of the candidate ways, then per byte the youngest
+       candidate steers a ``WAYS``:1 byte mux on the data macro outputs.
+       Remainder tags compared per way. Oldest used way found
+   * - L3
+     - t+4
+     - Replay when a used way's remainder tag differs. Status, source number
+       and zeroing of unused bytes. Response registers loaded at the end of
+       t+4, beside the north edge
+   * - out
+     - t+5
+     - Response on ``rspK``
+
+Store pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Store port P
+   * - capture
+     - t
+     - Pins registered at the end of t
+   * - S1
+     - t+1
+     - Dropped when not accepted or covered by the squash registered at the
+       end of t. Otherwise the victim is chosen from the taken bits of the
+       set (valid and live), and the array entry, the data macro of the way
+       and the tag macro of the port are written in all three copies at the
+       end of t+1. A moves past the store at the same edge
+
+A load presented in cycle t reads the array in t+2 and its macros at the
+end of t+2, so it sees every store presented in t or earlier without a
+bypass. A load presented one cycle before a store reads the array in the
+store's S1 cycle and its macros at the same edge as the store's write. The
+macros are read-first, so that load gets the old word, which matches the
+array state it read in L1.
+
+Commit filter pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Commit presented in c, retire check presented in r on port K
+   * - capture
+     - c, r
+     - Pins registered
+   * - C1
+     - c+1
+     - Extended number E from R, R moves to E + 1. Entry written into all
+       three copies at the end of c+1
+   * - R1
+     - r+1
+     - Hash formed, copy K read at the end of r+1
+   * - R2
+     - r+2
+     - Entry picked from the row, window and order checks, bypass compare
+       against the commit of cycle r. Flag registered
+   * - out
+     - r+3
+     - Flag on ``rexK``
+
+The commit of cycle r lands in the macro at the same edge at which the check
+of cycle r reads it, so the check compares that commit separately. Earlier
+commits are already in the macro.
+
+
+Window tracker
+--------------
+
+C and A are 10-bit registers, reset to 0. A done presented in d sets C at
+the end of d+1. A store written in S1 raises A past its number. A squash
+presented in s pulls A back to the squash point at the end of s+1, and A is
+never left behind C.
+
+An entry is live when its number lies in [C, A). Every entry has one
+comparator against the registered pointers. Its result does two things:
+
+- it is ANDed into the entry's valid bit on every read, so that a load or a
+  victim choice never sees a stale entry, even in the cycle in which the
+  pointers moved,
+- it clears the valid bit of a stale entry at the end of the cycle. An S1
+  write to the entry at that edge wins over the clear.
+
+The clear keeps a stale entry from coming back to life when the numbers
+wrap. Squashed and done stores therefore leave the table without a walk, and
+a reused number cannot revive a squashed store.
+
+
+Commit filter
+-------------
+
+The filter has 256 entries addressed by an 8-bit XOR fold of PA[45:3]. The
+row is hash[7:2] and the entry within the row hash[1:0]. An entry holds a
+16-bit extended number, the 10-bit number under six bits that count the
+wraps of R, so a rarely written entry cannot alias into a later window.
+Valid bits are in flops and are cleared by the core reset.
+
+A store has two events on the east edge. Its commit (``cmt``) retires it into
+the filter in program order with the retiring loads and moves R. Its L1 write
+done (``cmt_done``) says that its data are in the L1 cache and moves C.
+Between the two the store stays live in the table and keeps forwarding. A
+load that misses such a store reads stale L1 data and is flagged, and the
+core holds the done until older loads' flags have returned, so the flag
+leads to a real re-execution.
+
+The oldest load is never flagged by a lawful core. When every older store is
+done, a missing load gets S = C - 1 = L, and the window (S, L] is empty.
+
+
+Memories
+--------
+
+Every macro is the kit's two-port 64x64 register file
+(``fakeregfile_64x64``, 8.36 x 28 um, signal pins on the west edge on M4).
+Both its clocks are ``clk_core``. Each sits behind the wrapper
+``sfc_sram_2p64x64``. The kit has a typical view only, so every timing figure
+around the macros is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - Macro
+     - Count
+     - Contents
+     - Writer
+   * - Data D0..D3
+     - one per way, per load port
+     - 64-bit store data, row = set
+     - Store port owning the way
+   * - Tag T02, T13
+     - two per load port
+     - Remainder tags, two ways per row (27 bits each)
+     - Store port 0, store port 1
+   * - Filter F0..F2
+     - three copies
+     - Four 16-bit entries per row
+     - Commit
+
+Every macro has exactly one writer, and each load port reads only its own
+copy.
+
+Effect of ``WAYS``
+~~~~~~~~~~~~~~~~~~
+
+A fifth way does not fit beside ways 0 and 2 in one tag row and needs a third
+tag macro per load port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - ``WAYS``
+     - Stores
+     - Array flops
+     - Macros per load port
+     - Macros in all
+     - Macro pairs in the band
+   * - 2
+     - 128
+     - 3,712
+     - 4
+     - 15
+     - 6
+   * - 3
+     - 192
+     - 5,568
+     - 5
+     - 18
+     - 8 (one single)
+   * - 4
+     - 256
+     - 7,424
+     - 6
+     - 21
+     - 9
+   * - 5
+     - 320
+     - 9,280
+     - 8
+     - 27
+     - 12
+
+At 5 ways the band is 12 x 21.72 = 261 um long and no longer fits the
+planned core, so the floorplan is redone for that size.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - ``clk_core``
+     - 0.9375 ns (1,066.7 MHz)
+     - 10 ns
+   * - ``clk_apb``
+     - 10 ns, asynchronous to ``clk_core``
+     - 10 ns
+
+The core clock is one third of the DDR5-6400 I/O clock, so the cluster needs
+no resynchronization to the memory controller.
+
+- Setup uncertainty 28 ps, hold uncertainty 8 ps, 5% OCV. Setup is checked at
+  SS (0.63 V, 100 C), hold at SS and FF.
+- Modes are ``func`` and ``shift`` (scan shift at 100 MHz, ``scan_en`` = 1).
+  The design is full scan with clock gating, and every clock gate takes
+  ``scan_en`` as its test enable.
+- ``rst_core_n`` and ``rst_apb_n`` are asynchronous, active low, synchronized
+  by two flops into their own domain and used synchronously, because the
+  kit's scan flops have no reset pin. One more flop on the core reset drives
+  ``sfc_ready``, and one more after it marks each captured request as
+  accepted.
+- The APB bridge and the core-domain registers talk through a four-phase
+  request and acknowledge handshake. Each side holds its data stable one
+  cycle before raising its signal and while it is up, and every bit is
+  synchronized on its own. Every crossing path has a set_max_delay of one
+  core period, so held bits settle before the synchronized request or
+  acknowledge that qualifies them.
+- Every APB outcome is decided in the core domain, so a core reset during a
+  transfer cannot give it two outcomes.
+
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The planning estimate is about 11,000 scan flops and 60,000 other cells,
+about 71,000 synthesized cells. With 15% growth for clock tree and repair this
+is about 82,000 cells, and with taps and the 21 macros the placed count is
+about 85,000 instances. The first synthesis recomputes these figures and the
+core is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item (planning estimate)
+     - Area
+   * - Scan flops, 11,000
+     - 4,000 um²
+   * - Other cells, 60,000
+     - 5,400 um²
+   * - Standard cells with 15% growth, (4,000 + 5,400) x 1.15
+     - 10,810 um²
+   * - Macros, 21 x 8.36 x 28 um
+     - 4,916 um²
+   * - Total
+     - 15,726 um²
+   * - Core at 66% utilization, 15,726 / 0.66
+     - 23,827 um²
+   * - Core at 2:1, sqrt(2 x 23,827) by half that
+     - 218 x 109 um
+
+The core is about 404 rows of 270 nm high.
+
+Placement
+~~~~~~~~~
+
+- **North band** (y from about 75 to 103 um). The 18 load-port macros sit in
+  nine pairs. The west macro of each pair is mirrored so that both pin edges
+  face a shared 5 um channel, and pairs abut back to back, giving
+  9 x (8.36 + 5 + 8.36) = 195.5 um. Slice K (west, middle, east) holds port
+  K's D0..D3, T02 and T13, with port K's response registers and pins above it
+  in the 6 um strip to the north edge. Each channel takes the hold buffers of
+  its macros' inputs, the byte mux and the tag compares.
+- **East column.** F0..F2 are stacked along the east edge (84 um), east of
+  the band's end, with their pins facing west into the filter logic. The
+  column is set back about 5 um from the edge, so that the commit, done,
+  retire and flag pins can use the whole edge and their wires climb over the
+  macros on M5 to M7 (the macros block M1 to M4 only).
+- **South middle.** The partial-tag array and its read muxes. Each load
+  port's L0 and L1 logic sits on the side of the array toward its slice,
+  with its request pins below.
+- **Store buses.** The store pins are near the south middle. The write buses
+  rise to the band in corridors beside the array on M5 and M7 and run along
+  the band's south edge on M6. The array's read muxes keep to M2 to M4, so
+  the two do not compete for the same tracks.
+- **West.** The APB bridge and its synchronizers, the scan ports, clocks and
+  resets.
+
+Pins
+~~~~
+
+North and south pins are on M5 (vertical, 48 nm pitch), east and west pins
+on M4 (horizontal, 48 nm pitch). At one pin every fourth track (192 nm) every
+edge has room to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 12 24
+
+   * - Edge
+     - Signals
+     - Pins
+     - Tracks
+     - Share
+     - Length at 192 nm
+   * - South
+     - Loads 3 x 59, stores 2 x 126, ``sfc_ready``
+     - 430
+     - 4,541
+     - 9.5%
+     - 83 of 218 um
+   * - North
+     - Responses 3 x 85
+     - 255
+     - 4,541
+     - 5.6%
+     - 16 um per 65 um slice
+   * - East
+     - Commit 54, done 11, retire 3 x 64, squash 11, flags 3 x 2
+     - 274
+     - 2,270
+     - 12.1%
+     - 53 of 109 um
+   * - West
+     - APB 81, scan 65, clocks and resets 4
+     - 150
+     - 2,270
+     - 6.6%
+     - 29 of 109 um
+
+Layers
+~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry only the power grid.
+
+
+Timing budget
+-------------
+
+The figures are for SS with LVT and rest on the planning estimate. Placed
+timing at SS replaces them.
+
+L1 stage
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - Clock to output
+     - 81
+   * - Select drive (the index decode moved to L0, about 130 ps)
+     - 103
+   * - 64:1 read mux
+     - 214
+   * - Buffering
+     - 48
+   * - Modular compare, number at or before L
+     - 212
+   * - Setup, uncertainty and OCV
+     - 107
+   * - Sum before wire
+     - 765
+   * - Left for wire across the array and back (about 200 um needs 75 ps)
+     - 172
+
+The pairwise way order runs in L2, so L1 carries one compare only. The live
+bit joins the read at the mux data inputs. Its comparator starts from the
+registered pointers and drives 256 entries, so we estimate it arrives about
+190 ps after the select, which would take the whole wire margin. If placed
+timing shows this path, the live check moves behind the mux onto the chosen
+way's number, beside the age compare. That gives the same result with one
+comparator per way and load port.
+
+Other stages
+~~~~~~~~~~~~
+
+- **L0.** The one-hot decode has a full cycle from the capture register.
+- **L2.** SRAM clock to output is 240 ps (the typical 218 ps with a 10%
+  derate), followed by the channel wire and the byte mux. The pairwise order
+  and pick (about 310 ps) run beside the macro access and steer the mux.
+- **S1.** Clock to output, the 64:1 taken-bit read, the victim pick and the
+  drive to 18 macros about 200 um away come to about 590 ps with the macro's
+  50 ps setup, leaving about 350 ps. The data and mask do not depend on the
+  victim and leave the capture register directly.
+- **Window.** A moves from registered store numbers. A same-cycle path from
+  ``stP_seq`` through a modular compare to A would need about 545 ps against
+  415 ps.
+
+Ports
+~~~~~
+
+Budgets count from the mean clock arrival at the registers. Every input is
+driven by BUFx4_ASAP7_75t_R and every output loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Budget
+     - Left inside the block (period minus budget, uncertainty, setup or
+       clock to output)
+   * - Loads
+     - in 420 ps
+     - about 460 ps from pin to capture register
+   * - Stores
+     - in 470 ps
+     - about 410 ps
+   * - Commit, done, retire, squash
+     - in 515 ps
+     - about 365 ps
+   * - Responses
+     - out 470 ps
+     - about 360 ps from register to pin
+   * - Flags
+     - out 420 ps
+     - about 410 ps
+   * - ``sfc_ready``
+     - out 469 ps
+     - about 360 ps
+   * - APB
+     - in and out 4 ns
+     - about 5.9 ns on ``clk_apb``
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+- The macros need 50 ps hold on every input. Their clock pins join the tree
+  after the register tree is built, each macro on its own leaf buffer hung
+  above the register leaves, so that macros are never clocked early and the
+  hold buffers stay in the channels.
+- A macro adds 50 fF of clock pins (``rclk`` and ``wclk``). On a shared
+  BUFx12 leaf that already drives 25 fF the typical slew would rise from
+  24 ps to about 63 ps, past the 60 ps limit.
+
+
+Power grid and IR drop
+----------------------
+
+Power runs on M1 and M2 rails, M5 straps over each macro to reach its M4
+pins, and the main mesh on M8 and M9. The limit is 3% static drop per rail.
+
+- We take the 3% at the SS supply of 0.63 V, the lowest, which gives 18.9 mV
+  per rail (VDD and VSS each).
+- Each macro draws 1.2 mW at full rate, 1.9 mA at 0.63 V. The 21 macros draw
+  40 mA, of which 34 mA is in the north band (about 6.3 uA per um² of band).
+- We give 10 mV of each rail to the M8 and M9 mesh and 8.9 mV to the straps,
+  vias and rails below it.
+- With the mesh fed from its north and south ends, the worst drop of
+  uniformly loaded M9 straps is I R / 8 per strap. The kit's RC table has no
+  figure for M8 and M9, so we assume M7's 0.40 ohm per square. Straps of
+  3.2 um per rail at a 10.8 um pitch (about 20 per rail) give a mesh
+  resistance of about 0.084 ohm, which is 3.4 mV for the macros alone and
+  allows about 120 mA in all (about 75 mW) within the 10 mV share. These are
+  estimates, and the first power run with the workload's activity sizes the
+  grid.
+
+
+Verification
+------------
+
+The testbench is written from *Anchor-SFC interface* against a reference
+model. Its runs, and the cases of the plan review that each covers, are
+listed in *Anchor-SFC design review*.
