@@ -1,0 +1,170 @@
+Anchor-SFC design review
+========================
+
+The plan was reviewed before any design work, against the requirements
+alone, by working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the area, pin, timing, clock and power budgets.
+Only faults shown with a failing case were kept. R1 to R7 and m1 to m4 come
+from that review. C1 to C3 come from a second review of the plan after those
+fixes. Every fix is now part of the specification and the interface.
+
+Bench runs are named by their plusargs (``+test=forward`` and so on).
+
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Stores 10 (address Q) and 11 (address P) and load Y (P, L = 11,
+       missed with S = 9) retire in one cycle. With one commit per cycle,
+       store 11 commits after Y's check, and Y keeps stale L1 bytes without a
+       flag. A retire one cycle late, behind a younger store 12 to the same
+       hash, hides store 11 the same way.
+     - Serious
+     - Order rule on commits and retires. The filter also flags a load when
+       R before its cycle is after L + 1, or R after its cycle is before
+       L + 1.
+     - ``+test=filter`` (late commit, late retire)
+   * - R2
+     - Store 40 stops being live while its L1 write is still pending. Load Y
+       (L = 45) misses it, gets S = 40 and stale L1 bytes, and the filter window
+       (40, 45] does not contain store 40, so the load is not flagged.
+     - Serious
+     - Done rule: the L1 write done is presented only once the L1 cache
+       returns the store's data to a load presented in the same cycle.
+     - ``+test=filter`` (load right after an L1 write)
+   * - R3
+     - A core reset of 11 ns during an APB write clears the core side's
+       acknowledge. The core side then performs the write, while the APB
+       side ends the transfer with PSLVERR, and the late acknowledge is taken
+       by the next transfer.
+     - Serious
+     - Every outcome is decided in the core domain. A request already high
+       when the core domain leaves reset is refused and not performed. The
+       bridge keeps PREADY low until the answer and waits for the acknowledge
+       to fall before its next request.
+     - ``+test=apb_core_reset``
+   * - R4
+     - A load presented while the reset synchronizer still holds the
+       pipeline is captured and never answered, and no pin shows that the
+       ports are in reset.
+     - Serious
+     - ``sfc_ready`` output, low during the core reset and its synchronizer
+       cycles. Requests presented while it is low are ignored. PREADY stays
+       low while the bridge is in reset.
+     - ``+test=core_reset``, ``+test=apb``
+   * - R5
+     - For A to include a store in its capture cycle, the path from
+       ``stP_seq`` through a modular compare and a three-way pick to A needs
+       about 545 ps against 415 ps.
+     - Serious
+     - A moves in S1 from the registered number. Only a squash presented
+       with the store drops it, and a squash one cycle later makes it stale
+       through A.
+     - Placed timing at SS, ``+test=squash``
+   * - R6
+     - The L1 stage needs about 895 ps at SS with LVT before any wire,
+       leaving 43 ps for about 200 um of wire that needs 75 ps.
+     - Serious
+     - Set index decoded one-hot in L0 (about 130 ps out of L1), pairwise
+       way order moved to L2. The live check of C2 must stay off this path.
+     - Placed timing at SS
+   * - R7
+     - A macro adds 50 fF of clock pins. On a BUFx12 leaf that drives 25 fF
+       the typical slew rises from 24 ps to about 63 ps, past the 60 ps
+       limit, and every flop on that leaf fails with it.
+     - Serious
+     - Each macro on its own leaf buffer above the register leaves, then the
+       tree is rebalanced.
+     - Clock tree of the first full pass
+   * - m1
+     - A store evicting a just-committed entry is written at the edge at
+       which the stale clear removes the old number. If the clear wins, the
+       next load does not see the new store.
+     - Minor
+     - The write wins over the clear.
+     - ``+test=forward``
+   * - m2
+     - A load built from stores 10 and 11, or partly from the L1 cache while
+       store 10 was in flight, is flagged once those stores commit, because
+       the filter keeps one number per doubleword hash.
+     - Minor
+     - None. Partial status is required, and finer filtering would need a
+       number per byte. The flag is specified, and the load reads the L1
+       cache when it runs again.
+     - ``+test=filter``
+   * - m3
+     - An entry written once by store 100 still holds 100 after 1,034 more
+       stores and falls inside a later window (60, 110], flagging loads to
+       that hash for no reason.
+     - Minor
+     - Entries hold 16-bit extended numbers with six bits counting wraps.
+     - ``+test=wrap``
+   * - m4
+     - After a squash frees way 2, store 21 to that set takes the
+       round-robin way 0 and evicts live store 20.
+     - Minor
+     - A store port takes a free way of its own first.
+     - ``+test=forward``
+   * - C1
+     - A load retiring in r is flagged in r+3, but younger stores that
+       committed in r to r+2 have already written the L1 cache, so the core
+       cannot squash and re-execute from the load.
+     - Serious
+     - Commit and L1 write done are separate events. Commit moves the
+       filter's pointer R, done moves C. A store is done only after the
+       flags of all older loads have come back clear, and a squash may cover
+       committed stores that are not done.
+     - ``+test=filter`` (flag, squash of committed stores, re-execution)
+   * - C2
+     - After a squash, the stale clear acts a cycle after A moves. A new-path
+       load reading the array in that cycle forwards from a squashed store
+       numbered at or before its L, and the filter cannot flag it.
+     - Serious
+     - The live check against the registered pointers is ANDed into every
+       array read. The clear stays, so that stale entries do not revive
+       when the numbers wrap.
+     - ``+test=squash`` (load right after a squash)
+   * - C3
+     - After a core reset C = A = 0, but the plan does not say how the core
+       numbers its stores. A core that keeps its numbering has no live
+       stores and breaks the modular compares of the filter.
+     - Serious
+     - Interface rule: a core reset comes with a flush, and numbering
+       restarts at 0 with L = 1023 before the first store. A core that keeps
+       its numbering gets flagged loads and error bits.
+     - ``+test=wrap``, ``+test=core_reset``
+
+The constrained-random runs (``+test=random +seed=2`` and ``+seed=3``) also
+cross every row above against the reference model.
+
+
+Checked without a fault
+-----------------------
+
+- Next-cycle store visibility, the five-cycle latency, one writer for every
+  macro and entry, read-first consistency, squash and number reuse,
+  back-to-back squashes and progress of the oldest load.
+- Area (15,726 um² and a core of 218 x 109 um at 66%), the 195.5 um macro
+  band with the filter column, and the pins per edge against the M4 and M5
+  tracks.
+- Size, about 71,000 synthesized cells, against the sign-off capacity of
+  about 110,000.
+- IR drop was not shown either way, since the plan gave no strap pitches.
+  The grid is sized from the first power run.
+
+
+Protocol model
+--------------
+
+The findings of the protocol model, and the decisions its writer had to
+make, are recorded in the model notes (doc/model.rst).
