@@ -1,0 +1,34 @@
+# SYNTHESIS, LAYOUT, SIMULATION AND EQUIVALENCE
+THREADS ?= 4
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# SYNTHESIS
+# Words: top, kit include, SDC, netlist, report folder, threads, reset ports,
+# then the sources.
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# LAYOUT
+# A layout script runs as LAYOUT script.tcl, with its settings in the
+# environment.
+LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+
+# SIMULATION
+SIMULATE = $(SIM_TOOL) sim
+
+# EQUIVALENCE
+# Options: -top -netlist -stages -kit -out -threads -budget -clocks -hold
+# -remove, then the sources.
+EQUIVALENCE = tclsh tools/eqcheck.tcl -threads $(THREADS)
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) --version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
+
+.PHONY: tool-versions
