@@ -1,0 +1,99 @@
+BUILD   ?= build
+THREADS ?= 4
+TOP     := sfc
+
+KIT    := $(BUILD)/kit
+DESIGN := $(BUILD)/$(TOP)
+STAMPS := $(BUILD)/stamps
+LOGS   := $(DESIGN)/logs
+
+include tools/tools.mk
+
+# DESIGN DESCRIPTION
+design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+RTL    := $(call design_field,d['files'])
+RESETS := $(call design_field,[d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []])
+CLOCKS := $(call design_field,[c['port'] for c in d['clocks']])
+
+FUNC_SDC  := constraints/sfc.func.sdc
+SHIFT_SDC := constraints/sfc.shift.sdc
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so a stage is redone on new content, never on a new date.
+# Stage rules depend on the stamp and list their inputs in its recipe.
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Later stages move these on: the flow include names its last netlist and
+# placed layout.
+LAST_NETLIST ?= $(DESIGN)/synth.v
+LAST_LAYOUT  ?=
+
+# KIT
+KIT_SOURCES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_[RL]VT_*) \
+                     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*_[RL]_1x_*.lef) \
+                     $(wildcard $(FLOW_HOME)/platforms/asap7/*/fakeregfile_64x64.*) \
+                     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef))
+
+kit: $(KIT)/kit.mk
+
+$(STAMPS)/kit.sum: FORCE
+	$(call content_stamp,scripts/kit_setup.tcl $(KIT_SOURCES))
+
+$(KIT)/kit.mk: $(STAMPS)/kit.sum
+	tclsh scripts/kit_setup.tcl $(KIT)
+
+# SYNTHESIS
+synth: $(DESIGN)/synth.v
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,design.json $(RTL) $(FUNC_SDC) tools/synth.tcl)
+
+$(DESIGN)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
+	@mkdir -p $(LOGS)
+	$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(FUNC_SDC) $@ $(DESIGN)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
+	    > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+	@cat $(DESIGN)/synth/flops.rpt
+
+# FLOORPLAN, POWER GRID, SCAN AND PLACEMENT
+-include flow/flow.mk
+
+# BEHAVIOURAL MODEL
+-include model/model.mk
+
+# SIGN-OFF
+SIGNOFF       := signoff run signoff/sfc.toml -D build=$(BUILD) -j $(THREADS)
+BENCH_CHECKS  ?= lock,design,bench
+EARLY_INPUT   ?= $(or $(LAST_LAYOUT),$(DESIGN)/synth.v)
+
+bench:
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+
+check-slvt: $(DESIGN)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT)
+	tclsh scripts/check_slvt.tcl $(sort $(DESIGN)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT))
+
+eqcheck: $(LAST_NETLIST)
+	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(DESIGN)/synth/stages \
+	    -kit $(KIT)/kit.tcl -out $(DESIGN)/eqcheck -clocks "$(CLOCKS)" -hold "scan_en 0" \
+	    -remove scan_out -budget 3600 -- $(RTL)
+
+SIGNOFF_INPUTS ?= $(DESIGN)/final.def $(DESIGN)/final.gds
+
+signoff: $(DESIGN)/synth.v $(SIGNOFF_INPUTS)
+	$(SIGNOFF) --out $(BUILD)/signoff/sfc
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+FORCE:
+
+.PHONY: kit synth bench early check-slvt eqcheck signoff ci FORCE
