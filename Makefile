@@ -80,6 +80,13 @@ early: $(EARLY_INPUT)
 check-slvt: $(DESIGN)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT)
 	tclsh scripts/check_slvt.tcl $(sort $(DESIGN)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT))
 
+# Setup at SS and hold at FF on the last placed layout, against signoff/pending.
+check-slack: $(LAST_LAYOUT)
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) DEF_FILE=$(abspath $(LAST_LAYOUT)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+	    THREADS=$(THREADS) $(LAYOUT) scripts/check_slack.tcl > $(LOGS)/check_slack.log 2>&1 \
+	    || (tail -30 $(LOGS)/check_slack.log; exit 1)
+	@grep -h "^check_slack:" $(LOGS)/check_slack.log
+
 eqcheck: $(LAST_NETLIST)
 	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(DESIGN)/synth/stages \
 	    -kit $(KIT)/kit.tcl -out $(DESIGN)/eqcheck -clocks "$(CLOCKS)" -hold "scan_en 0" \
@@ -96,4 +103,4 @@ ci:
 
 FORCE:
 
-.PHONY: kit synth bench early check-slvt eqcheck signoff ci FORCE
+.PHONY: kit synth bench early check-slvt check-slack eqcheck signoff ci FORCE

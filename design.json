@@ -34,7 +34,7 @@
   "model": "tb/sfc_ref_pkg.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/sfc.func.sdc", "constraints/sfc.shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/sfc.func.sdc"]},
   "goal": {"figure": "bench_loads_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
