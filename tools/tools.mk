@@ -17,7 +17,7 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 # SIMULATION
-SIMULATE = $(SIM_TOOL) sim
+SIMULATE = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS)
 
 # EQUIVALENCE
 # Options: -top -netlist -stages -kit -out -threads -budget -clocks -hold
