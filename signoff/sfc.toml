@@ -2,13 +2,16 @@ include = "signoff/sfc.limits.toml"
 design = "design.json"
 patience = 3
 
+# An earlier layout can stand in for the final one while the flow is being
+# built, for example -D layout=3_place for the placed design.
 [vars]
 build = "build"
+layout = "final"
 
 [files]
 synth = "$build/sfc/synth.v"
-def = "$build/sfc/final.def"
-gds = "$build/sfc/final.gds"
+def = "$build/sfc/$layout.def"
+gds = "$build/sfc/$layout.gds"
 
 # MODES
 [[mode]]
@@ -18,6 +21,17 @@ sdc = ["constraints/sfc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sfc.shift.sdc"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map has writable bits 2 to 0 only (CONTROL and STATUS), so no register takes the upper write data bits"
 
 # MACROS
 [[macro]]
