@@ -82,6 +82,8 @@ check-slvt: $(DESIGN)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT)
 
 # Setup at SS and hold at FF on the last placed layout, against signoff/pending.
 check-slack: $(LAST_LAYOUT)
+	@test -n "$(LAST_LAYOUT)" || (echo "check-slack: the flow has no placed layout yet"; exit 1)
+	@mkdir -p $(LOGS)
 	KIT_TCL=$(abspath $(KIT)/kit.tcl) DEF_FILE=$(abspath $(LAST_LAYOUT)) SDC_FILE=$(abspath $(FUNC_SDC)) \
 	    THREADS=$(THREADS) $(LAYOUT) scripts/check_slack.tcl > $(LOGS)/check_slack.log 2>&1 \
 	    || (tail -30 $(LOGS)/check_slack.log; exit 1)
