@@ -1,0 +1,290 @@
+source $::env(KIT_TCL)
+source $::env(FLOW_DIR)/scan.tcl
+set_thread_count $::env(THREADS)
+
+# DESIGN
+read_lef $KIT_TECH_LEF
+foreach lef $KIT_CELL_LEFS {
+    read_lef $lef
+}
+read_lef $KIT_MACRO_LEF
+foreach lib $KIT_LIB_SS {
+    read_liberty $lib
+}
+read_liberty $KIT_MACRO_LIB
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CELL AREA
+# Flops are counted at the area of their scan twin, because the swap
+# below runs on this floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regsub {^DFFHQN(x[0-9]+_)} [$master getName] {SDFH\1} scan_name]} {
+        set scan_master [$db findMaster $scan_name]
+        set area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# CORE AND DIE
+# The core is sized for the starting utilization at a width of twice its
+# height. Since ten sites span two rows, a row count fixes the ratio
+# exactly. The die margin is twice as wide on the east and west as on the
+# north and south, which keeps the die at the same ratio.
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL" && $site ne ""} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set aspect $::env(CORE_ASPECT)
+set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set rows [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
+set sites_per_row [expr {round($rows * $row_height * $aspect / $site_width)}]
+
+# The macro band and the filter column fix a least width, which wins over
+# the utilization if the netlist is small. One micron covers the track
+# snapping of the macros.
+set macro_master [$db findMaster $::env(MACRO_MASTER)]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set channel $::env(MACRO_CHANNEL)
+set band_macros 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $macro_master && ![string match *u_commit_filter* [$inst getName]]} {
+        incr band_macros
+    }
+}
+set band_width [expr {ceil($band_macros / 2.0) * (2 * $macro_width + $channel)}]
+set least_width [expr {$band_width + $::env(FILTER_STRIP) + $macro_width + 1.0}]
+if {$sites_per_row * $site_width < $least_width} {
+    set rows [expr {int(ceil($least_width / $aspect / $row_height))}]
+    set sites_per_row [expr {round($rows * $row_height * $aspect / $site_width)}]
+    puts "floorplan: core widened to hold the macro band"
+}
+set core_width [expr {$sites_per_row * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set margin_y [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
+set margin_x [expr {$aspect * $margin_y}]
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$margin_x + $core_width}]
+set core_uy [expr {$margin_y + $core_height}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $KIT_TRACKS
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# TRACK SNAPPING
+# A macro goes where its first signal pin lies on an M4 track in y and on
+# an M5 track in x, so that both layers reach every pin. Each direction
+# rounds away from the neighbour that the macro must not overlap.
+proc track_shift {layer_name axis coordinate rounding} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    set offset [expr {($coordinate - $origin) % $step}]
+    if {$rounding eq "up" && $offset} {
+        return [expr {$step - $offset}]
+    }
+    return [expr {-$offset}]
+}
+
+proc place_on_track {inst x y orient x_rounding y_rounding} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] || [$pin isOutputSignal]} break
+    }
+    set box [$pin getBBox]
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [track_shift M5 x [expr {([$box xMin] + [$box xMax]) / 2}] $x_rounding]}]
+    set y [expr {$y + [track_shift M4 y [expr {([$box yMin] + [$box yMax]) / 2}] $y_rounding]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+}
+
+# MACRO GROUPS
+# Each load port owns a slice of the band. Its data macros are ordered by
+# the store port that writes them, with the tag pair between, so that each
+# channel carries one store port's write bus: D0 D2 | T02 T13 | D1 D3.
+set slices {}
+set filters {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $macro_master} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {g_load\[([0-9]+)\].*g_data\[([0-9]+)\]} $name -> port way]} {
+        dict lappend slices $port [list [expr {$way % 2 ? 2 : 0}] $way $inst]
+    } elseif {[regexp {g_load\[([0-9]+)\].*g_tag\[([0-9]+)\]} $name -> port tag]} {
+        dict lappend slices $port [list 1 $tag $inst]
+    } elseif {[regexp {u_commit_filter.*\[([0-9]+)\]} $name -> copy]} {
+        lappend filters [list $copy $inst]
+    } else {
+        error "floorplan: macro $name belongs to no group"
+    }
+}
+
+# MACRO BAND
+# Pairs face each other across a channel, the west macro mirrored so that
+# both pin edges open into it. Pairs meet back to back.
+set x $core_lx
+set band_y [expr {$core_uy - $macro_height}]
+set channels {}
+set slice_spans {}
+foreach port [lsort -integer [dict keys $slices]] {
+    set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $slices $port]]]
+    set slice_start $x
+    foreach {west east} $members {
+        set box [place_on_track [lindex $west 2] $x $band_y MY up down]
+        set x [expr {[lindex $box 2] + $channel}]
+        set band_y [lindex $box 1]
+        if {$east eq ""} {
+            set x [lindex $box 2]
+            continue
+        }
+        set channel_lx [lindex $box 2]
+        set box [place_on_track [lindex $east 2] $x $band_y R0 up down]
+        lappend channels [list $channel_lx [lindex $box 1] [lindex $box 0] [lindex $box 3]]
+        set x [lindex $box 2]
+    }
+    dict set slice_spans $port [list $slice_start $x]
+}
+set band_end $x
+
+# FILTER COLUMN
+# The filter copies stand on the east edge, pins west, copy 0 at the top
+# beside the retire pins of port 0.
+set column_y $core_uy
+set column_spans {}
+foreach filter [lsort -integer -index 0 $filters] {
+    lassign $filter copy inst
+    set box [place_on_track $inst [expr {$core_ux - $macro_width}] [expr {$column_y - $macro_height}] R0 down down]
+    set column_y [lindex $box 1]
+    set column_x [lindex $box 0]
+    dict set column_spans $copy [list [lindex $box 1] [lindex $box 3]]
+}
+if {$column_x - $band_end < $::env(FILTER_STRIP)} {
+    error "floorplan: [format %.2f [expr {$column_x - $band_end}]] um between band and filter column"
+}
+
+# CHANNEL BLOCKAGES
+# The channels hold the read muxes and the hold buffers of the macro
+# inputs. A density cap keeps global placement from filling them with
+# other logic before the hold repair needs the room.
+foreach box $channels {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] lx ly ux uy
+    set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+}
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $KIT_TAP_CELL \
+    -endcap_master $KIT_TAP_CELL \
+    -halo_width_x $::env(MACRO_HALO_X) \
+    -halo_width_y $::env(MACRO_HALO_Y)
+
+# SCAN FLOPS
+scan_swap_flops scan_en
+
+# POWER GRID
+source $::env(FLOW_DIR)/pdn.tcl
+
+# PINS
+proc ports_like {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+
+proc edge_span {edge from to} {
+    format "%s:%.2f-%.2f" $edge $from $to
+}
+
+set die_width [expr {$core_ux + $margin_x}]
+set band_bottom [expr {$band_y - $::env(MACRO_HALO_Y)}]
+
+# Scan ports sit in index order along the west edge below the band, since
+# chain i is stitched through the i-th strip from the south.
+set scan_count [llength [ports_like {scan_in*}]]
+set pitch [expr {($band_bottom - $core_ly) / $scan_count}]
+for {set index 0} {$index < $scan_count} {incr index} {
+    set y [expr {$core_ly + ($index + 0.5) * $pitch}]
+    place_pin -pin_name "scan_in\[$index\]" -layer M4 -location [list 0 [expr {$y - $pitch / 4}]] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$index\]" -layer M4 -location [list 0 [expr {$y + $pitch / 4}]] -force_to_die_boundary
+}
+
+# Loads enter below their own slice and stores between the slices, toward
+# the middle where the tag array sits. Responses leave above their slice.
+proc slice_point {spans port fraction} {
+    lassign [dict get $spans $port] start end
+    expr {$start + $fraction * ($end - $start)}
+}
+set last_port [expr {[dict size $slice_spans] - 1}]
+set_io_pin_constraint -pin_names [ports_like {sfc_ready}] \
+    -region [edge_span bottom $core_lx [slice_point $slice_spans 0 0.1]]
+for {set port 0} {$port <= $last_port} {incr port} {
+    set from [expr {$port == 0 ? 0.1 : ($port == $last_port ? 0.3 : 0.35)}]
+    set to [expr {$port == 0 ? 0.7 : ($port == $last_port ? 0.9 : 0.65)}]
+    set_io_pin_constraint -pin_names [ports_like "ld${port}_*"] \
+        -region [edge_span bottom [slice_point $slice_spans $port $from] [slice_point $slice_spans $port $to]]
+    set_io_pin_constraint -pin_names [ports_like "rsp${port}_*"] \
+        -region [edge_span top [slice_point $slice_spans $port 0.05] [slice_point $slice_spans $port 0.95]]
+}
+set_io_pin_constraint -pin_names [ports_like {st0_*}] \
+    -region [edge_span bottom [slice_point $slice_spans 0 0.7] [slice_point $slice_spans 1 0.35]]
+set_io_pin_constraint -pin_names [ports_like {st1_*}] \
+    -region [edge_span bottom [slice_point $slice_spans 1 0.65] [slice_point $slice_spans $last_port 0.3]]
+
+# Retire ports enter beside the filter copy they read. Commit, L1 write,
+# squash and the flags share the edge below the column.
+dict for {copy span} $column_spans {
+    set_io_pin_constraint -pin_names [ports_like "ret${copy}_*"] \
+        -region [edge_span right [expr {[lindex $span 0] + 1}] [expr {[lindex $span 1] - 1}]]
+}
+set_io_pin_constraint -pin_names [ports_like {cmt_* sq_* rex*}] \
+    -region [edge_span right [expr {$core_ly + 1}] [expr {$column_y - 1}]]
+
+# APB, clocks, resets and the scan enable on the west edge, between the
+# scan ports.
+set_io_pin_constraint -pin_names [ports_like {clk_* rst_* scan_en}] \
+    -region [edge_span left [expr {$core_ly + 0.3 * ($band_bottom - $core_ly)}] [expr {$core_ly + 0.4 * ($band_bottom - $core_ly)}]]
+set_io_pin_constraint -pin_names [ports_like {apb_*}] \
+    -region [edge_span left [expr {$core_ly + 0.4 * ($band_bottom - $core_ly)}] [expr {$core_ly + 0.9 * ($band_bottom - $core_ly)}]]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# RESULTS
+global_connect
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -1,0 +1,61 @@
+source $::env(KIT_TCL)
+source $::env(FLOW_DIR)/scan.tcl
+set_thread_count $::env(THREADS)
+
+# DESIGN
+foreach lib $KIT_LIB_SS {
+    read_liberty $lib
+}
+read_liberty $KIT_MACRO_LIB
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $KIT_SETRC
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DHL* DLL*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven \
+    -density $::env(PLACE_DENSITY) \
+    -random_seed $::env(PLACE_SEED)
+
+# The channel blockages only steer global placement. They go now, so that
+# repair and later the hold buffers of the macro inputs can use the channels.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# SCAN CHAINS
+scan_stitch_chains $::env(SCAN_CHAINS) scan_in scan_out
+global_connect
+
+# ELECTRICAL REPAIR
+# scan_en reaches every scan flop and clock gate, so this also builds its
+# buffer tree.
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay max -through [get_pins -hierarchical */rdata_out*] \
+    -group_path_count 5 -digits 1 > $reports/3_place_macro_paths.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 10 \
+    -digits 1 > $reports/3_place_input_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+set scan_en [get_nets -of_objects [get_ports scan_en]]
+puts "scan_en fanout after repair: [llength [get_pins -of_objects $scan_en -filter direction==input]]"
+
+# RESULTS
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
