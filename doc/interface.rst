@@ -491,7 +491,10 @@ bit, both at the edge that ends c+1.
 
 A squash presented in cycle s with ``sq_seq`` before R[9:0] sets
 R = R + sext(``sq_seq`` - R[9:0]) at the edge that ends s+1, after the commit
-of cycle s. Entries written by squashed commits stay in the filter.
+of cycle s. Entries written by squashed commits stay in the filter. Such an
+entry can hold a number after the L of a new-path load while it hides an
+older committed store that it overwrote, which is why rule (a) below counts
+every entry number after S.
 
 Retire checks
 ~~~~~~~~~~~~~
@@ -502,9 +505,10 @@ r, and R\ :sub:`after` be R\ :sub:`before` moved by the commit of cycle r, if
 any. With S\ :sub:`ext` = R\ :sub:`after` + sext(S - R\ :sub:`after`\ [9:0]),
 the load is flagged when any of these hold:
 
-a. its hash entry is valid and 1 <= (E - S\ :sub:`ext`) mod 65536 <=
-   (L - S) mod 1024,
-b. the commit of cycle r has the same hash and its E meets (a),
+a. its hash entry is valid, (L - S) mod 1024 >= 1, and
+   1 <= (E - S\ :sub:`ext`) mod 65536 <= 1023,
+b. the commit of cycle r has the same hash and
+   1 <= (E - S\ :sub:`ext`) mod 65536 <= (L - S) mod 1024,
 c. R\ :sub:`before` is after L + 1, so a younger store committed before the
    load retired,
 d. R\ :sub:`after` is before L + 1, so an older store had not committed by
@@ -514,10 +518,16 @@ d. R\ :sub:`after` is before L + 1, so an older store had not committed by
 flagged. A squash of cycle r does not change the checks of cycle r. The
 three checks of one cycle are independent of each other.
 
+Without squashes, no entry in the macro holds a number after L at the time
+of the check, so rule (a) then flags exactly the entries in (S, L]. Rule (b)
+keeps the window (S, L] because a younger store may lawfully commit in the
+load's own retire cycle. A load with S = L is never flagged by (a) or (b).
+
 Rules (a) and (b) flag a load built from two stores, or partly from the L1
 cache while a store to its doubleword was in flight, once those stores
 commit. This is expected, and such a load reads the L1 cache when it runs
-again.
+again. An entry not written for 65,536 commits aliases into the current
+window and can give a false flag, never a missed one.
 
 
 Resets and sfc_ready
@@ -537,8 +547,9 @@ act one cycle later.
      - Effect
    * - ``rst_core_n`` low
      - Core state is cleared at the edge that ends t+2 and held while the
-       reset lasts. ``sfc_ready`` is low from t+3. Responses and flags due
-       in t+1 and t+2 appear, those due in t+3 or later never appear.
+       reset lasts. ``sfc_ready`` is low from t+2. Requests presented in
+       t+1 are accepted and then lost. Responses and flags due in t+1 and
+       t+2 appear, those due in t+3 or later never appear.
    * - ``rst_core_n`` high again
      - ``sfc_ready`` is high from t+3, and requests presented in t+3 are
        served.
@@ -759,8 +770,10 @@ Table, pointers and filter
    * - Store and squash in one cycle
      - A covered store is dropped and not counted. Any other store is written.
    * - Store in s-1, covering squash in s
-     - Written at the edge that ends s, stale from s+1 on, cleared at the
-       edge that ends s+2. Only loads presented before s can see it, and a
+     - Written at the edge that ends s. Live during s+1, so it is seen by
+       loads presented in s-1 and counts as taken for stores presented in s.
+       Stale from s+2 and cleared at the edge that ends s+2. Only loads
+       presented before s can see it, and a
        load that does is covered by the same squash.
    * - Squash in s, store in s+1
      - Written normally, also when it reuses a squashed number.
