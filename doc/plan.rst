@@ -214,7 +214,8 @@ Commit filter
 The filter has 256 entries addressed by an 8-bit XOR fold of PA[45:3]. The
 row is hash[7:2] and the entry within the row hash[1:0]. An entry holds a
 16-bit extended number, the 10-bit number under six bits that count the
-wraps of R, so a rarely written entry cannot alias into a later window.
+wraps of R. A rarely written entry then aliases into a later window only
+after 65,536 commits, and an alias gives a false flag, never a missed one.
 Valid bits are in flops and are cleared by the core reset.
 
 A store has two events on the east edge. Its commit (``cmt``) retires it into
@@ -225,8 +226,19 @@ load that misses such a store reads stale L1 data and is flagged, and the
 core holds the done until older loads' flags have returned, so the flag
 leads to a real re-execution.
 
-The oldest load is never flagged by a lawful core. When every older store is
-done, a missing load gets S = C - 1 = L, and the window (S, L] is empty.
+A commit that is later squashed leaves its number in the filter. That number
+can lie after the L of a new-path load and hide an older committed store
+that it overwrote, so a check counts every valid entry number after S, not
+only those up to L. Without squashes no entry is after L at check time, and
+lawful flags are the same either way.
+
+The oldest load is never flagged once every older store is done. It then
+gets S = C - 1 = L, and its window is empty. The price of the split is paid
+when an L1 store miss holds a done back. Until that done, a younger load
+that misses the table and shares a hash with any store committed since is
+flagged again on every execution. With 30 such stores that is about one
+load in nine. This costs time only, and the block still takes three loads
+per cycle.
 
 
 Memories
@@ -259,8 +271,14 @@ around the macros is an estimate.
      - Four 16-bit entries per row
      - Commit
 
-Every macro has exactly one writer, and each load port reads only its own
-copy.
+Every macro has one writer, and each load port reads only its own copy.
+
+The kit states no behaviour for a read and a write of one row at one edge,
+and its behavioural model does not match the macro's ports. We assume the
+read returns the old word and that the write mask works per bit, and our own
+model does both. If the real macro returned the new word, a load presented
+one cycle before a store could take that store's data with the array state
+from before it.
 
 Effect of ``WAYS``
 ~~~~~~~~~~~~~~~~~~
@@ -334,15 +352,19 @@ no resynchronization to the memory controller.
   ``scan_en`` as its test enable.
 - ``rst_core_n`` and ``rst_apb_n`` are asynchronous, active low, synchronized
   by two flops into their own domain and used synchronously, because the
-  kit's scan flops have no reset pin. One more flop on the core reset drives
-  ``sfc_ready``, and one more after it marks each captured request as
-  accepted.
+  kit's scan flops have no reset pin. ``sfc_ready`` is registered from both
+  stages of the core reset synchronizer, so it falls in the first cycle in
+  which the internal reset acts and rises in the cycle after the reset ends.
+  One more flop marks each captured request as accepted.
 - The APB bridge and the core-domain registers talk through a four-phase
-  request and acknowledge handshake. Each side holds its data stable one
-  cycle before raising its signal and while it is up, and every bit is
-  synchronized on its own. Every crossing path has a set_max_delay of one
-  core period, so held bits settle before the synchronized request or
-  acknowledge that qualifies them.
+  request and acknowledge handshake. Only the request and the acknowledge
+  pass through synchronizers. Each side loads its held data (address, write
+  flag and write data, or read data and error) one cycle of its own clock
+  before it raises its signal and keeps them until the signal falls. The
+  other side captures them directly once it sees the synchronized signal,
+  at least two of its own cycles later. Every crossing path has a
+  set_max_delay of one core period, so that the held data have settled long
+  before they are captured.
 - Every APB outcome is decided in the core domain, so a core reset during a
   transfer cannot give it two outcomes.
 
@@ -490,10 +512,9 @@ L1 stage
 The pairwise way order runs in L2, so L1 carries one compare only. The live
 bit joins the read at the mux data inputs. Its comparator starts from the
 registered pointers and drives 256 entries, so we estimate it arrives about
-190 ps after the select, which would take the whole wire margin. If placed
-timing shows this path, the live check moves behind the mux onto the chosen
-way's number, beside the age compare. That gives the same result with one
-comparator per way and load port.
+190 ps after the select. It leaves the mux into the final AND and skips the
+age compare, so its path (81 + 103 + 190 + 214 + 48 + 25 + 107, about
+768 ps) is as long as the number path and leaves the wire margin as it is.
 
 Other stages
 ~~~~~~~~~~~~
@@ -502,10 +523,11 @@ Other stages
 - **L2.** SRAM clock to output is 240 ps (the typical 218 ps with a 10%
   derate), followed by the channel wire and the byte mux. The pairwise order
   and pick (about 310 ps) run beside the macro access and steer the mux.
-- **S1.** Clock to output, the 64:1 taken-bit read, the victim pick and the
-  drive to 18 macros about 200 um away come to about 590 ps with the macro's
-  50 ps setup, leaving about 350 ps. The data and mask do not depend on the
-  victim and leave the capture register directly.
+- **S1.** Clock to output, the 64:1 taken-bit read with the late live bit,
+  the victim pick and the drive to 18 macros about 200 um away come to about
+  780 ps with the macro's 50 ps setup, leaving about 160 ps. The data and
+  mask do not depend on the victim and leave the capture register
+  directly.
 - **Window.** A moves from registered store numbers. A same-cycle path from
   ``stP_seq`` through a modular compare to A would need about 545 ps against
   415 ps.
