@@ -6,7 +6,9 @@ alone, by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the area, pin, timing, clock and power budgets.
 Only faults shown with a failing case were kept. R1 to R7 and m1 to m4 come
 from that review. C1 to C3 come from a second review of the plan after those
-fixes. Every fix is now part of the specification and the interface.
+fixes. D1 to D6 come from the same kind of review of the changed plan, with
+commit and L1 write done split, the done rule and the live check. Every fix
+is now part of the specification and the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -144,6 +146,63 @@ Findings
        its numbering gets flagged loads and error bits.
      - ``+test=wrap``, ``+test=core_reset``
 
+   * - D1
+     - Store 1000 to X is committed but not done, since an L1 miss holds
+       back the done of 990, and it is not in the table. Load F (X,
+       L = 1019, S = 989) retires with store 1020 to X committed in the same
+       cycle and is flagged. The squash at 1020 leaves X's entry holding
+       1020. F runs again, misses with S = 989, and its check finds 1020
+       outside (989, 1019], so F retires without store 1000.
+     - Serious
+     - A check counts every valid entry number after S (up to 1,023 ahead)
+       when the load's window is not empty. The same-cycle commit bypass
+       keeps (S, L].
+     - ``+test=filter`` (re-execution after a squashed commit)
+   * - D2
+     - An L1 miss holds the done of store 10 back for about 100 cycles.
+       Store 11 to Z commits. Load Y, unrelated to any store in flight but
+       sharing Z's hash, misses with S = 9 and is flagged on every run until
+       the done. This also contradicted the plan's claim that the oldest
+       load is never flagged.
+     - Serious (time only)
+     - None in hardware. The cost is stated in the specification, and the
+       claim now reads that the oldest load is not flagged once every older
+       store is done.
+     - Not measured by any run yet
+   * - D3
+     - Read data were synchronized bit by bit and loaded one core cycle
+       before the acknowledge. A data bit with 930 ps of wire and an
+       acknowledge with 10 ps reach their APB synchronizers within 20 ps,
+       and one APB edge can take the new acknowledge with an old data bit.
+     - Serious
+     - Only request and acknowledge are synchronized. The held data are
+       captured directly once the synchronized qualifier is seen.
+     - ``+test=apb``, placed timing at SS
+   * - D4
+     - ``sfc_ready`` was still high in the first cycle in which the internal
+       reset acts, so a request in that cycle was accepted by logic in reset.
+     - Minor
+     - ``sfc_ready`` is registered from both synchronizer stages and falls
+       in that cycle.
+     - ``+test=core_reset``
+   * - D5
+     - The interface called a store written at the end of s and covered by
+       a squash in s stale from s+1, but A moves back only at the end of
+       s+1. A late store in s then takes a different victim than that text
+       predicts, and a later load's response differs.
+     - Minor
+     - The outcome now says live during s+1, stale from s+2.
+     - ``+test=squash``
+   * - D6
+     - An entry written with 100 and never again aliases into the window
+       (90, 110] after 65,536 commits and flags a load with no store in
+       flight.
+     - Minor
+     - None. It needs 65,536 commits without a write to that entry and
+       costs one re-execution. The claim that entries never alias was
+       reworded.
+     - ``+test=wrap``
+
 The constrained-random runs (``+test=random +seed=2`` and ``+seed=3``) also
 cross every row above against the reference model.
 
@@ -161,6 +220,11 @@ Checked without a fault
   about 110,000.
 - IR drop was not shown either way, since the plan gave no strap pitches.
   The grid is sized from the first power run.
+- In the changed plan: the live check at the read mux inputs does not
+  lengthen the L1 path, and the reset timing, the filter's wrap arithmetic
+  and the numbering restart after a core reset hold as specified.
+- Not checked: the macro's behaviour at a read and a write of one row, and
+  its per-bit write mask. The kit does not state either.
 
 
 Protocol model
