@@ -407,18 +407,21 @@ The core is about 404 rows of 270 nm high.
 Placement
 ~~~~~~~~~
 
-- **North band** (y from about 75 to 103 um). The 18 load-port macros sit in
-  nine pairs. The west macro of each pair is mirrored so that both pin edges
-  face a shared 5 um channel, and pairs abut back to back, giving
+- **North band.** The 18 load-port macros sit along the north edge in nine
+  pairs. The west macro of each pair is mirrored so that both pin edges face
+  a shared 5 um channel, and pairs abut back to back, giving
   9 x (8.36 + 5 + 8.36) = 195.5 um. Slice K (west, middle, east) holds port
-  K's D0..D3, T02 and T13, with port K's response registers and pins above it
-  in the 6 um strip to the north edge. Each channel takes the hold buffers of
-  its macros' inputs, the byte mux and the tag compares.
-- **East column.** F0..F2 are stacked along the east edge (84 um), east of
-  the band's end, with their pins facing west into the filter logic. The
-  column is set back about 5 um from the edge, so that the commit, done,
-  retire and flag pins can use the whole edge and their wires climb over the
-  macros on M5 to M7 (the macros block M1 to M4 only).
+  K's macros in the order D0 D2, T02 T13, D1 D3, so that each data channel
+  carries the write bus of one store port. Each channel takes the hold
+  buffers of its macros' inputs, the byte mux and the tag compares. Port K's
+  response pins are on the north edge above its slice, and their wires
+  cross the macros on M5 to M7 (the macros block M1 to M4 only).
+- **East column.** F0..F2 are stacked down the east edge from the top (84 um),
+  copy 0 beside the retire pins of port 0, with their pins facing west into
+  the filter logic. At least 10 um are kept between the band's end and the
+  column, which with the band fixes a least core width of about 215 um. The
+  commit, done, retire and flag pins use the whole east edge, and their
+  wires cross the column on M5 to M7.
 - **South middle.** The partial-tag array and its read muxes. Each load
   port's L0 and L1 logic sits on the side of the array toward its slice,
   with its request pins below.
@@ -592,14 +595,16 @@ pins, and the main mesh on M8 and M9. The limit is 3% static drop per rail.
   40 mA, of which 34 mA is in the north band (about 6.3 uA per um² of band).
 - We give 10 mV of each rail to the M8 and M9 mesh and 8.9 mV to the straps,
   vias and rails below it.
-- With the mesh fed from its north and south ends, the worst drop of
-  uniformly loaded M9 straps is I R / 8 per strap. The kit's RC table has no
-  figure for M8 and M9, so we assume M7's 0.40 ohm per square. Straps of
-  3.2 um per rail at a 10.8 um pitch (about 20 per rail) give a mesh
-  resistance of about 0.084 ohm, which is 3.4 mV for the macros alone and
-  allows about 120 mA in all (about 75 mW) within the 10 mV share. These are
-  estimates, and the first power run with the workload's activity sizes the
-  grid.
+- The mesh is M9 straps of 0.96 um at a 5.4 um pitch (about 40 per rail),
+  with M8 straps over the macros to join their M5 straps. The kit's
+  extraction rules give M9 8.9 ohm per um at its 40 nm minimum width, about
+  0.36 ohm per square.
+- As a worst case we feed the M9 straps only at their north and south ends.
+  The drop of a uniformly loaded strap is then I R / 8, and the mesh acts as
+  about 0.36 x 109 / 0.96 / (8 x 40) = 0.13 ohm. The macros alone give
+  5 mV, and the 10 mV share allows about 80 mA in all (about 50 mW), leaving
+  about 25 mW for the logic. These are estimates, and the first power run
+  with the workload's activity checks them.
 
 
 Verification
