@@ -147,9 +147,10 @@ its reports, is therefore an estimate.
 Power
 -----
 
-- The block's grid is a mesh on M8 and M9 over M5 straps and M1 and M2
-  rails. Our IR estimate assumes that the core's grid feeds the block's M9
-  straps at both their north and south ends.
+- The block's grid is a mesh of M9 straps over M1 and M2 rails, with M5 and
+  M8 straps over the macros. Its supply pins are the M9 straps. Our IR
+  estimate assumes, as a worst case, that the core's grid feeds them only at
+  their north and south ends.
 - The block keeps its own static drop within 3% of the supply per rail,
   counting 1.2 mW per macro at full rate. The drop in the core's grid adds to
   it, so the core's budget must leave room for the block's 3%.
