@@ -94,7 +94,7 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $
 	$(LAYOUT_ENV) $(PLACE_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/3_place.time \
 	    $(LAYOUT) $(FLOW_DIR)/place.tcl > $(LAYOUT_LOGS)/3_place.log 2>&1 \
 	    || (tail -20 $(LAYOUT_LOGS)/3_place.log; exit 1)
-	@grep -h "^scan:\|^place:" $(LAYOUT_LOGS)/3_place.log | tail -4
+	@grep -h "^worst slack\|^tns\|^Design area" $(LAYOUT_LOGS)/3_place.log
 	@cat $(LAYOUT_LOGS)/3_place.time
 
 # PICTURE

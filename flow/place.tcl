@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $KIT_SETRC
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DHL* DLL*}
+set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL*}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven \
@@ -41,19 +41,27 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set reports $::env(REPORTS_DIR)
 report_design_area
-report_worst_slack -max
-report_tns
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Worst paths by stage of the load pipeline: the set read from the array
+# into the L2 registers, the macro read into the byte mux, the store write
+# into the macros, and the ports.
+set reports $::env(REPORTS_DIR)
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
-report_checks -path_delay max -through [get_pins -hierarchical */rdata_out*] \
-    -group_path_count 5 -digits 1 > $reports/3_place_macro_paths.rpt
+report_checks -path_delay max -to [get_cells *u_load_pipe.l2_*] -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_l1_array.rpt
+report_checks -path_delay max -through [get_pins */rdata_out*] -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_l2_macro.rpt
+report_checks -path_delay max -to [get_pins */w*_in*] -group_path_count 5 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_store_write.rpt
 report_checks -path_delay max -from [all_inputs] -group_path_count 10 \
-    -digits 1 > $reports/3_place_input_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
-set scan_en [get_nets -of_objects [get_ports scan_en]]
-puts "scan_en fanout after repair: [llength [get_pins -of_objects $scan_en -filter direction==input]]"
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_outputs.rpt
 
 # RESULTS
 write_db $::env(RESULTS_DIR)/3_place.odb
