@@ -25,11 +25,10 @@ module sfc_apb_bridge (
   input  logic        error
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     LAUNCH,
     REQUEST,
-    ANSWER,
     RELEASE
   } state_t;
 
@@ -42,8 +41,6 @@ module sfc_apb_bridge (
   logic        answered;             // PREADY was high in the previous cycle
   logic        access;
   logic        acknowledge_sync;
-  logic        error_sync;
-  logic [31:0] read_data_sync;
 
   // PIN CAPTURE
   always_ff @(posedge clk_apb) begin
@@ -54,26 +51,15 @@ module sfc_apb_bridge (
     write_data_pin <= apb_pwdata;
   end
 
-  // CORE-DOMAIN ANSWER
+  // ACKNOWLEDGE CROSSING
+  // Read data and error are not synchronized. The core side loads them one
+  // core cycle before it raises the acknowledge and holds them while it is
+  // high, so they are stable when the synchronized acknowledge is seen.
   sfc_sync u_acknowledge_sync (
     .clk (clk_apb),
     .d   (acknowledge),
     .q   (acknowledge_sync)
   );
-
-  sfc_sync u_error_sync (
-    .clk (clk_apb),
-    .d   (error),
-    .q   (error_sync)
-  );
-
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_read_data_sync
-    sfc_sync u_sync (
-      .clk (clk_apb),
-      .d   (read_data[bit_index]),
-      .q   (read_data_sync[bit_index])
-    );
-  end
 
   // TRANSFER START
   // The captured access phase of a finished transfer is still visible in the
@@ -81,8 +67,8 @@ module sfc_apb_bridge (
   assign access = select_pin & enable_pin & ~answered;
 
   // HELD REQUEST
-  // Address and data change one cycle before the request rises, so every bit
-  // has settled in the core domain when its synchronized request is seen.
+  // Address and data change one cycle before the request rises, so they have
+  // settled when the core side sees its synchronized request.
   always_ff @(posedge clk_apb) begin
     if (state == IDLE && access) begin
       write      <= write_pin;
@@ -119,25 +105,19 @@ module sfc_apb_bridge (
         end
         REQUEST: begin
           if (acknowledge_sync) begin
-            state <= ANSWER;
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= error;
+            if (!write) begin
+              apb_prdata <= read_data;
+            end
+            state <= RELEASE;
           end
-        end
-        ANSWER: begin
-          request     <= 1'b0;
-          apb_pready  <= 1'b1;
-          apb_pslverr <= error_sync;
-          if (!write) begin
-            apb_prdata <= read_data_sync;
-          end
-          state <= RELEASE;
         end
         RELEASE: begin
           if (!acknowledge_sync) begin
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= RELEASE;
         end
       endcase
     end

@@ -54,16 +54,18 @@ module sfc_regs
 
   typedef enum logic [1:0] {
     IDLE,
+    PERFORM,
     ANSWER,
     HOLD
   } state_t;
 
   state_t                     state;
   logic                       request_sync;
-  logic                       write_sync;
-  logic [9:0]                 address_sync;
-  logic [31:0]                write_data_sync;
   logic                       armed;         // request seen low since reset
+  logic                       stale;         // request was high at reset exit
+  logic                       held_write;
+  logic [9:0]                 held_address;
+  logic [31:0]                held_write_data;
   logic                       count_off;
   logic [2:0]                 status;
   logic [COUNTERS-1:0][31:0]  counter;
@@ -79,50 +81,38 @@ module sfc_regs
   logic [31:0]                register_value;
   logic [COUNTERS-1:0][1:0]   event_count;
 
-  // CROSSING
-  // Address, data and direction are held by the bridge from one APB cycle
-  // before the request rises, so they are stable once request_sync is high.
+  // REQUEST CROSSING
+  // Only the request is synchronized. The bridge holds address, data and
+  // direction from one APB cycle before the request rises until it falls,
+  // so they are captured directly once the synchronized request is seen.
   sfc_sync u_request_sync (
     .clk (clk),
     .d   (request),
     .q   (request_sync)
   );
 
-  sfc_sync u_write_sync (
-    .clk (clk),
-    .d   (write),
-    .q   (write_sync)
-  );
-
-  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : g_address_sync
-    sfc_sync u_sync (
-      .clk (clk),
-      .d   (address[bit_index+2]),
-      .q   (address_sync[bit_index])
-    );
-  end
-
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_write_data_sync
-    sfc_sync u_sync (
-      .clk (clk),
-      .d   (write_data[bit_index]),
-      .q   (write_data_sync[bit_index])
-    );
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_sync) begin
+      held_write      <= write;
+      held_address    <= address;
+      held_write_data <= write_data;
+      stale           <= ~armed;
+    end
   end
 
   // DECODE
-  assign known_address = address_sync <= WORD_FLAGS;
-  assign read_only     = address_sync >= WORD_WINDOW;
-  assign refused       = ~armed | ~known_address | (write_sync & read_only);
-  assign perform       = state == IDLE && request_sync && !refused;
+  assign known_address = held_address <= WORD_FLAGS;
+  assign read_only     = held_address >= WORD_WINDOW;
+  assign refused       = stale | ~known_address | (held_write & read_only);
+  assign perform       = state == PERFORM && !refused;
 
-  assign write_control  = perform && write_sync && address_sync == WORD_CONTROL;
-  assign write_status   = perform && write_sync && address_sync == WORD_STATUS;
-  assign clear_counters = write_control && write_data_sync[2];
+  assign write_control  = perform && held_write && held_address == WORD_CONTROL;
+  assign write_status   = perform && held_write && held_address == WORD_STATUS;
+  assign clear_counters = write_control && held_write_data[2];
 
   always_comb begin
     register_value = '0;
-    case (address_sync)
+    case (held_address)
       WORD_CONTROL:  register_value[1:0]   = {count_off, forward_off};
       WORD_STATUS:   register_value[2:0]   = status;
       WORD_WINDOW: begin
@@ -142,8 +132,9 @@ module sfc_regs
 
   // HANDSHAKE
   // A request that is already high when the core domain leaves reset belongs
-  // to a transfer the reset cut off: it is answered with the error bit and
-  // not performed.
+  // to a transfer the reset cut off. It is answered with the error bit and
+  // not performed. Read data and error are loaded one cycle before the
+  // acknowledge rises because the bridge takes them without synchronizers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
@@ -158,12 +149,15 @@ module sfc_regs
       case (state)
         IDLE: begin
           if (request_sync) begin
-            error <= refused;
-            if (!write_sync && !refused) begin
-              read_data <= register_value;
-            end
-            state <= ANSWER;
+            state <= PERFORM;
           end
+        end
+        PERFORM: begin
+          error <= refused;
+          if (!held_write && !refused) begin
+            read_data <= register_value;
+          end
+          state <= ANSWER;
         end
         ANSWER: begin
           acknowledge <= 1'b1;
@@ -177,9 +171,6 @@ module sfc_regs
             state       <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
@@ -190,8 +181,8 @@ module sfc_regs
       forward_off <= 1'b0;
       count_off   <= 1'b0;
     end else if (write_control) begin
-      forward_off <= write_data_sync[0];
-      count_off   <= write_data_sync[1];
+      forward_off <= held_write_data[0];
+      count_off   <= held_write_data[1];
     end
   end
 
@@ -202,7 +193,7 @@ module sfc_regs
       status <= '0;
     end else begin
       for (int bit_index = 0; bit_index < 3; bit_index++) begin
-        if (write_status && write_data_sync[bit_index]) begin
+        if (write_status && held_write_data[bit_index]) begin
           status[bit_index] <= 1'b0;
         end
       end
