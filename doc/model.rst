@@ -1,0 +1,247 @@
+Protocol models
+===============
+
+The ordering and replay protocol of the store-forwarding cache is checked in
+two Murphi models before its RTL is written. Both run at the smallest size at
+which requests collide: 3-bit sequence numbers, so that numbers wrap and are
+reused after a squash, at most three stores in flight (the window stays below
+half the number space), and one set of two ways. ``make model`` compiles them
+with Rumur and fails on any error, violated invariant or liveness property.
+Output goes to ``$(BUILD)/model``.
+
+Message model
+-------------
+
+``model/sfc_messages.m`` holds the cache and the core at the level of the
+interface messages: stores presented, loads executed against the table or the
+L1 cache, commits on ``cmt_``, L1 writes done on ``cmt_done``, retire checks
+with their flags, squashes and the core reset. Each message is one atomic step,
+and the cache asserts that the message is one its state expects.
+
+The core is an in-order program of loads and stores over two addresses, in a
+window of four instructions. It executes them speculatively and in any order,
+retires them in order, re-executes a flagged load and squashes from it onward,
+and may squash any unretired suffix at any time. Every interface rule of the
+specification (section Commit filter and the interface document) is obeyed by
+the core model:
+
+- stores and loads retire in program order, so every store older than a
+  retiring load is committed before it and no younger one,
+- ``cmt_done`` follows ``cmt_`` in order, only for the oldest store, and only
+  after the flags of every older load returned clear,
+- a flagged load squashes from ``L + 1``, which may cover committed stores but
+  never a done one,
+- after a core reset the numbering restarts at 0 with loads carrying ``L = 7``.
+
+The cache side holds the table (two entries with number, address, data and
+valid), the pointers C, A and R, one filter entry per hash, and the squash
+floor described below.
+
+Pipeline model
+--------------
+
+``model/sfc_pipeline.m`` is the block cycle by cycle. One rule is one clock
+cycle, and its parameters are the pins of that cycle. It contains:
+
+- the partial-tag array (two ways of one store port in one set, with valid,
+  number and byte mask), the round-robin pointer and the choice of an invalid
+  way first,
+- the window tracker with C and A, the registered squash and ``cmt_done``,
+  the per-entry stale clear with the S1 write winning, and the live check on
+  the array read,
+- store S0 and S1 with the drop by the registered squash,
+- the load pipe L0 and L1 with a per-byte youngest pick over two bytes, and
+  the macro read at the L1 edge with read-first behaviour,
+- the commit filter with R, the registered commit written at ``c + 1``, the
+  retire check read at ``r + 1`` and the same-cycle commit comparison.
+
+The core side presents stores in program order, commits and dones in order,
+loads with L up to one store ahead of the last presented one (a late store),
+retire checks that obey the order rule, and squashes that never cover a done
+store.
+
+The whole pipeline runs for longer than five minutes, so the model is checked
+in two parts selected by the ``PART`` constant. Part 1 drives loads against
+the table and part 2 drives retire checks against the filter. Both parts see
+stores, commits, dones and squashes.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Model
+     - Check
+   * - data
+     - messages
+     - A load whose flag returns clear received the data of the youngest
+       older store in program order, or of the L1 cache.
+   * - ownership
+     - both
+     - No load that survives forwards a squashed or done store. In the
+       pipeline, a load may not use a store killed in or before the cycle in
+       which the load was presented.
+   * - order
+     - both
+     - Commits and dones arrive in order, a squash never covers a done
+       store, and the window stays below half the number space. The filter
+       flag of the pipeline equals the flag computed from the commits before
+       and in the retire cycle.
+   * - macro timing
+     - pipeline
+     - The data a load reads from the macros belongs to the array entry it
+       read in the same cycle.
+   * - progress
+     - messages
+     - A load with ``S = L`` is never flagged, and from every state the core
+       can drain its window (Rumur liveness). Both models also fail on a
+       state with no successor.
+
+Each model keeps one constant per protocol mechanism that the checks depend
+on. Setting one of them to its other value must make a check fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Effect when changed
+     - Check that fails
+   * - ``SQUASH_FLOOR = false``
+     - messages
+     - filter without the squash floor
+     - unflagged load has wrong data
+   * - ``EARLY_DONE = true``
+     - messages
+     - ``cmt_done`` before older flags return
+     - squash covers a done store
+   * - ``LIVE_CHECK = false``
+     - pipeline, part 1
+     - array read without the live check
+     - dead store forwarded
+   * - ``MACRO_READ_FIRST = false``
+     - pipeline, part 1
+     - macro returns the word written at the read edge
+     - macro data differs from the array entry read
+   * - ``FILTER_BYPASS = false``
+     - pipeline, part 2
+     - same-cycle commit not compared
+     - filter flag differs from the commit order
+
+Results
+-------
+
+The figures below come from ``make model`` with four threads. The whole
+target took about six minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - messages
+     - 3,287,520
+     - 22,263,008
+     - 138
+     - no error, liveness holds
+   * - pipeline, part 1
+     - 740,892
+     - 41,176,344
+     - 192
+     - no error
+   * - pipeline, part 2
+     - 85,792
+     - 5,035,176
+     - 22
+     - no error
+
+Each constant of the mutation table was also run changed, one at a time, and
+the expected check failed: ``SQUASH_FLOOR`` after 127,750 states,
+``EARLY_DONE`` after 93,432, ``LIVE_CHECK`` after 10,683,
+``MACRO_READ_FIRST`` after 5,646 and ``FILTER_BYPASS`` after 280. The live
+check failure is the done case: a load presented in the cycle of
+``cmt_done`` reads the array two cycles later, when C has moved but the stale
+clear has not yet removed the entry.
+
+Decisions
+---------
+
+- Squashed commits leave their numbers in the filter. We added a squash floor
+  to the filter (see the counterexample below), and the message model checks
+  the protocol with it.
+- The filter check ORs the macro entry with the same-cycle commit. Picking
+  only the newer of the two is wrong, because a younger store of the same hash
+  committed in the retire cycle would then hide an older one committed just
+  before it. The pipeline model found this as a fault of its own first
+  expectation, and the RTL must keep the OR.
+- The round-robin pointer advances whenever the written way is the one it
+  points to, including when that way was taken as an invalid way.
+- Extended filter numbers are replaced by 3-bit numbers in the message model,
+  and an entry is dropped once it lies at or before the lowest source number
+  that a load can still be checked with. Such an entry can never flag again.
+  This stands in for the wrap bits, which the models do not check.
+- In the message model the stale clear is applied in the same step as the
+  pointer move, and data is kept relative to the L1 cache (which then always
+  holds 0) to avoid carrying the cache contents in the state.
+- In the pipeline model the data and tag macros are represented by the array
+  entry they were written with, because both are written at the same edge.
+  Stages L2 to L4 and the flag stages after ``r + 1`` only delay their
+  results and are not modeled.
+- In the message model the victim, when no way is free, is the way given by
+  the store number, standing in for the round-robin pointer.
+
+What the models leave out
+-------------------------
+
+- Three load ports, the second store port and two stores in one cycle. The
+  pipeline model has one load port and one store port owning both ways.
+- More than one set, partial-tag aliasing and the remainder-tag replay. Both
+  models use one doubleword address class in which all requests collide.
+  The message model has two addresses that share one filter hash, so that
+  requests to different hashes are not checked.
+- Byte masks in the message model (whole doublewords) and load sizes in the
+  pipeline model (loads read both bytes, stores write byte 0 or both).
+- Wrap aliasing of filter entries over many windows, since the extended
+  numbers are abstracted.
+- The squash floor in the pipeline model, and both parts of the pipeline at
+  once.
+- ``FORWARD_OFF``, ``sfc_ready``, APB and the reset synchronizers. The core
+  reset is only in the message model.
+
+Counterexamples
+---------------
+
+Squashed commit hides an older store in the filter
+   Found by the message model with the filter as first specified. Numbers are
+   those of the model.
+
+   #. Stores 0 (address X) and 1 (address Y, same hash) are presented and fill
+      both ways. Store 2 (address X) is presented and evicts store 0.
+   #. Load Z to X with ``L = 1`` executes, finds no older store for X and
+      reads the stale L1 cache with ``S = C - 1 = 7``.
+   #. Stores 0 and 1 commit, Z retires and is flagged (entry 1 lies in
+      (7, 1]). Store 2 commits before the flag returns, which the
+      specification allows.
+   #. The flag returns and the core squashes from 2. A and R return to 2,
+      but the filter entry keeps 2.
+   #. Z executes again. Store 0 is committed but not done and no longer in
+      the table, so Z again reads the stale L1 cache with ``S = 7``.
+   #. Z retires. Entry 2 is outside (7, 1] and Z is not flagged, with the
+      wrong data.
+
+   Testbench case: the same sequence at the full size, with enough younger
+   stores to the set and store port to evict store 0, the L1 write of store 0
+   held back by the testbench, and a flag expected at the second retire.
+
+Early ``cmt_done``
+   Found with ``EARLY_DONE = true``. Store 0 and load Z (``L = 0``, missed)
+   are followed by store 1 to the same hash. All three retire, Z is flagged,
+   and stores 0 and 1 are done before the flag returns. The squash from 1
+   then covers a done store. Testbench case: the interface checker of the
+   testbench rejects a ``cmt_done`` while an older load's flag is
+   outstanding, and a directed run sets the sticky squash error.
