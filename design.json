@@ -23,12 +23,21 @@
   "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
   "bench": {
     "top": "sfc_tb",
-    "files": ["tb/models/fakeregfile_64x64.sv", "tb/sfc_ref_pkg.sv", "tb/sfc_tb.sv"],
+    "files": ["tb/models/fakeregfile_64x64.sv", "tb/sfc_ref_pkg.sv", "tb/sfc_core_pkg.sv", "tb/sfc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=forward",
+                 "+test=squash",
+                 "+test=filter",
+                 "+test=wrap",
+                 "+test=core_reset",
+                 "+test=apb",
+                 "+test=apb_core_reset",
+                 "+test=random +seed=2",
+                 "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sfc_ref_pkg.sv",
