@@ -102,20 +102,23 @@ module sfc
 );
 
   // CORE RESET AND READY
-  // The core reset synchronizer is written out here rather than through
-  // sfc_sync, because the ready flop takes both of its stages: sfc_ready then
-  // falls in the first cycle in which the synchronized reset acts.
-  logic [1:0] reset_sync_stage;
-  logic       rst_n;
-  logic       accept;
+  // The ready flop takes both synchronizer stages, so sfc_ready falls in the
+  // first cycle in which the synchronized reset acts.
+  logic rst_n;
+  logic reset_released;
+  logic accept;
+
+  sfc_reset_sync u_core_reset_sync (
+    .clk        (clk_core),
+    .reset_n_in (rst_core_n),
+    .reset_n    (rst_n),
+    .released   (reset_released)
+  );
 
   always_ff @(posedge clk_core) begin
-    reset_sync_stage <= {reset_sync_stage[0], rst_core_n};
-    sfc_ready        <= &reset_sync_stage;
-    accept           <= sfc_ready;
+    sfc_ready <= reset_released;
+    accept    <= sfc_ready;
   end
-
-  assign rst_n = reset_sync_stage[1];
 
   // APB RESET
   logic apb_rst_n;
