@@ -34,6 +34,13 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# The store write path runs from the window pointers through the victim
+# choice to the write masks of all eighteen band macros. Timing-driven
+# placement alone leaves it about 125 ps short on a single long net, so
+# setup is repaired here rather than left to the clock tree stage.
+repair_timing -setup
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -50,7 +57,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # into the L2 registers, the macro read into the byte mux, the store write
 # into the macros, and the ports.
 set reports $::env(REPORTS_DIR)
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -to [get_cells *u_load_pipe.l2_*] -group_path_count 5 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_l1_array.rpt
