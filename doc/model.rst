@@ -34,8 +34,7 @@ the core model:
 - after a core reset the numbering restarts at 0 with loads carrying ``L = 7``.
 
 The cache side holds the table (two entries with number, address, data and
-valid), the pointers C, A and R, one filter entry per hash, and the squash
-floor described below.
+valid), the pointers C, A and R, and one filter entry per hash.
 
 Pipeline model
 --------------
@@ -109,10 +108,14 @@ on. Setting one of them to its other value must make a check fail:
      - Model
      - Effect when changed
      - Check that fails
-   * - ``SQUASH_FLOOR = false``
+   * - ``WIDE_ENTRY_CHECK = false``
      - messages
-     - filter without the squash floor
+     - filter entry checked only in (S, L]
      - unflagged load has wrong data
+   * - ``WIDE_ENTRY_CHECK = false``
+     - pipeline, part 2
+     - macro entry checked only in (S, L]
+     - filter flag differs from the commit order
    * - ``EARLY_DONE = true``
      - messages
      - ``cmt_done`` before older flags return
@@ -134,7 +137,7 @@ Results
 -------
 
 The figures below come from ``make model`` with four threads. The whole
-target took about six minutes.
+target took 4 minutes 42 seconds, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -145,25 +148,29 @@ target took about six minutes.
      - Time (s)
      - Result
    * - messages
-     - 3,287,520
-     - 22,263,008
-     - 138
+     - 2,803,248
+     - 18,878,016
+     - 87
      - no error, liveness holds
    * - pipeline, part 1
      - 740,892
      - 41,176,344
-     - 192
+     - 160
      - no error
    * - pipeline, part 2
      - 85,792
      - 5,035,176
-     - 22
+     - 19
      - no error
 
 Each constant of the mutation table was also run changed, one at a time, and
-the expected check failed: ``SQUASH_FLOOR`` after 127,750 states,
-``EARLY_DONE`` after 93,432, ``LIVE_CHECK`` after 10,683,
-``MACRO_READ_FIRST`` after 5,646 and ``FILTER_BYPASS`` after 280. The live
+the expected check failed: ``WIDE_ENTRY_CHECK`` after 70,672 states in the
+message model and 267 in part 2 of the pipeline, ``EARLY_DONE`` after 14,260,
+``LIVE_CHECK`` after 13,440, ``MACRO_READ_FIRST`` after 12,015 and
+``FILTER_BYPASS`` after 228. These counts change from run to run, because
+the four threads reach the error in a different order. In part 2 of the
+pipeline the narrow check fails after a commit, a squash that covers it and
+a retire check whose S lies before the squashed number. The live
 check failure is the done case: a load presented in the cycle of
 ``cmt_done`` reads the array two cycles later, when C has moved but the stale
 clear has not yet removed the entry.
@@ -171,20 +178,28 @@ clear has not yet removed the entry.
 Decisions
 ---------
 
-- Squashed commits leave their numbers in the filter. We added a squash floor
-  to the filter (see the counterexample below), and the message model checks
-  the protocol with it.
+- Squashed commits leave their numbers in the filter (F1, see the
+  counterexample below). The filter's entry check now flags a load when
+  L - S is at least 1 and the entry holds any number after S, not only one
+  in (S, L]. The same-cycle commit comparison keeps (S, L], because a
+  younger store committed in the retire cycle is lawful. Lawful traffic
+  without squashes never leaves a number after L in an entry at check time,
+  so only loads behind a squashed commit get extra flags, and a load with
+  ``S = L`` is still never flagged. No register is added to the filter.
 - The filter check ORs the macro entry with the same-cycle commit. Picking
   only the newer of the two is wrong, because a younger store of the same hash
   committed in the retire cycle would then hide an older one committed just
   before it. The pipeline model found this as a fault of its own first
-  expectation, and the RTL must keep the OR.
+  expectation (F2), and the RTL must keep the OR.
 - The round-robin pointer advances whenever the written way is the one it
   points to, including when that way was taken as an invalid way.
 - Extended filter numbers are replaced by 3-bit numbers in the message model,
   and an entry is dropped once it lies at or before the lowest source number
   that a load can still be checked with. Such an entry can never flag again.
-  This stands in for the wrap bits, which the models do not check.
+  This stands in for the wrap bits, which the models do not check. The
+  16-bit compare "after S" becomes a 3-bit compare within half the number
+  space. It holds because an entry is kept only while it lies at most three
+  numbers after the lowest source still to be checked.
 - In the message model the stale clear is applied in the same step as the
   pointer move, and data is kept relative to the L1 cache (which then always
   holds 0) to avoid carrying the cache contents in the state.
@@ -208,35 +223,45 @@ What the models leave out
   pipeline model (loads read both bytes, stores write byte 0 or both).
 - Wrap aliasing of filter entries over many windows, since the extended
   numbers are abstracted.
-- The squash floor in the pipeline model, and both parts of the pipeline at
-  once.
+- Data in the pipeline model. Its filter flag is compared with the rule, so
+  only the message model shows that the widened entry check gives every
+  unflagged load the right data.
+- Both parts of the pipeline at once.
 - ``FORWARD_OFF``, ``sfc_ready``, APB and the reset synchronizers. The core
   reset is only in the message model.
 
 Counterexamples
 ---------------
 
-Squashed commit hides an older store in the filter
-   Found by the message model with the filter as first specified. Numbers are
-   those of the model.
+Squashed commit hides an older store in the filter (F1)
+   Found by the message model with ``WIDE_ENTRY_CHECK = false``, the filter
+   as first specified. Numbers are those of the model, and X and Y share one
+   hash.
 
-   #. Stores 0 (address X) and 1 (address Y, same hash) are presented and fill
-      both ways. Store 2 (address X) is presented and evicts store 0.
-   #. Load Z to X with ``L = 1`` executes, finds no older store for X and
-      reads the stale L1 cache with ``S = C - 1 = 7``.
-   #. Stores 0 and 1 commit, Z retires and is flagged (entry 1 lies in
-      (7, 1]). Store 2 commits before the flag returns, which the
-      specification allows.
-   #. The flag returns and the core squashes from 2. A and R return to 2,
-      but the filter entry keeps 2.
+   #. Store 0 (address X), load Z (X, ``L = 0``) and stores 1 and 2
+      (address Y) are fetched. The three stores are presented, and store 2
+      evicts store 0.
+   #. Z executes, finds no older store for X and reads the stale L1 cache
+      with ``S = C - 1 = 7``.
+   #. Store 0 commits, Z retires and is flagged (entry 0 lies in (7, 0]).
+      Store 1 commits before the flag returns, which the specification
+      allows.
+   #. The flag returns and the core squashes from 1. A and R return to 1,
+      but the filter entry keeps 1.
    #. Z executes again. Store 0 is committed but not done and no longer in
       the table, so Z again reads the stale L1 cache with ``S = 7``.
-   #. Z retires. Entry 2 is outside (7, 1] and Z is not flagged, with the
+   #. Z retires. Entry 1 is outside (7, 0] and Z is not flagged, with the
       wrong data.
 
-   Testbench case: the same sequence at the full size, with enough younger
-   stores to the set and store port to evict store 0, the L1 write of store 0
-   held back by the testbench, and a flag expected at the second retire.
+   With the widened check, entry 1 lies after S and Z is flagged again at
+   step 6. Once store 0 is done, Z misses with ``S = L = 0``, reads store 0's
+   data from the L1 cache and retires clear.
+
+   Testbench case (``+test=filter``): the same sequence at the full size,
+   with enough younger stores to the set and store port to evict store 0 and
+   the L1 write of store 0 held back by the testbench. A flag is expected at
+   the second retire, and a clear retire with store 0's data after its L1
+   write is done.
 
 Early ``cmt_done``
    Found with ``EARLY_DONE = true``. Store 0 and load Z (``L = 0``, missed)

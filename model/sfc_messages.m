@@ -13,9 +13,9 @@ const
   -- loads have returned (breaks the done rule on purpose).
   EARLY_DONE:  false;
 
-  -- Set to false to drop the squash floor of the commit filter (the filter
-  -- of the specification as it stood before this model).
-  SQUASH_FLOOR: true;
+  -- Set to false to check only entries in (S, L], the filter as first
+  -- specified, which lets a squashed commit hide an older store.
+  WIDE_ENTRY_CHECK: true;
 
 type
   seq_t:     0..SEQ_COUNT-1;
@@ -68,7 +68,6 @@ var
   allocated: seq_t;                           -- A
   filter_at: seq_t;                           -- R
   filter:    array [hash_t] of filter_t;
-  floor:     filter_t;                        -- latest squash point that moved R back
 
 -- NUMBER ARITHMETIC
 
@@ -92,6 +91,20 @@ end;
 function live(n: seq_t): boolean;
 begin
   return distance(n, committed) < distance(allocated, committed);
+end;
+
+-- Entry check of a retire. An entry after S is compared as a 3-bit number,
+-- which stands in for the extended compare because forget_old keeps every
+-- entry within three numbers after the lowest source still to be checked.
+function entry_flags(e: seq_t; s: seq_t; l: seq_t): boolean;
+begin
+  if s = l then
+    return false;
+  elsif WIDE_ENTRY_CHECK then
+    return before(s, e);
+  else
+    return distance(e, s) >= 1 & distance(e, s) <= distance(l, s);
+  endif;
 end;
 
 function hash(a: address_t): hash_t;
@@ -127,10 +140,6 @@ begin
   endfor;
   if before(sq, filter_at) then
     filter_at := sq;
-    if SQUASH_FLOOR & !(floor.valid & before(sq, floor.number)) then
-      floor.valid  := true;
-      floor.number := sq;
-    endif;
   endif;
   clear_stale();
 end;
@@ -148,11 +157,9 @@ begin
   committed := 0;
   allocated := 0;
   filter_at := 0;
-  undefine floor;
-  floor.valid := false;
 end;
 
--- Filter entries and the floor are kept as 3-bit numbers. An entry at or
+-- Filter entries are kept as 3-bit numbers. An entry at or
 -- before the lowest source number that a load can still be checked with
 -- can never flag again, so it is dropped. This stands in for the wrap bits
 -- of the extended numbers and keeps every kept number within half the
@@ -173,10 +180,6 @@ begin
       filter[h].valid := false;
     endif;
   endfor;
-  if floor.valid & !before(low, (floor.number + SEQ_COUNT - 1) % SEQ_COUNT) then
-    undefine floor;
-    floor.valid := false;
-  endif;
 end;
 
 -- CORE HELPERS
@@ -397,11 +400,7 @@ begin
   else
     l := window[i].number;
     window[i].flag := filter_at != (l + 1) % SEQ_COUNT;
-    if filter[h].valid & distance(filter[h].number, window[i].source) >= 1
-       & distance(filter[h].number, window[i].source) <= distance(l, window[i].source) then
-      window[i].flag := true;
-    endif;
-    if floor.valid & before(window[i].source, (floor.number + SEQ_COUNT - 1) % SEQ_COUNT) then
+    if filter[h].valid & entry_flags(filter[h].number, window[i].source, l) then
       window[i].flag := true;
     endif;
     assert !(window[i].flag & window[i].source = l) "load with S = L flagged";

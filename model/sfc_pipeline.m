@@ -18,6 +18,7 @@ const
   -- Mutations. Each must make the check below it fail.
   LIVE_CHECK:       true;   -- array read qualified by live(n)
   FILTER_BYPASS:    true;   -- same-cycle commit compared in the filter check
+  WIDE_ENTRY_CHECK: true;   -- macro entry flags when after S, not only in (S, L]
   MACRO_READ_FIRST: true;   -- macro read and write of one row return the old word
 
 type
@@ -118,6 +119,14 @@ end;
 function in_range(e: seq_t; s: seq_t; l: seq_t): boolean;
 begin
   return distance(e, s) >= 1 & distance(e, s) <= distance(l, s);
+end;
+
+-- The macro entry flags any number after S. The same-cycle commit keeps
+-- the window (S, L], because a younger store committed with the retire is
+-- lawful.
+function entry_flags(e: seq_t; s: seq_t; l: seq_t): boolean;
+begin
+  return s != l & before(s, e);
 end;
 
 procedure clear_load(var l: load_t);
@@ -277,7 +286,11 @@ begin
 
   -- FILTER CHECK
   if retire.valid then
-    flag := filter.valid & in_range(filter.number, retire.source, retire.number);
+    if WIDE_ENTRY_CHECK then
+      flag := filter.valid & entry_flags(filter.number, retire.source, retire.number);
+    else
+      flag := filter.valid & in_range(filter.number, retire.source, retire.number);
+    endif;
     if FILTER_BYPASS & commit.valid & in_range(commit.number, retire.source, retire.number) then
       flag := true;
     endif;
@@ -379,7 +392,7 @@ begin
     retire.valid  := true;
     retire.number := (filter_at + rl + SEQ_COUNT - 1) % SEQ_COUNT;
     retire.source := (retire.number + SEQ_COUNT - (rt - 1)) % SEQ_COUNT;
-    retire.expected := (last.valid & in_range(last.number, retire.source, retire.number))
+    retire.expected := (last.valid & entry_flags(last.number, retire.source, retire.number))
                        | (cm & in_range(filter_at, retire.source, retire.number));
   else
     undefine retire;
