@@ -7,8 +7,9 @@ errors and mode changes, and the area, pin, timing, clock and power budgets.
 Only faults shown with a failing case were kept. R1 to R7 and m1 to m4 come
 from that review. C1 to C3 come from a second review of the plan after those
 fixes. D1 to D6 come from the same kind of review of the changed plan, with
-commit and L1 write done split, the done rule and the live check. Every fix
-is now part of the specification and the interface.
+commit and L1 write done split, the done rule and the live check. F1 and F2
+come from the protocol model. Every fix is now part of the specification and
+the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -202,6 +203,25 @@ Findings
        costs one re-execution. The claim that entries never alias was
        reworded.
      - ``+test=wrap``
+   * - F1
+     - Store 0 to X is committed but evicted from the table. Load Z (X,
+       L = 0) misses with S = 7 and is flagged, and store 1 to the same hash
+       commits before the flag returns. The squash from 1 leaves the entry
+       holding 1, so Z runs again, misses and retires unflagged without
+       store 0.
+     - Serious
+     - The same fault as D1, fixed by its widened entry check. The message
+       model passes with it, the core still drains, and it fails without it.
+     - ``+test=filter`` (re-execution after a squashed commit), ``make model``
+   * - F2
+     - Store 0 commits in c. Store 1 to the same hash, younger than load Y
+       (L = 0, S = 7), commits in c+1 with Y's retire check. A check that
+       keeps only the newer of the macro entry and the same-cycle commit
+       sees 1 outside (7, 0] and misses store 0.
+     - Serious (RTL only)
+     - None in the specification, which already ORs the two. The RTL must
+       OR the macro entry check with the same-cycle commit compare.
+     - ``+test=filter`` (same-cycle commit bypass), ``make model``
 
 The constrained-random runs (``+test=random +seed=2`` and ``+seed=3``) also
 cross every row above against the reference model.
@@ -230,5 +250,16 @@ Checked without a fault
 Protocol model
 --------------
 
-The findings of the protocol model, and the decisions its writer had to
-make, are recorded in the model notes (doc/model.rst).
+The protocol models (doc/model.rst) found F1 and F2. They also confirmed
+these mechanisms, each with a check that fails once the mechanism is taken
+out:
+
+- the live check on the array read (C2), which covers a load presented in
+  the cycle of the L1 write done,
+- the done rule, without which a squash covers a done store,
+- read-first data and tag macros,
+- the same-cycle commit bypass (R1).
+
+The order, done and squash rules, the window below half the number space,
+one live entry per number, the numbering restart after a core reset (C3) and
+progress of the oldest load held without a fault.
