@@ -54,20 +54,20 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Worst paths by stage of the load pipeline: the set read from the array
-# into the L2 registers, the macro read into the byte mux, the store write
-# into the macros, and the ports.
+# into the L2 registers, the data and tag macro reads into the byte mux,
+# the store write into the macros, and the core-clock ports.
 set reports $::env(REPORTS_DIR)
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -to [get_cells *u_load_pipe.l2_*] -group_path_count 5 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_l1_array.rpt
-report_checks -path_delay max -through [get_pins */rdata_out*] -group_path_count 5 \
+report_checks -path_delay max -through [get_pins *u_load_pipe*/rdata_out*] -group_path_count 5 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_l2_macro.rpt
 report_checks -path_delay max -to [get_pins */w*_in*] -group_path_count 5 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_store_write.rpt
-report_checks -path_delay max -from [all_inputs] -group_path_count 10 \
+report_checks -path_delay max -from [get_ports {ld* st* cmt_* ret* sq_*}] -group_path_count 10 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_inputs.rpt
-report_checks -path_delay max -to [all_outputs] -group_path_count 10 \
+report_checks -path_delay max -to [get_ports {rsp* rex* sfc_ready}] -group_path_count 10 \
     -fields {slew cap fanout} -digits 1 > $reports/3_place_outputs.rpt
 
 # RESULTS
