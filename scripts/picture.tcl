@@ -7,7 +7,7 @@ read_lef $KIT_MACRO_LEF
 read_def $::env(DEF_FILE)
 
 # Cells and macros only. The supply straps would cover the placement.
-save_image -width 800 \
+save_image -width 1000 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)
