@@ -1,7 +1,3 @@
-# Scan insertion by database edits. The flops are swapped after the floorplan
-# and stitched after a first global placement, so that each chain follows
-# the placement.
-
 # FLOP SWAP
 # Every DFFHQNx<n> becomes the SDFHx<n> of the same threshold voltage. The
 # new instance keeps the name, so register names still pair with the RTL.
