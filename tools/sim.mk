@@ -1,0 +1,60 @@
+# TESTBENCH RUNS IN THE SIMULATOR
+# Included by the Makefile, or run alone as make -f tools/sim.mk sim TEST=forward.
+BUILD    ?= build
+THREADS  ?= 4
+SIM_TOOL ?= poppy
+
+SIM_DIR     = $(BUILD)/sim
+SIM_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --cache $(SIM_DIR)/cache -v $(SIM_CELLS)
+
+TEST      ?= workload
+SEED      ?= 1
+PERIOD_NS ?= 0.9375
+
+sim_json = python3 -c "import json; d = json.load(open('design.json')); print('\n'.join($(1)))"
+
+# FILE LISTS
+$(SIM_DIR)/bench.f: design.json
+	@mkdir -p $(@D)
+	@$(call sim_json,d['files'] + d['bench']['files']) > $@
+
+XCHECK_FILES = tb/models/fakeregfile_64x64.sv tb/sfc_xcheck_tb.sv
+
+$(SIM_DIR)/xcheck.f: design.json
+	@mkdir -p $(@D)
+	@$(call sim_json,d['files']) > $@
+	@printf '%s\n' $(XCHECK_FILES) >> $@
+
+# ONE RUN
+# A run passes when the simulator exits 0 and the bench's last line is BENCH PASS.
+sim: $(SIM_DIR)/bench.f
+	@$(SIM_TOOL) sim -f $< --top sfc_tb $(SIM_OPTIONS) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+	    > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
+	    tail -n 3 $(SIM_DIR)/$(TEST).log; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/$(TEST).log)" = "BENCH PASS"
+
+# EVERY RUN OF design.json
+sim-all: $(SIM_DIR)/bench.f
+	@failed=0; \
+	$(call sim_json,d['bench']['plusargs']) > $(SIM_DIR)/runs.txt; \
+	while read -r run; do \
+	    log=$(SIM_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(SIM_TOOL) sim -f $< --top sfc_tb $(SIM_OPTIONS) $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	    printf '%-26s %-4s %6.1f s\n' "$$run" $$verdict $$seconds; \
+	done < $(SIM_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+# FOUR-STATE RESET CHECK
+# XCHECK_ARGS=+no_reset leaves both resets high, and the check must then fail.
+XCHECK_ARGS ?=
+
+xcheck: $(SIM_DIR)/xcheck.f
+	@$(SIM_TOOL) sim -f $< --top sfc_xcheck_tb $(SIM_OPTIONS) $(XCHECK_ARGS) > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
+	    tail -n 4 $(SIM_DIR)/xcheck.log; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/xcheck.log)" = "XCHECK PASS"
+
+.PHONY: sim sim-all xcheck
