@@ -34,10 +34,10 @@ LAST_NETLIST ?= $(DESIGN)/synth.v
 LAST_LAYOUT  ?=
 
 # KIT
-KIT_SOURCES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_[RL]VT_*) \
-                     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*_[RL]_1x_*.lef) \
-                     $(wildcard $(FLOW_HOME)/platforms/asap7/*/fakeregfile_64x64.*) \
-                     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef))
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+KIT_SOURCES  = $(sort $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_*)) \
+                      $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_[RL]_1x_*.lef $(PLATFORM)/lef/asap7_tech_*.lef) \
+                      $(wildcard $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM)/lef/fakeregfile_64x64.lef))
 
 kit: $(KIT)/kit.mk
 

@@ -60,10 +60,20 @@ reason = "in shift the first synchronizer stage takes its scan input, so the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_apb_bridge.write", "u_apb_bridge.address", "u_apb_bridge.write_data"]
-reason = "APB request of the four-phase handshake, with direction, address and write data held stable while the request is high; every bit has its own two-flop synchronizer in the core domain"
+from = ["u_apb_bridge.request"]
+reason = "request of the four-phase APB handshake, taken through a two-flop synchronizer into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write", "u_apb_bridge.address", "u_apb_bridge.write_data"]
+reason = "held by the bridge from one APB cycle before the request rises until it falls, and captured in the core domain only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.error", "u_regs.read_data"]
-reason = "core acknowledge of the four-phase handshake, with error and read data held stable while the acknowledge is high; every bit has its own two-flop synchronizer in the APB domain"
+from = ["u_regs.acknowledge"]
+reason = "acknowledge of the four-phase APB handshake, taken through a two-flop synchronizer into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.error"]
+reason = "loaded by the core side one core cycle before the acknowledge rises and held while it is high, and taken by the bridge only once the synchronized acknowledge is seen"
