@@ -15,8 +15,7 @@ RTL    := $(call design_field,d['files'])
 RESETS := $(call design_field,[d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []])
 CLOCKS := $(call design_field,[c['port'] for c in d['clocks']])
 
-FUNC_SDC  := constraints/sfc.func.sdc
-SHIFT_SDC := constraints/sfc.shift.sdc
+FUNC_SDC := constraints/sfc.func.sdc
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
