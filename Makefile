@@ -68,10 +68,11 @@ $(DESIGN)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
 # SIGN-OFF
 SIGNOFF       := signoff run signoff/sfc.toml -D build=$(BUILD) -j $(THREADS)
 BENCH_CHECKS  ?= lock,design,bench
+BENCH_OUT     ?= bench
 EARLY_INPUT   ?= $(or $(LAST_LAYOUT),$(DESIGN)/synth.v)
 
 bench:
-	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$(BENCH_OUT)
 
 early: $(EARLY_INPUT)
 	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
