@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 # CORE AND DIE
 # The core is sized for the starting utilization at a width of twice its
 # height. Since ten sites span two rows, a row count fixes the ratio
-# exactly. The die margin is twice as wide on the east and west as on the
-# north and south, which keeps the die at the same ratio.
+# exactly, and the count nearest the target area is taken. The die margin
+# is twice as wide on the east and west as on the north and south, which
+# keeps the die at the same ratio.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL" && $site ne ""} break
@@ -51,29 +52,8 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set aspect $::env(CORE_ASPECT)
 set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set rows [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
+set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
 set sites_per_row [expr {round($rows * $row_height * $aspect / $site_width)}]
-
-# The macro band and the filter column fix a least width, which wins over
-# the utilization if the netlist is small. One micron covers the track
-# snapping of the macros.
-set macro_master [$db findMaster $::env(MACRO_MASTER)]
-set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set channel $::env(MACRO_CHANNEL)
-set band_macros 0
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $macro_master && ![string match *u_commit_filter* [$inst getName]]} {
-        incr band_macros
-    }
-}
-set band_width [expr {ceil($band_macros / 2.0) * (2 * $macro_width + $channel)}]
-set least_width [expr {$band_width + $::env(FILTER_STRIP) + $macro_width + 1.0}]
-if {$sites_per_row * $site_width < $least_width} {
-    set rows [expr {int(ceil($least_width / $aspect / $row_height))}]
-    set sites_per_row [expr {round($rows * $row_height * $aspect / $site_width)}]
-    puts "floorplan: core widened to hold the macro band"
-}
 set core_width [expr {$sites_per_row * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin_y [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
@@ -129,6 +109,9 @@ proc place_on_track {inst x y orient x_rounding y_rounding} {
 # Each load port owns a slice of the band. Its data macros are ordered by
 # the store port that writes them, with the tag pair between, so that each
 # channel carries one store port's write bus: D0 D2 | T02 T13 | D1 D3.
+set macro_master [$db findMaster $::env(MACRO_MASTER)]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set slices {}
 set filters {}
 foreach inst [$block getInsts] {
@@ -139,54 +122,80 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {g_load\[([0-9]+)\].*g_tag\[([0-9]+)\]} $name -> port tag]} {
         dict lappend slices $port [list 1 $tag $inst]
     } elseif {[regexp {u_commit_filter.*\[([0-9]+)\]} $name -> copy]} {
-        lappend filters [list $copy $inst]
+        dict set filters $copy $inst
     } else {
         error "floorplan: macro $name belongs to no group"
     }
 }
+if {[lsort -integer [dict keys $filters]] ne {0 1 2}} {
+    error "floorplan: filter copies [dict keys $filters], the filter group is laid out for three"
+}
 
 # MACRO BAND
-# Pairs face each other across a channel, the west macro mirrored so that
-# both pin edges open into it. Pairs meet back to back.
-set x $core_lx
-set band_y [expr {$core_uy - $macro_height}]
-set channels {}
-set slice_spans {}
+# The band spans the core width in equal slots, one for each pair. The west
+# macro of a pair is mirrored and flush with the west end of its slot, the
+# east macro flush with the east end, so that both pin edges open into a
+# shared channel and pairs meet back to back. The channel is what the slot
+# leaves, and it must keep some room outside both halos for the hold buffers.
+set pairs {}
 foreach port [lsort -integer [dict keys $slices]] {
     set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $slices $port]]]
-    set slice_start $x
     foreach {west east} $members {
-        set box [place_on_track [lindex $west 2] $x $band_y MY up down]
-        set x [expr {[lindex $box 2] + $channel}]
-        set band_y [lindex $box 1]
-        if {$east eq ""} {
-            set x [lindex $box 2]
-            continue
-        }
-        set channel_lx [lindex $box 2]
-        set box [place_on_track [lindex $east 2] $x $band_y R0 up down]
-        lappend channels [list $channel_lx [lindex $box 1] [lindex $box 0] [lindex $box 3]]
-        set x [lindex $box 2]
+        lappend pairs [list $port [lindex $west 2] [lindex $east 2]]
     }
-    dict set slice_spans $port [list $slice_start $x]
 }
-set band_end $x
+set slot [expr {$core_width / [llength $pairs]}]
+set channel [expr {$slot - 2 * $macro_width}]
+if {$channel <= 2 * $::env(MACRO_HALO_X)} {
+    error [format "floorplan: channel of %.2f um leaves no room between the halos" $channel]
+}
 
-# FILTER COLUMN
-# The filter copies stand on the east edge, pins west, copy 0 at the top
-# beside the retire pins of port 0.
-set column_y $core_uy
-set column_spans {}
-foreach filter [lsort -integer -index 0 $filters] {
-    lassign $filter copy inst
-    set box [place_on_track $inst [expr {$core_ux - $macro_width}] [expr {$column_y - $macro_height}] R0 down down]
-    set column_y [lindex $box 1]
-    set column_x [lindex $box 0]
-    dict set column_spans $copy [list [lindex $box 1] [lindex $box 3]]
+set band_y [expr {$core_uy - $macro_height}]
+set channels {}
+set slice_edges {}
+set slot_x $core_lx
+foreach pair $pairs {
+    lassign $pair port west east
+    set west_box [place_on_track $west $slot_x $band_y MY up down]
+    set east_box $west_box
+    set band_y [lindex $west_box 1]
+    set slot_x [expr {$slot_x + $slot}]
+    if {$east ne ""} {
+        set east_box [place_on_track $east [expr {$slot_x - $macro_width}] $band_y R0 down down]
+        lappend channels [list [lindex $west_box 2] $band_y [lindex $east_box 0] [lindex $east_box 3]]
+    }
+    dict lappend slice_edges $port [lindex $west_box 0] [lindex $east_box 2]
 }
-if {$column_x - $band_end < $::env(FILTER_STRIP)} {
-    error "floorplan: [format %.2f [expr {$column_x - $band_end}]] um between band and filter column"
+set slice_spans [dict map {port edges} $slice_edges {
+    list [tcl::mathfunc::min {*}$edges] [tcl::mathfunc::max {*}$edges]
+}]
+puts [format "floorplan: band of %d pairs in %.2f um slots, channels of %.2f um" \
+    [llength $pairs] $slot [expr {[lindex $channels 0 2] - [lindex $channels 0 0]}]]
+
+# FILTER GROUP
+# The filter copies stand in the south-east corner under the band's last
+# slot. F0 over F1 on the east edge face west, and F2 beside F1 is mirrored
+# to face them across a channel as wide as the band's. The filter logic then
+# reaches F0's pins and the channel mouth from the pocket above F2, and the
+# strip between the band and F0 stays free for the logic at the mouth of the
+# band's last channel.
+set east_x [expr {$core_ux - $macro_width}]
+set f1_box [place_on_track [dict get $filters 1] $east_x $core_ly R0 down up]
+set f0_box [place_on_track [dict get $filters 0] $east_x [lindex $f1_box 3] R0 down up]
+set f2_box [place_on_track [dict get $filters 2] [expr {$core_ux - $slot}] $core_ly MY up up]
+set filter_spans {}
+foreach copy {0 1 2} box [list $f0_box $f1_box $f2_box] {
+    dict set filter_spans $copy [list [lindex $box 1] [lindex $box 3]]
 }
+lappend channels [list [lindex $f2_box 2] [lindex $f2_box 1] [lindex $f1_box 0] [lindex $f2_box 3]]
+set group_lx [lindex $f2_box 0]
+set group_top [lindex $f0_box 3]
+
+set strip [expr {$band_y - $group_top}]
+if {$strip < $::env(FILTER_STRIP)} {
+    error [format "floorplan: %.2f um between band and filter group" $strip]
+}
+puts [format "floorplan: filter group %.2f um wide, %.2f um below the band" [expr {$core_ux - $group_lx}] $strip]
 
 # CHANNEL BLOCKAGES
 # The channels hold the read muxes and the hold buffers of the macro
@@ -231,7 +240,6 @@ proc edge_span {edge from to} {
     format "%s:%.2f-%.2f" $edge $from $to
 }
 
-set die_width [expr {$core_ux + $margin_x}]
 set band_bottom [expr {$band_y - $::env(MACRO_HALO_Y)}]
 
 # Scan ports sit in index order along the west edge below the band, since
@@ -246,18 +254,22 @@ for {set index 0} {$index < $scan_count} {incr index} {
 
 # Loads enter below their own slice and stores between the slices, toward
 # the middle where the tag array sits. Responses leave above their slice.
+# The south edge under the filter group is left free, because pins there
+# would have to cross the macros.
 proc slice_point {spans port fraction} {
     lassign [dict get $spans $port] start end
     expr {$start + $fraction * ($end - $start)}
 }
+set south_end [expr {$group_lx - $::env(MACRO_HALO_X)}]
 set last_port [expr {[dict size $slice_spans] - 1}]
 set_io_pin_constraint -pin_names [ports_like {sfc_ready}] \
     -region [edge_span bottom $core_lx [slice_point $slice_spans 0 0.1]]
 for {set port 0} {$port <= $last_port} {incr port} {
     set from [expr {$port == 0 ? 0.1 : ($port == $last_port ? 0.3 : 0.35)}]
     set to [expr {$port == 0 ? 0.7 : ($port == $last_port ? 0.9 : 0.65)}]
+    set to_x [expr {min([slice_point $slice_spans $port $to], $south_end)}]
     set_io_pin_constraint -pin_names [ports_like "ld${port}_*"] \
-        -region [edge_span bottom [slice_point $slice_spans $port $from] [slice_point $slice_spans $port $to]]
+        -region [edge_span bottom [slice_point $slice_spans $port $from] $to_x]
     set_io_pin_constraint -pin_names [ports_like "rsp${port}_*"] \
         -region [edge_span top [slice_point $slice_spans $port 0.05] [slice_point $slice_spans $port 0.95]]
 }
@@ -266,14 +278,19 @@ set_io_pin_constraint -pin_names [ports_like {st0_*}] \
 set_io_pin_constraint -pin_names [ports_like {st1_*}] \
     -region [edge_span bottom [slice_point $slice_spans 1 0.65] [slice_point $slice_spans $last_port 0.3]]
 
-# Retire ports enter beside the filter copy they read. Commit, L1 write,
-# squash and the flags share the edge below the column.
-dict for {copy span} $column_spans {
-    set_io_pin_constraint -pin_names [ports_like "ret${copy}_*"] \
+# Retire ports enter at the height of the filter copy they read, so ports 1
+# and 2 share the span of F1 and F2. Commit, L1 write, squash and the flags
+# take the edge above the group.
+set retire_regions {}
+dict for {copy span} $filter_spans {
+    dict lappend retire_regions $span "ret${copy}_*"
+}
+dict for {span patterns} $retire_regions {
+    set_io_pin_constraint -pin_names [ports_like $patterns] \
         -region [edge_span right [expr {[lindex $span 0] + 1}] [expr {[lindex $span 1] - 1}]]
 }
 set_io_pin_constraint -pin_names [ports_like {cmt_* sq_* rex*}] \
-    -region [edge_span right [expr {$core_ly + 1}] [expr {$column_y - 1}]]
+    -region [edge_span right [expr {$group_top + 1}] [expr {$core_uy - 1}]]
 
 # APB, clocks, resets and the scan enable on the west edge, between the
 # scan ports.

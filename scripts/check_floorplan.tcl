@@ -65,7 +65,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set stitched [expr {$placed_cells > 0}]
 note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %d cells placed" \
     $utilization $cell_area $macro_area $core_area $placed_cells]
-if {!$stitched && abs($utilization - $::env(CORE_UTILIZATION)) > 2.0} {
+if {!$stitched && abs($utilization - $::env(CORE_UTILIZATION)) > 0.5} {
     miss [format "floorplan utilization %.1f%%, target %s%%" $utilization $::env(CORE_UTILIZATION)]
 }
 
@@ -73,10 +73,12 @@ if {!$stitched && abs($utilization - $::env(CORE_UTILIZATION)) > 2.0} {
 set grid [$tech getManufacturingGrid]
 set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+set macros {}
 set band {}
-set column {}
+set filters {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
     set box [$inst getBBox]
     set name [plain_name $inst]
     if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
@@ -89,62 +91,114 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         miss "$name outside the core"
     }
-    if {[string match *u_commit_filter* $name]} {
-        lappend column [list [$box yMin] $inst]
+    if {[regexp {u_commit_filter.*\[([0-9]+)\]} $name -> copy]} {
+        dict set filters $copy $inst
     } else {
         lappend band [list [$box xMin] $inst]
     }
 }
+for {set index 0} {$index < [llength $macros]} {incr index} {
+    set first [lindex $macros $index]
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {$index + 1}] end] {
+        set b [$second getBBox]
+        if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+            miss "[plain_name $first] overlaps [plain_name $second]"
+        }
+    }
+}
 
-# The band runs along the top of the core in pairs: the west macro of each
-# pair mirrored, both pin edges facing a shared channel, pairs back to back.
+# The band fills the top of the core in pairs: the west macro of each pair
+# mirrored, both pin edges facing a shared channel, pairs back to back from
+# the west edge to the east edge. Every channel gets an equal share of the
+# width that the macros leave, within two M5 tracks of snapping.
 set band [lmap entry [lsort -integer -index 0 $band] { lindex $entry 1 }]
 set pitch [expr {round(0.1 * $dbu)}]
+set pair_count [expr {([llength $band] + 1) / 2}]
+set macro_width [um [[[lindex $band 0] getMaster] getWidth]]
+set channel_target [expr {([um [$core dx]] - 2 * $pair_count * $macro_width) / $pair_count}]
 set previous_east ""
+set channels {}
 foreach {west east} $band {
     foreach inst [list $west $east] {
-        if {[$core yMax] - [[$inst getBBox] yMax] > $pitch} {
+        if {$inst ne "" && [$core yMax] - [[$inst getBBox] yMax] > $pitch} {
             miss "[plain_name $inst] top edge [format %.3f [um [expr {[$core yMax] - [[$inst getBBox] yMax]}]]] um below the core"
         }
     }
     if {[$west getOrient] ne "MY"} {
         miss "[plain_name $west] is [$west getOrient], the west macro of a pair must be MY"
     }
-    if {$east eq ""} continue
-    if {[$east getOrient] ne "R0"} {
-        miss "[plain_name $east] is [$east getOrient], the east macro of a pair must be R0"
-    }
-    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    if {abs($channel - $::env(MACRO_CHANNEL)) > 0.5} {
-        miss [format "channel of %.2f um after %s" $channel [plain_name $west]]
+    if {$previous_east eq "" && [[$west getBBox] xMin] - [$core xMin] > $pitch} {
+        miss "[plain_name $west] is not on the west edge"
     }
     if {$previous_east ne "" && [[$west getBBox] xMin] - [[$previous_east getBBox] xMax] > $pitch} {
         miss "[plain_name $west] does not meet the pair before it"
     }
+    if {$east eq ""} {
+        set previous_east $west
+        continue
+    }
+    if {[$east getOrient] ne "R0"} {
+        miss "[plain_name $east] is [$east getOrient], the east macro of a pair must be R0"
+    }
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {abs($channel - $channel_target) > 0.1} {
+        miss [format "channel of %.2f um after %s, target %.2f um" $channel [plain_name $west] $channel_target]
+    }
+    lappend channels $channel
     set previous_east $east
 }
-note "band: [llength $band] macros in [expr {([llength $band] + 1) / 2}] pairs"
-
-# The filter copies stand in a column on the east edge, pins west.
-set band_end [[$previous_east getBBox] xMax]
-foreach entry [lsort -integer -index 0 $column] {
-    set inst [lindex $entry 1]
-    if {[$inst getOrient] ne "R0"} {
-        miss "[plain_name $inst] is [$inst getOrient], the filter column faces west (R0)"
-    }
-    if {[$core xMax] - [[$inst getBBox] xMax] > $pitch} {
-        miss "[plain_name $inst] is not on the east edge"
-    }
-    if {[[$inst getBBox] xMin] <= $band_end} {
-        miss "[plain_name $inst] is not east of the band"
-    }
+if {[$core xMax] - [[$previous_east getBBox] xMax] > $pitch} {
+    miss "the band ends [format %.2f [um [expr {[$core xMax] - [[$previous_east getBBox] xMax]}]]] um short of the east edge"
 }
-note "filter column: [llength $column] macros"
+set band_bottom [[[lindex $band 0] getBBox] yMin]
+note [format "band: %d macros in %d pairs, channels of %.2f to %.2f um" [llength $band] $pair_count \
+    [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+
+# The filter group stands in the south-east corner below the band: F0 over
+# F1 flush with the east edge, both R0 with pins west, and F2 mirrored
+# beside F1, its pin edge facing F1 across a channel as wide as the band's.
+if {[lsort -integer [dict keys $filters]] ne {0 1 2}} {
+    miss "filter copies [dict keys $filters], three wanted"
+} else {
+    lassign [lmap copy {0 1 2} { [dict get $filters $copy] getBBox }] f0 f1 f2
+    foreach copy {0 1} {
+        set inst [dict get $filters $copy]
+        if {[$inst getOrient] ne "R0"} {
+            miss "[plain_name $inst] is [$inst getOrient], F$copy faces west (R0)"
+        }
+        if {[$core xMax] - [[$inst getBBox] xMax] > $pitch} {
+            miss "[plain_name $inst] is not on the east edge"
+        }
+    }
+    if {[$f1 yMin] - [$core yMin] > $pitch} {
+        miss "F1 is not on the south edge"
+    }
+    if {[$f0 yMin] < [$f1 yMax] || [$f0 yMin] - [$f1 yMax] > $pitch} {
+        miss "F0 does not stand on F1"
+    }
+    set inst [dict get $filters 2]
+    if {[$inst getOrient] ne "MY"} {
+        miss "[plain_name $inst] is [$inst getOrient], F2 faces east (MY)"
+    }
+    if {abs([$f2 yMin] - [$f1 yMin]) > $pitch} {
+        miss "F2 is not beside F1"
+    }
+    set channel [um [expr {[$f1 xMin] - [$f2 xMax]}]]
+    if {abs($channel - $channel_target) > 0.1} {
+        miss [format "filter channel of %.2f um, target %.2f um" $channel $channel_target]
+    }
+    set strip [um [expr {$band_bottom - [$f0 yMax]}]]
+    if {$strip < $::env(FILTER_STRIP)} {
+        miss [format "%.2f um between band and filter group, at least %s wanted" $strip $::env(FILTER_STRIP)]
+    }
+    note [format "filter group: channel of %.2f um, %.2f um below the band" $channel $strip]
+}
 
 # KEEP-OUTS
 # No cell may lie in a macro's halo. Taps and endcaps sit at the row ends
 # beside it, so they count too.
-set keepouts [lmap inst [concat $band [lmap entry $column { lindex $entry 1 }]] {
+set keepouts [lmap inst $macros {
     set box [$inst getBBox]
     list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
         [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
