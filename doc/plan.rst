@@ -375,53 +375,63 @@ Floorplan
 Size
 ~~~~
 
-The planning estimate is about 11,000 scan flops and 60,000 other cells,
-about 71,000 synthesized cells. With 15% growth for clock tree and repair this
-is about 82,000 cells, and with taps and the 21 macros the placed count is
-about 85,000 instances. The first synthesis recomputes these figures and the
-core is frozen with the RTL.
+The planning estimate was about 71,000 cells and 15,726 um² with macros,
+which gave a core of 218 x 109 um. The first synthesis came out at about half
+the cell area, and the core is sized from it. Flops are counted at the area of
+their scan twin, because the swap runs on the floorplan.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item (planning estimate)
+   * - Item (first synthesis)
      - Area
-   * - Scan flops, 11,000
-     - 4,000 um²
-   * - Other cells, 60,000
-     - 5,400 um²
-   * - Standard cells with 15% growth, (4,000 + 5,400) x 1.15
-     - 10,810 um²
+   * - Standard cells, 37,122 (10,342 flops at scan-flop area)
+     - 7,103 um²
    * - Macros, 21 x 8.36 x 28 um
      - 4,916 um²
    * - Total
-     - 15,726 um²
-   * - Core at 66% utilization, 15,726 / 0.66
-     - 23,827 um²
-   * - Core at 2:1, sqrt(2 x 23,827) by half that
-     - 218 x 109 um
+     - 12,019 um²
+   * - Core at 66% utilization, 12,019 / 0.66
+     - 18,211 um²
+   * - Core at 2:1, sqrt(18,211 / 2) = 95.4 um high
+     - 353 rows of 270 nm
 
-The core is about 404 rows of 270 nm high.
+Ten sites of 54 nm span two rows, so a whole number of rows keeps the ratio
+exact. We take the row count nearest the target, which gives a core of
+190.62 x 95.31 um (18,168 um², 66.2%). The die adds four rows north and south
+and twice that east and west, 194.94 x 97.47 um. The floorplan script derives
+all of this from the netlist, and the floorplan check holds the result to
+66% within half a point and to 2:1 within 1%.
+
+After placement and repair, 41,668 cells (7,520 um²) give 68.4%. With taps,
+endcaps and macros the placed layout holds 45,155 instances.
 
 Placement
 ~~~~~~~~~
 
-- **North band.** The 18 load-port macros sit along the north edge in nine
-  pairs. The west macro of each pair is mirrored so that both pin edges face
-  a shared 5 um channel, and pairs abut back to back, giving
-  9 x (8.36 + 5 + 8.36) = 195.5 um. Slice K (west, middle, east) holds port
-  K's macros in the order D0 D2, T02 T13, D1 D3, so that each data channel
-  carries the write bus of one store port. Each channel takes the hold
-  buffers of its macros' inputs, the byte mux and the tag compares. Port K's
-  response pins are on the north edge above its slice, and their wires
-  cross the macros on M5 to M7 (the macros block M1 to M4 only).
-- **East column.** F0..F2 are stacked down the east edge from the top (84 um),
-  copy 0 beside the retire pins of port 0, with their pins facing west into
-  the filter logic. At least 10 um are kept between the band's end and the
-  column, which with the band fixes a least core width of about 215 um. The
-  commit, done, retire and flag pins use the whole east edge, and their
-  wires cross the column on M5 to M7.
+- **North band.** The 18 load-port macros fill the top 28 um of the core in
+  nine pairs, one to each slot of 190.62 / 9 = 21.18 um. The west macro of
+  each pair is mirrored and sits at the west end of its slot, the east macro
+  at the east end, so both pin edges face a shared channel of
+  21.18 - 2 x 8.36 = 4.46 um (4.39 to 4.44 um after the pins are snapped to
+  the M4 and M5 tracks). Pairs meet back to back, and the band runs from the
+  west edge of the core to its east edge. Slice K (west, middle, east) holds
+  port K's macros in the order D0 D2, T02 T13, D1 D3, so that each data
+  channel carries the write bus of one store port. Each channel takes the
+  hold buffers of its macros' inputs, the byte mux and the tag compares, and
+  a density cap of 50% keeps other logic out of it during global placement.
+  Port K's response pins are on the north edge above its slice, and their
+  wires cross the macros on M5 to M7 (the macros block M1 to M4 only).
+- **Filter group.** F0..F2 fill the south-east corner under the band's last
+  slot. F0 stands on F1 against the east edge, both with their pins facing
+  west. F2 is mirrored beside F1 and faces it across a 4.44 um channel, which
+  gets the same density cap as the band channels. The group is one slot wide
+  and 56 um high, and leaves an 11.2 um strip below the band (at least
+  10 um is required). The filter logic sits in the pocket above F2, where it
+  reaches F0's pins and the mouth of the F1 and F2 channel. The strip keeps
+  room for the logic at the mouth of the band's last channel, directly
+  above.
 - **South middle.** The partial-tag array and its read muxes. Each load
   port's L0 and L1 logic sits on the side of the array toward its slice,
   with its request pins below.
@@ -452,27 +462,35 @@ edge has room to spare.
    * - South
      - Loads 3 x 59, stores 2 x 126, ``sfc_ready``
      - 430
-     - 4,541
-     - 9.5%
-     - 83 of 218 um
+     - 3,971
+     - 10.8%
+     - 83 of 168 um
    * - North
      - Responses 3 x 85
      - 255
-     - 4,541
-     - 5.6%
-     - 16 um per 65 um slice
+     - 3,971
+     - 6.4%
+     - 16 um per 63.5 um slice
    * - East
      - Commit 54, done 11, retire 3 x 64, squash 11, flags 3 x 2
      - 274
-     - 2,270
-     - 12.1%
-     - 53 of 109 um
+     - 1,985
+     - 13.8%
+     - 53 of 95 um
    * - West
      - APB 81, scan 65, clocks and resets 4
      - 150
-     - 2,270
-     - 6.6%
-     - 29 of 109 um
+     - 1,985
+     - 7.6%
+     - 29 of 95 um
+
+- The south edge under the filter group has no pins, because their wires
+  would have to cross the macros. The load pins of port 2 therefore end at
+  F2's halo, and 168 um of the edge remain.
+- Retire pins enter at the height of the copy they read, ``ret0`` beside F0
+  and ``ret1`` and ``ret2`` beside F1 and F2. Commit, done, squash and flag
+  pins may use the edge above the group. The pin placer puts them in the
+  strip below the band, at the two-track minimum spacing.
 
 Layers
 ~~~~~~
