@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per run of the layout flow that decided something. Slack is at the
+SS corner in ps, hold at FF in ps with ideal clocks until the clock tree is
+built, overflow in global-route tracks, area in um2 of placed cells and
+macros. Each run's record has the paths and reports behind its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 8 8 8 10 8 12 8
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Util.
+   * - :doc:`r01_place_52pct`
+     - a91d6f0
+     - placement
+     - -2.9
+     - -2.9
+     - -9.8
+     - 171
+     - n/a
+     - 12,620
+     - 52.0%
+   * - :doc:`r02_place_66pct`
+     - 3b8ed38
+     - placement
+     - +10.3
+     - 0.0
+     - -9.9
+     - 1,196
+     - n/a
+     - 12,536
+     - 66.2%
+
+Overflow figures come from a global route run outside the flow on the
+placed database, with a 0.25 layer adjustment, so they are an estimate of
+what the routing stage will see.
