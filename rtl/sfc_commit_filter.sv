@@ -42,11 +42,11 @@ module sfc_commit_filter (
   logic [15:0]      commit_entry;      // E
   logic [15:0]      pointer_after;     // R after the commit of this cycle
   logic [15:0]      pointer_next;
-  logic [63:0]      commit_mask;
+  logic [3:0][15:0] commit_mask;
 
   logic [2:0]       retire;
   logic [2:0][7:0]  retire_hash;
-  logic [2:0][63:0] row;
+  logic [2:0][3:0][15:0] row;
 
   // R2 CHECK STAGE
   logic [2:0]       check_valid;
@@ -111,9 +111,13 @@ module sfc_commit_filter (
   assign commit_entry  = {wrap_count(commit_pin_seq, pointer), commit_pin_seq};
   assign pointer_after = commit ? commit_entry + 16'd1 : pointer;
 
+  // Build the mask from constant slots. Yosys reads a part-select target at
+  // a computed offset as a shift by a negative amount, and a simulation of
+  // its output then gives an empty mask for slots 1 to 3.
   always_comb begin
-    commit_mask = '0;
-    commit_mask[16*commit_hash[1:0] +: 16] = 16'hffff;
+    for (int slot = 0; slot < 4; slot++) begin
+      commit_mask[slot] = {16{commit_hash[1:0] == 2'(slot)}};
+    end
   end
 
   // COMMIT POINTER
@@ -210,7 +214,7 @@ module sfc_commit_filter (
       logic        entry_hit;
       logic        bypass_low;
       logic        bypass_high;
-      entry = row[port][16*check_slot[port] +: 16];
+      entry = row[port][check_slot[port]];
 
       entry_hit = check_entry_valid[port] && check_span[port]
                && after_source(entry, check_source[port], check_source_wrap[port], check_source_wrap_next[port]);
