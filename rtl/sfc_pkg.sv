@@ -16,7 +16,6 @@ package sfc_pkg;
   localparam int STORE_PORTS = 2;
 
   // COMMIT FILTER
-  localparam int HASH_BITS   = 8;
   localparam int EXT_BITS    = 16;       // sequence number under six wrap bits
 
   // RESPONSE STATUS
