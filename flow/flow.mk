@@ -60,9 +60,9 @@ PLACE_ENV = \
 	PLACE_DENSITY=0.72 \
 	PLACE_SEED=1
 
-# The placed netlist and layout are the newest the flow has made.
-LAST_NETLIST := $(LAYOUT_DIR)/3_place.v
-LAST_LAYOUT  := $(LAYOUT_DIR)/3_place.def
+# The final netlist and layout are the newest the flow makes.
+LAST_NETLIST := $(LAYOUT_DIR)/final.v
+LAST_LAYOUT  := $(LAYOUT_DIR)/final.def
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BUILD)/kit/kit.tcl $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan.tcl)
@@ -117,3 +117,137 @@ check-floorplan: $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/3_place.def
 	exit $$status
 
 .PHONY: floorplan place picture check-floorplan
+
+# SETTINGS AFTER PLACEMENT
+# The delay cells (HB*xp67) are barred like every other *xp* cell and
+# freed for hold repair alone.
+DONT_USE_CELLS := *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL*
+HOLD_CELLS     := HB*xp67_ASAP7_75t_*
+ROUTE_THREADS  ?= $(THREADS)
+
+REPAIR_ENV = \
+	SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SFC_SCAN_EN_FREE=1 \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	HOLD_CELLS="$(HOLD_CELLS)" \
+	MACRO_CLOCK_PINS="rclk wclk" \
+	CLOCK_WIRE_LAYER=M5 \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=5
+
+# CLOCK TREE SETTINGS
+CTS_ENV = \
+	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
+	CTS_MAX_SKEW=30 \
+	CTS_NDR=root_only \
+	MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
+	MACRO_FEED_BUFFER=BUFx6f_ASAP7_75t_L \
+	MACRO_STAGE_MIN=20 \
+	MACRO_STAGE_MAX=120 \
+	MACRO_TAP_TRIES=16 \
+	MACRO_TAP_SLEW=45
+
+# ROUTING SETTINGS
+# M6 keeps its full capacity at global routing: the supply via stacks
+# already take a third of its tracks, and any adjustment there leaves
+# overflow at the mouths of the band's channels.
+ROUTE_ENV = \
+	THREADS=$(ROUTE_THREADS) \
+	ROUTE_ADJUSTMENTS="M2-M5 0.2 M6 0 M7 0.2"
+
+# ECO SETTINGS
+# ECO_SPEF may name another extraction, such as sign-off's.
+ECO_ENV = \
+	THREADS=$(ROUTE_THREADS) \
+	ECO_SETUP_MARGIN=0 \
+	ECO_HOLD_MARGIN=0 \
+	ECO_SPEF=$(ECO_SPEF)
+
+# GDS SETTINGS
+# The register files have no layout in the kit and stay empty cells, which
+# sign-off reads as black boxes.
+GDS_ALLOW_EMPTY := ^fakeregfile_64x64$$
+MERGE_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+kit_value        = $(shell sed -n 's/^$(1) := //p' $(BUILD)/kit/kit.mk)
+
+CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,cts.tcl report.tcl)
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,route.tcl report.tcl)
+ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,eco.tcl report.tcl) $(ECO_SPEF)
+FINISH_INPUTS = $(LAYOUT_DIR)/6_eco.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,finish.tcl report.tcl)
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/6_eco.odb
+finish: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+.DEFAULT_GOAL := gds
+
+# CLOCK TREE
+$(STAMPS)/cts.sum: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(STAMPS)/cts.sum
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) $(REPAIR_ENV) $(CTS_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/4_cts.time \
+	    $(LAYOUT) $(FLOW_DIR)/cts.tcl > $(LAYOUT_LOGS)/4_cts.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/4_cts.log; exit 1)
+	@grep -h "^cts: " $(LAYOUT_LOGS)/4_cts.log | grep -v " fed from "
+	@cat $(LAYOUT_LOGS)/4_cts.time
+
+# ROUTING
+$(STAMPS)/route.sum: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.spef &: $(STAMPS)/route.sum
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) $(REPAIR_ENV) $(ROUTE_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/5_route.time \
+	    $(LAYOUT) $(FLOW_DIR)/route.tcl > $(LAYOUT_LOGS)/5_route.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/5_route.log; exit 1)
+	@grep -h -A10 "Final congestion report" $(LAYOUT_LOGS)/5_route.log | tail -9
+	@grep -h "^route: \|^global_route\|^Total wire length = " $(LAYOUT_LOGS)/5_route.log
+	@cat $(LAYOUT_LOGS)/5_route.time
+
+# ECO
+# Repairs only what still fails on the extracted routes. With nothing to
+# repair the routed database goes on as it is.
+$(STAMPS)/eco.sum: $(LAYOUT_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(LAYOUT_DIR)/6_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) $(REPAIR_ENV) $(ECO_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/6_eco.time \
+	    $(LAYOUT) $(FLOW_DIR)/eco.tcl > $(LAYOUT_LOGS)/6_eco.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/6_eco.log; exit 1)
+	@grep -h "^eco" $(LAYOUT_LOGS)/6_eco.log
+	@cat $(LAYOUT_LOGS)/6_eco.time
+
+# FILL AND FINAL FILES
+$(STAMPS)/finish.sum: $(LAYOUT_DIR)/6_eco.odb FORCE
+	$(call content_stamp,$(FINISH_INPUTS))
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STAMPS)/finish.sum
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) $(REPAIR_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/6_final.time \
+	    $(LAYOUT) $(FLOW_DIR)/finish.tcl > $(LAYOUT_LOGS)/6_final.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/6_final.log; exit 1)
+	@grep -h "^finish: \|^Total wire length = \|^Design area" $(LAYOUT_LOGS)/6_final.log
+	@cat $(LAYOUT_LOGS)/6_final.time
+
+# GDS
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py $(BUILD)/kit/kit.mk
+	$(STAGE_TIME) $(LAYOUT_LOGS)/final_gds.time \
+	    $(MERGE_PYTHON) scripts/merge_gds.py --def $< --tech $(call kit_value,KIT_LYT) \
+	    --lef $(call kit_value,KIT_TECH_LEF) $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) \
+	    --gds $(call kit_value,KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.part \
+	    > $(LAYOUT_LOGS)/final_gds.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/final_gds.log; exit 1)
+	@mv $@.part $@
+	@grep -h "^merge_gds" $(LAYOUT_LOGS)/final_gds.log
+	@cat $(LAYOUT_LOGS)/final_gds.time
+
+.PHONY: cts route eco finish gds
