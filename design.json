@@ -3,7 +3,6 @@
   "files": [
     "rtl/sfc_pkg.sv",
     "rtl/sfc_sync.sv",
-    "rtl/sfc_reset_sync.sv",
     "rtl/sfc_clock_gate.sv",
     "rtl/sfc_sram_2p64x64.sv",
     "rtl/sfc_tag_array.sv",

@@ -60,7 +60,7 @@ running.
 - ``rst_core_n`` must come with a flush of every load and store in flight in
   the core, and the core restarts its store numbering at 0. The block clears
   its table, pointers, filter and registers.
-- ``sfc_ready`` falls two cycles after the reset pin is sampled low and
+- ``sfc_ready`` falls three cycles after the reset pin is sampled low and
   rises three cycles after it is sampled high. The core presents requests
   only while it is high.
 - ``rst_apb_n`` alone resets the APB bridge. The core domain keeps running

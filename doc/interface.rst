@@ -546,10 +546,10 @@ act one cycle later.
    * - Pin sampled in cycle t
      - Effect
    * - ``rst_core_n`` low
-     - Core state is cleared at the edge that ends t+2 and held while the
-       reset lasts. ``sfc_ready`` is low from t+2. Requests presented in
-       t+1 are accepted and then lost. Responses and flags due in t+1 and
-       t+2 appear, those due in t+3 or later never appear.
+     - ``sfc_ready`` is low from t+3. Core state is cleared at the edge
+       that ends t+3 and held while the reset lasts. Requests presented in
+       t+1 and t+2 are accepted and then lost. Responses and flags due up to
+       t+3 appear, those due in t+4 or later never appear.
    * - ``rst_core_n`` high again
      - ``sfc_ready`` is high from t+3, and requests presented in t+3 are
        served.

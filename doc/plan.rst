@@ -352,10 +352,12 @@ no resynchronization to the memory controller.
   ``scan_en`` as its test enable.
 - ``rst_core_n`` and ``rst_apb_n`` are asynchronous, active low, synchronized
   by two flops into their own domain and used synchronously, because the
-  kit's scan flops have no reset pin. ``sfc_ready`` is registered from both
-  stages of the core reset synchronizer, so it falls in the first cycle in
-  which the internal reset acts and rises in the cycle after the reset ends.
-  One more flop marks each captured request as accepted.
+  kit's scan flops have no reset pin. ``sfc_ready`` is registered from the
+  last stage of the core reset synchronizer and is itself the internal core
+  reset. The reset then acts in the cycles in which ``sfc_ready`` is low,
+  and the first stage feeds only the second. With the pin sampled in cycle t,
+  ``sfc_ready`` falls or rises in t+3. One more flop marks each captured
+  request as accepted.
 - The APB bridge and the core-domain registers talk through a four-phase
   request and acknowledge handshake. Only the request and the acknowledge
   pass through synchronizers. Each side loads its held data (address, write

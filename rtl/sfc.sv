@@ -102,23 +102,25 @@ module sfc
 );
 
   // CORE RESET AND READY
-  // The ready flop takes both synchronizer stages, so sfc_ready falls in the
-  // first cycle in which the synchronized reset acts.
+  // The core reset is taken from the ready flop rather than from the
+  // synchronizer, so that it acts in the cycles in which sfc_ready is low and
+  // each synchronizer stage feeds only the next flop.
+  logic core_reset_n;
   logic rst_n;
-  logic reset_released;
   logic accept;
 
-  sfc_reset_sync u_core_reset_sync (
-    .clk        (clk_core),
-    .reset_n_in (rst_core_n),
-    .reset_n    (rst_n),
-    .released   (reset_released)
+  sfc_sync u_core_reset_sync (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (core_reset_n)
   );
 
   always_ff @(posedge clk_core) begin
-    sfc_ready <= reset_released;
+    sfc_ready <= core_reset_n;
     accept    <= sfc_ready;
   end
+
+  assign rst_n = sfc_ready;
 
   // APB RESET
   logic apb_rst_n;
