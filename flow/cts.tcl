@@ -23,6 +23,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
+# PORT BUFFERS
+# Sign-off wants a buffer or inverter between every port and the logic.
+# The scan stitch and the reset synchronizers leave some ports on a flop
+# pin, so each of those gets a buffer of its own here, and repairs keep it.
+proc is_repeater {master} {
+    regexp {^(BUF|HB|INV|CKINV)} $master
+}
+
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || [$port getName] in $clock_ports} continue
+    set bare 0
+    foreach pin [$net getITerms] {
+        set master [[[$pin getInst] getMaster] getName]
+        if {([$port getIoType] eq "INPUT" || [$pin isOutputSignal]) && ![is_repeater $master]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    if {[$port getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+            -buffer_name portbuf -net_name portnet
+    } else {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$port getName]] \
+            -buffer_name portbuf -net_name portnet
+    }
+    incr port_buffers
+}
+set_opt_config -keep_port_buffers 1
+puts "cts: $port_buffers ports buffered"
+
 # MACRO CLOCK PINS
 # The register files come off the clock before the tree is built, or the
 # builder gives them a tree of their own that clocks them well ahead of
@@ -174,6 +207,36 @@ dict for {root pins} $macro_clocks {
         incr hung
     }
 }
+
+# CLOCK BALANCE
+# In shift both clocks come from the tester in one phase, so paths from the
+# APB registers into the core domain and to the scan outputs have a hold
+# check there. The APB tree is far shorter than the core tree, so a chain
+# of buffers at its root delays it until its registers arrive with the
+# core registers at SS.
+proc clock_mean {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    mean [lmap pin $pins { late_arrival $pin }]
+}
+
+lassign $::env(CLOCK_BALANCE) delayed reference
+set root [[$block findBTerm [get_full_name [get_property [get_clocks $delayed] sources]]] getNet]
+set target [clock_mean $reference]
+set chain 0
+while {[set gap [expr {$target - [clock_mean $delayed]}]] > $::env(CLOCK_BALANCE_STEP) / 2.0 && $chain < 40} {
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$root getName] \
+        -buffer_name clkbuf_delay -net_name clknet_delay]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr chain
+}
+puts [format "cts: %s delayed by %d buffers, %+.1f ps from %s at SS" $delayed $chain [expr {-$gap}] $reference]
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree_figures cts_tree

@@ -136,7 +136,13 @@ REPAIR_ENV = \
 	HOLD_MARGIN=5
 
 # CLOCK TREE SETTINGS
+# In shift both clocks come from the tester in one phase, so the APB tree is
+# delayed to the core tree's insertion (CLOCK_BALANCE: delayed, reference).
 CTS_ENV = \
+	PORT_BUFFER=BUFx2_ASAP7_75t_R \
+	CLOCK_BALANCE="clk_apb clk_core" \
+	CLOCK_BALANCE_STEP=15 \
+	CLOCK_DELAY_BUFFER=BUFx2_ASAP7_75t_L \
 	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
 	CTS_MAX_SKEW=30 \
