@@ -42,7 +42,7 @@ sim-all: $(SIM_DIR)/bench.f
 	    log=$(SIM_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
 	    start=$$(date +%s.%N); \
 	    $(SIM_TOOL) sim -f $< --top sfc_tb $(SIM_OPTIONS) $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
-	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    if test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	    printf '%-26s %-4s %6.1f s\n' "$$run" $$verdict $$seconds; \
 	done < $(SIM_DIR)/runs.txt; \
