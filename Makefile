@@ -8,6 +8,7 @@ STAMPS := $(BUILD)/stamps
 LOGS   := $(DESIGN)/logs
 
 include tools/tools.mk
+include tools/sim.mk
 
 # DESIGN DESCRIPTION
 design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
