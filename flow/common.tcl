@@ -1,3 +1,27 @@
+# MODES
+# The functional mode is timed at SS, TT and FF. Once the clock tree
+# stands, the shift mode gets scenes of its own: shift times both clocks in
+# one phase, so its hold paths between the two domains appear in no
+# functional check. Parasitics must be in place before the SDCs are read,
+# because their port budgets count from the registers' mean arrival.
+proc add_shift_scenes {} {
+    set_mode shift
+    foreach corner {SS TT FF} {
+        define_scene shift_$corner -mode shift -liberty [concat [set ::KIT_LIB_$corner] $::KIT_MACRO_LIB]
+    }
+    set_mode func
+}
+
+proc read_modes {} {
+    set_mode func
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 # CLOCK SINKS
 # Registers, clock gates and macro clock pins, as {kind pin} pairs.
 proc clock_sinks {} {
@@ -86,10 +110,22 @@ proc worst_slew {pins corner} {
 }
 
 # SLACK FIGURES
+proc worst_hold {} {
+    tcl::mathfunc::min {*}[lmap scene [get_scenes] { worst_slack -min -scene $scene }]
+}
+
 proc report_slack_figures {stage} {
-    puts [format "%s: setup SS worst %.1f ps, total %.1f ps; hold SS worst %.1f ps, FF worst %.1f ps, total FF %.1f ps" \
+    if {[catch {get_scenes -modes shift} shift]} {
+        set shift {}
+    }
+    set line [format "%s: setup SS worst %.1f ps, total %.1f ps; hold SS worst %.1f ps, FF worst %.1f ps, total FF %.1f ps" \
         $stage \
         [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
         [worst_slack -min -corner SS] [worst_slack -min -corner FF] \
         [total_negative_slack -min -corner FF]]
+    if {[llength $shift]} {
+        append line [format "; shift hold worst %.1f ps" \
+            [tcl::mathfunc::min {*}[lmap scene $shift { worst_slack -min -scene $scene }]]]
+    }
+    puts $line
 }

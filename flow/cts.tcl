@@ -1,10 +1,10 @@
 source $::env(KIT_TCL)
-source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(THREADS)
 
 # CORNERS
-# Setup is repaired at SS and hold at SS and FF. TT is loaded only for the
-# clock slew limit, which holds at the typical corner.
+# Setup is repaired at SS and hold at SS and FF. TT is loaded for the clock
+# slew limit, which holds at the typical corner.
 define_corners SS TT FF
 foreach corner {SS TT FF} {
     foreach lib [set KIT_LIB_$corner] {
@@ -12,6 +12,7 @@ foreach corner {SS TT FF} {
     }
     read_liberty -corner $corner $KIT_MACRO_LIB
 }
+set_mode func
 
 # DESIGN
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -75,6 +76,7 @@ clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) \
     -apply_ndr $::env(CTS_NDR)
 report_cts
 estimate_parasitics -placement
@@ -241,13 +243,13 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree_figures cts_tree
 
-# PORT BUDGETS
+# PORT BUDGETS AND SHIFT MODE
 # The SDC is read again now that the tree stands, so that port delays
-# count from the mean arrival at the registers.
+# count from the mean arrival at the registers, and the shift mode joins.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+add_shift_scenes
 estimate_parasitics -placement
+read_modes
 
 # TIMING REPAIR
 # The delay cells (HB*xp67) are freed for hold repair only. A weak delay

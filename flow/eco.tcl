@@ -1,5 +1,5 @@
 source $::env(KIT_TCL)
-source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(THREADS)
 
 # CORNERS
@@ -10,12 +10,10 @@ foreach corner {SS TT FF} {
     }
     read_liberty -corner $corner $KIT_MACRO_LIB
 }
+set_mode func
 
 # DESIGN
 read_db $::env(RESULTS_DIR)/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $KIT_SETRC
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -29,14 +27,15 @@ set spef $::env(RESULTS_DIR)/5_route.spef
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set spef $::env(ECO_SPEF)
 }
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $spef
-}
+set ::clock_tree_built 1
+add_shift_scenes
+read_spef $spef
+read_modes
 report_slack_figures eco_start
 
 # MISSES
 set setup_miss [expr {[worst_slack -max -corner SS] < $::env(ECO_SETUP_MARGIN)}]
-set hold_miss [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF]) < $::env(ECO_HOLD_MARGIN)}]
+set hold_miss [expr {[worst_hold] < $::env(ECO_HOLD_MARGIN)}]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_miss [regexp {VIOLATED} $limits]
 if {!$setup_miss && !$hold_miss && !$limit_miss} {
@@ -71,7 +70,7 @@ if {$setup_miss} {
 }
 if {$hold_miss} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
     set_dont_use $::env(HOLD_CELLS)
 }
 repair_design
@@ -137,8 +136,6 @@ write_db $::env(RESULTS_DIR)/6_eco.odb
 # REPORTS
 extract_parasitics -ext_model_file $KIT_RCX_RULES
 write_spef $::env(RESULTS_DIR)/6_eco.spef
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
-}
+read_spef $::env(RESULTS_DIR)/6_eco.spef
 report_slack_figures eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,5 +1,5 @@
 source $::env(KIT_TCL)
-source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(THREADS)
 
 # CORNERS
@@ -10,12 +10,10 @@ foreach corner {SS TT FF} {
     }
     read_liberty -corner $corner $KIT_MACRO_LIB
 }
+set_mode func
 
 # DESIGN
 read_db $::env(RESULTS_DIR)/6_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
 # FILL
@@ -46,9 +44,10 @@ puts "finish: [check_antennas -report_file $reports/6_final_antenna.rpt] antenna
 # PARASITICS
 extract_parasitics -ext_model_file $KIT_RCX_RULES
 write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+set ::clock_tree_built 1
+add_shift_scenes
+read_spef $::env(RESULTS_DIR)/6_final.spef
+read_modes
 
 # REPORTS
 report_design_area

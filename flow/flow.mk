@@ -10,6 +10,7 @@ LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
 LAYOUT_REPORT := $(LAYOUT_DIR)/reports
 SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth.v
 FUNC_SDC      ?= constraints/$(TOP).func.sdc
+SHIFT_SDC     ?= constraints/$(TOP).shift.sdc
 
 # The tool include names the layout command. Plain OpenROAD runs the same
 # scripts.
@@ -127,6 +128,7 @@ ROUTE_THREADS  ?= $(THREADS)
 
 REPAIR_ENV = \
 	SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) \
 	SFC_SCAN_EN_FREE=1 \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	HOLD_CELLS="$(HOLD_CELLS)" \
@@ -146,6 +148,7 @@ CTS_ENV = \
 	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
 	CTS_MAX_SKEW=30 \
+	CTS_MAX_SLEW=30 \
 	CTS_NDR=root_only \
 	MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
 	MACRO_FEED_BUFFER=BUFx6f_ASAP7_75t_L \
@@ -155,19 +158,22 @@ CTS_ENV = \
 	MACRO_TAP_SLEW=45
 
 # ROUTING SETTINGS
-# M6 keeps its full capacity at global routing: the supply via stacks
-# already take a third of its tracks, and any adjustment there leaves
-# overflow at the mouths of the band's channels.
+# The horizontal layers carry the congestion, in the tag array and at the
+# mouths of the band's channels, and keep their full capacity at global
+# routing. On M6 the supply via stacks already take a third of the tracks.
+# Any adjustment of M2, M4 or M6 left a few edges over capacity.
 ROUTE_ENV = \
 	THREADS=$(ROUTE_THREADS) \
-	ROUTE_ADJUSTMENTS="M2-M5 0.2 M6 0 M7 0.2"
+	ROUTE_ADJUSTMENTS="M2 0 M3 0.2 M4 0 M5 0.2 M6 0 M7 0.2"
 
 # ECO SETTINGS
-# ECO_SPEF may name another extraction, such as sign-off's.
+# ECO_SPEF may name another extraction, such as sign-off's. The hold margin
+# covers the few ps by which a fresh session reads hold apart from the
+# route stage's.
 ECO_ENV = \
 	THREADS=$(ROUTE_THREADS) \
 	ECO_SETUP_MARGIN=0 \
-	ECO_HOLD_MARGIN=0 \
+	ECO_HOLD_MARGIN=3 \
 	ECO_SPEF=$(ECO_SPEF)
 
 # GDS SETTINGS
@@ -177,14 +183,14 @@ GDS_ALLOW_EMPTY := ^fakeregfile_64x64$$
 MERGE_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 kit_value        = $(shell sed -n 's/^$(1) := //p' $(BUILD)/kit/kit.mk)
 
-CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
-	$(addprefix $(FLOW_DIR)/,cts.tcl report.tcl)
-ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
-	$(addprefix $(FLOW_DIR)/,route.tcl report.tcl)
-ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
-	$(addprefix $(FLOW_DIR)/,eco.tcl report.tcl) $(ECO_SPEF)
-FINISH_INPUTS = $(LAYOUT_DIR)/6_eco.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
-	$(addprefix $(FLOW_DIR)/,finish.tcl report.tcl)
+CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,cts.tcl common.tcl)
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,route.tcl common.tcl)
+ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,eco.tcl common.tcl) $(ECO_SPEF)
+FINISH_INPUTS = $(LAYOUT_DIR)/6_eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
+	$(addprefix $(FLOW_DIR)/,finish.tcl common.tcl)
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb

@@ -1,5 +1,5 @@
 source $::env(KIT_TCL)
-source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(THREADS)
 
 # CORNERS
@@ -10,44 +10,67 @@ foreach corner {SS TT FF} {
     }
     read_liberty -corner $corner $KIT_MACRO_LIB
 }
+set_mode func
 
 # DESIGN
 read_db $::env(RESULTS_DIR)/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $KIT_SETRC
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+add_shift_scenes
+estimate_parasitics -placement
+read_modes
 set reports $::env(REPORTS_DIR)
 
 # GLOBAL ROUTE
-# No -allow_congestion: a route that ends with overflow stops the stage,
-# so detailed routing never starts on an overflowing design.
+# The router ends with overflow where the edges still have free tracks
+# (GRT-9010), so the congestion report is counted here, and any overflow
+# stops the stage before detailed routing.
+proc check_overflow {report} {
+    set edges 0
+    if {[file exists $report]} {
+        set input [open $report]
+        set edges [regexp -all -line {^violation type:} [read $input]]
+        close $input
+    }
+    puts "route: $edges gcell edges over capacity"
+    if {$edges} {
+        error "route: global routing overflows, see $report"
+    }
+}
+
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
+set congestion $reports/5_route_congestion.rpt
+file delete -force $congestion
+global_route -verbose -congestion_report_file $congestion
+check_overflow $congestion
 estimate_parasitics -global_routing
 report_slack_figures global_route
 
 # TIMING REPAIR
 # Global routes move the wire estimates by a few ps either way. Only what
 # now fails is repaired, in an incremental session of the global router.
+# Setup repair changes the failing paths' cells alone. Hold misses that
+# detailed routing leaves are the ECO stage's.
 set setup_miss [expr {[worst_slack -max -corner SS] < 0}]
-set hold_miss [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF]) < $::env(HOLD_MARGIN)}]
+set hold_miss [expr {[worst_hold] < $::env(HOLD_MARGIN)}]
 if {$setup_miss || $hold_miss} {
     global_route -start_incremental
     if {$setup_miss} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
     }
     unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     set_dont_use $::env(HOLD_CELLS)
     repair_design
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    check_overflow $congestion
     estimate_parasitics -global_routing
     report_slack_figures global_route_repaired
 }
@@ -71,12 +94,10 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
 # PARASITICS
-# The kit has one set of extraction rules, which serves every corner.
+# The kit has one set of extraction rules, which serves every scene.
 extract_parasitics -ext_model_file $KIT_RCX_RULES
 write_spef $::env(RESULTS_DIR)/5_route.spef
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
+read_spef $::env(RESULTS_DIR)/5_route.spef
 
 # REPORTS
 report_wire_length -summary -detailed_route
