@@ -252,9 +252,12 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STA
 	@cat $(LAYOUT_LOGS)/6_final.time
 
 # GDS
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py $(BUILD)/kit/kit.mk
+$(STAMPS)/gds.sum: $(LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/final.def scripts/merge_gds.py $(BUILD)/kit/kit.mk)
+
+$(LAYOUT_DIR)/final.gds: $(STAMPS)/gds.sum
 	$(STAGE_TIME) $(LAYOUT_LOGS)/final_gds.time \
-	    $(MERGE_PYTHON) scripts/merge_gds.py --def $< --tech $(call kit_value,KIT_LYT) \
+	    $(MERGE_PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/final.def --tech $(call kit_value,KIT_LYT) \
 	    --lef $(call kit_value,KIT_TECH_LEF) $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) \
 	    --gds $(call kit_value,KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.part \
 	    > $(LAYOUT_LOGS)/final_gds.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/final_gds.log; exit 1)
