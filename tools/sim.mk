@@ -57,4 +57,37 @@ xcheck: $(SIM_DIR)/xcheck.f
 	    tail -n 4 $(SIM_DIR)/xcheck.log; \
 	    test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/xcheck.log)" = "XCHECK PASS"
 
-.PHONY: sim sim-all xcheck
+# SCAN SHIFT CHECK
+# Both clocks run at the 10 ns shift period with scan_en high. The chain
+# lengths are traced in the netlist first, and the bench measures each chain
+# again and checks the pattern that comes out.
+SCAN_NETLIST ?= $(BUILD)/sfc/final.v
+SCAN_DIR      = $(SIM_DIR)/scan
+KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RVT_MODELS    = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
+SCAN_FILES    = $(RVT_MODELS) $(KIT_MODELS)/empty.v tb/models/fakeregfile_64x64.sv tests/scan/sfc_scan_tb.sv
+
+# The kit models its RVT cells only. The LVT cells of the netlist behave the
+# same, so their models are renamed copies made here.
+$(SCAN_DIR)/lvt.f: $(RVT_MODELS)
+	@mkdir -p $(SCAN_DIR)/cells
+	@for model in $^; do \
+	    copy=$(abspath $(SCAN_DIR))/cells/$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $$copy; \
+	    echo $$copy; \
+	done > $@
+
+scan-sim: $(SCAN_DIR)/lvt.f
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@start=$$(date +%s.%N); \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --include $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/chains.txt; trace=$$?; \
+	    tail -n 1 $(SCAN_DIR)/chains.txt; \
+	    $(SIM_TOOL) sim $(SCAN_NETLIST) -f $< $(SCAN_FILES) --top sfc_scan_tb -nospecify +incdir+$(SCAN_DIR) \
+	        --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --cache $(SCAN_DIR)/cache \
+	        > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
+	    grep -A 1 "^ERROR" $(SCAN_DIR)/scan.log | grep -v "^ *Time:\|^--" | head -n 40; \
+	    grep "chains intact\|^SCAN " $(SCAN_DIR)/scan.log; \
+	    awk "BEGIN { printf \"scan-sim: %.1f s\\n\", $$(date +%s.%N) - $$start }"; \
+	    test $$trace -eq 0 && test $$status -eq 0 && test "$$(tail -n 1 $(SCAN_DIR)/scan.log)" = "SCAN PASS"
+
+.PHONY: sim sim-all xcheck scan-sim
