@@ -57,10 +57,22 @@ set_output_delay {*}$core -max 420 [get_ports rex*]
 set_output_delay {*}$core -min 0   [get_ports rex*]
 
 # READY AND SCAN
-set_input_delay  {*}$core -max 468.75 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core -min 0      [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 468.75 [get_ports {sfc_ready scan_out*}]
-set_output_delay {*}$core -min 0      [get_ports {sfc_ready scan_out*}]
+# Chains 0 to 30 hold the core domain's flops and chain 31 the APB domain's,
+# so each chain's ports are timed against the clock of its flops.
+set core_scan_inputs  [get_ports scan_en]
+set core_scan_outputs [get_ports sfc_ready]
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 468.75 $core_scan_inputs
+set_input_delay  {*}$core -min 0      $core_scan_inputs
+set_output_delay {*}$core -max 468.75 $core_scan_outputs
+set_output_delay {*}$core -min 0      $core_scan_outputs
+set_input_delay  {*}$apb  -max 5000   [get_ports {scan_in[31]}]
+set_input_delay  {*}$apb  -min 0      [get_ports {scan_in[31]}]
+set_output_delay {*}$apb  -max 5000   [get_ports {scan_out[31]}]
+set_output_delay {*}$apb  -min 0      [get_ports {scan_out[31]}]
 
 # APB
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

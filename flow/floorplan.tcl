@@ -181,7 +181,9 @@ puts [format "floorplan: band of %d pairs in %.2f um slots, channels of %.2f um"
 # band's last channel.
 set east_x [expr {$core_ux - $macro_width}]
 set f1_box [place_on_track [dict get $filters 1] $east_x $core_ly R0 down up]
-set f0_box [place_on_track [dict get $filters 0] $east_x [lindex $f1_box 3] R0 down up]
+# One row between F0 and F1 keeps their M4 pins and obstructions apart,
+# which the router flagged as a spacing fault when the two abutted.
+set f0_box [place_on_track [dict get $filters 0] $east_x [expr {[lindex $f1_box 3] + $row_height}] R0 down up]
 set f2_box [place_on_track [dict get $filters 2] [expr {$core_ux - $slot}] $core_ly MY up up]
 set filter_spans {}
 foreach copy {0 1 2} box [list $f0_box $f1_box $f2_box] {

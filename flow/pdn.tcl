@@ -34,7 +34,9 @@ add_pdn_stripe -grid macro -layer M5 -width $::env(PDN_MACRO_WIDTH) -spacing $::
 add_pdn_stripe -grid macro -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing $::env(PDN_MESH_SPACING) \
     -pitch $::env(PDN_MESH_PITCH) -offset $::env(PDN_MESH_OFFSET) -starts_with POWER
 add_pdn_connect -grid macro -layers {M4 M5}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH)
+# Four rows of cuts keep the M6 and M7 landing pads of each stack under the
+# deck's 640 nm width limit, which the full width of an M8 strap breaks.
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH) -max_rows 4
 add_pdn_connect -grid macro -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH)
 
 pdngen

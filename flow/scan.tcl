@@ -197,7 +197,7 @@ proc scan_order_strip {flops} {
 # STITCH
 # Chains are shared out between the clock domains by flop count, and each
 # domain's flops are cut into strips of equal count by height. Chain i runs
-# from scan_in[i] to scan_out[i], numbered from the south, as the ports are.
+# from scan_in[i] to scan_out[i].
 proc scan_stitch_chains {chain_count in_port out_port} {
     set block [ord::get_db_block]
 
@@ -264,8 +264,15 @@ proc scan_stitch_chains {chain_count in_port out_port} {
         }
     }
 
+    # The core domain's chains take the low indices, south to north, and the
+    # other domains the last ones, so that the constraints can time the APB
+    # chain's ports against its own clock.
+    set core_chains [lsearch -all -inline -exact -index 1 $chains $largest]
+    set other_chains [lsearch -all -inline -not -exact -index 1 $chains $largest]
+    set ordered [concat [lsort -integer -index 0 $core_chains] [lsort -integer -index 0 $other_chains]]
+
     set index 0
-    foreach chain [lsort -integer -index 0 $chains] {
+    foreach chain $ordered {
         lassign $chain height domain order
         set previous [scan_port_net "$in_port\[$index\]"]
         foreach flop $order {

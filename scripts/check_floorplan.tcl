@@ -174,8 +174,8 @@ if {[lsort -integer [dict keys $filters]] ne {0 1 2}} {
     if {[$f1 yMin] - [$core yMin] > $pitch} {
         miss "F1 is not on the south edge"
     }
-    if {[$f0 yMin] < [$f1 yMax] || [$f0 yMin] - [$f1 yMax] > $pitch} {
-        miss "F0 does not stand on F1"
+    if {[$f0 yMin] <= [$f1 yMax] || [$f0 yMin] - [$f1 yMax] > 5 * $pitch} {
+        miss "F0 does not stand one row above F1"
     }
     set inst [dict get $filters 2]
     if {[$inst getOrient] ne "MY"} {

@@ -53,12 +53,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer into its own clock and used synchronously"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "in shift the first synchronizer stage takes its scan input, so the reset pin reaches it only through the scan multiplexer, which scan_en holds closed"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request"]
 reason = "request of the four-phase APB handshake, taken through a two-flop synchronizer into the core domain"
