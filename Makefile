@@ -90,6 +90,16 @@ check-slack: $(LAST_LAYOUT)
 	    || (tail -30 $(LOGS)/check_slack.log; exit 1)
 	@grep -h "^check_slack:" $(LOGS)/check_slack.log
 
+# Router markers, unrouted nets, supply pins and macros of the routed
+# layout, against signoff/pending.
+check-route: $(DESIGN)/6_final.odb
+	@mkdir -p $(LOGS)
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) DB_FILE=$(abspath $(DESIGN)/6_final.odb) \
+	    DRC_REPORT=$(abspath $(DESIGN)/reports/6_final_drc.rpt) THREADS=$(THREADS) \
+	    $(LAYOUT) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1 \
+	    || (tail -30 $(LOGS)/check_route.log; exit 1)
+	@grep -h "^check_route:" $(LOGS)/check_route.log
+
 eqcheck: $(LAST_NETLIST)
 	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(DESIGN)/synth/stages \
 	    -kit $(KIT)/kit.tcl -out $(DESIGN)/eqcheck -clocks "$(CLOCKS)" -hold "scan_en 0" \
@@ -106,4 +116,4 @@ ci:
 
 FORCE:
 
-.PHONY: kit synth bench early check-slvt check-slack eqcheck signoff ci FORCE
+.PHONY: kit synth bench early check-slvt check-slack check-route eqcheck signoff ci FORCE
