@@ -83,20 +83,21 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
 # RESETS
-# Both resets are asynchronous and enter two-stage synchronizers. Bound the
-# pin to the first stage by one core period, and drop hold, which has no
-# meaning for an asynchronous edge.
+# Both resets are asynchronous and enter two-stage synchronizers.
+# Bound each reset pin to its synchronizer's first stage by one core period.
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports {rst_core_n rst_apb_n}]
+# Hold has no meaning for an asynchronous reset edge.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # The APB bridge and the core registers talk through a four-phase
 # handshake whose request and acknowledge are synchronized, while the
-# address, write data, read data and error are held stable. Bound every path
-# between the two clocks by one core period, so the held words settle before
-# the synchronized handshake can sample them.
+# address, write data, read data and error are held stable.
+# Bound every APB to core path by one core period, so held words settle first.
 set_max_delay -ignore_clock_latency 937.5 -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# Bound every core to APB path by one core period, for the same reason.
 set_max_delay -ignore_clock_latency 937.5 -from [get_clocks clk_core] -to [get_clocks clk_apb]
-# The clocks are asynchronous, so a hold check between them means nothing.
+# The clocks are asynchronous, so a hold check from APB to core means nothing.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# The clocks are asynchronous, so a hold check from core to APB means nothing.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

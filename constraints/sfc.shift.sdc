@@ -50,8 +50,8 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
 # RESETS
-# Both resets are asynchronous and enter two-stage synchronizers. Bound the
-# pin to the first stage by one core period, and drop hold, which has no
-# meaning for an asynchronous edge.
+# Both resets are asynchronous and enter two-stage synchronizers.
+# Bound each reset pin to its synchronizer's first stage by one core period.
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports {rst_core_n rst_apb_n}]
+# Hold has no meaning for an asynchronous reset edge.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
