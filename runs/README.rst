@@ -40,7 +40,18 @@ macros. Each run's record has the paths and reports behind its row.
      - n/a
      - 12,536
      - 66.2%
+   * - :doc:`r03_first_full_pass`
+     - 8c64414
+     - GDS, sign-off
+     - +29.1
+     - 0.0
+     - +7.8
+     - 0
+     - 1 router, 33 deck
+     - 13,149
+     - 65.9%
 
-Overflow figures come from a global route run outside the flow on the
-placed database, with a 0.25 layer adjustment, so they are an estimate of
-what the routing stage will see.
+For r01 and r02 the overflow comes from a global route run outside the
+flow on the placed database, with a 0.25 layer adjustment, so it is an
+estimate of what the routing stage will see. From r03 on, every figure is
+the routing stage's or sign-off's own, and hold is with the built tree.
