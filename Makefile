@@ -107,8 +107,15 @@ eqcheck: $(LAST_NETLIST)
 
 SIGNOFF_INPUTS ?= $(DESIGN)/final.def $(DESIGN)/final.gds
 
+# The project's own checks cover what sign-off does not measure. They run
+# after sign-off whatever its verdict, and either failure fails the target.
+OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck
+
+own-checks: $(OWN_CHECKS)
+
 signoff: $(DESIGN)/synth.v $(SIGNOFF_INPUTS)
-	$(SIGNOFF) --out $(BUILD)/signoff/sfc
+	$(SIGNOFF) --out $(BUILD)/signoff/sfc; verdict=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks && exit $$verdict
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -116,4 +123,4 @@ ci:
 
 FORCE:
 
-.PHONY: kit synth bench early check-slvt check-slack check-route eqcheck signoff ci FORCE
+.PHONY: kit synth bench early check-slvt check-slack check-route own-checks eqcheck signoff ci FORCE
