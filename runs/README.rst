@@ -50,6 +50,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 1 router, 33 deck
      - 13,149
      - 65.9%
+   * - :doc:`r04_signoff_fixes`
+     - b62ad2d
+     - GDS, sign-off
+     - +29.7
+     - 0.0
+     - +6.4
+     - 0
+     - 0
+     - 13,110
+     - 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an

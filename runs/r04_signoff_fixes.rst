@@ -1,0 +1,51 @@
+Run r04: sign-off after the fixes of r03
+========================================
+
+The fixes of r03 went into the flow (scan chain 31 for the APB flops and its
+ports on clk_apb, a row between F0 and F1, four cut rows on the macro grid's
+M5 to M8 stacks, the bench no longer comparing scan_out, one reason per
+exception) and the layout was rebuilt from the floorplan at four threads. The
+flow's own reports after fill:
+
+::
+
+   finish: 0 router violations after fill
+   finish: setup SS worst 29.7 ps, total 0.0 ps; hold SS worst 29.4 ps, FF worst 6.4 ps, total FF 0.0 ps; shift hold worst 6.4 ps
+   finish: clock slew at TT 45.7 ps (g_load\[0\].u_load_pipe.g_tag\[0\].u_tag.u_macro/wclk)
+
+A full sign-off run with --record was started on this layout. When this
+record was written, these checks had finished, all passing: lock, placement,
+size, structure, design, grid, equiv, lvs, macros, bench, coverage,
+crossings, rtl, parasitics, electrical, corners, slack (36 of 36), routing,
+gatesim (20 of 20 on the synthesized and the routed netlist), drc, mutants,
+power and ir. Still running were clocks, sdc, constrained, exceptions, goals
+and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r03
+     - r04
+   * - crossings
+     - FAIL (APB flop to a core-timed scan_out)
+     - PASS, 7 of 7
+   * - gatesim
+     - FAIL (10 of 20, scan_out compared)
+     - PASS, 20 of 20
+   * - drc
+     - FAIL (33 of M6.W.2)
+     - PASS
+   * - power, ir
+     - ERROR (workload failed)
+     - PASS, drop 1.60% on VDD and 1.31% on VSS
+   * - router markers after fill
+     - 1
+     - 0
+
+The drop is static, fed over the M9 pin shapes, with 1.2 mW added to each
+register file. Power and drop rest on the typical-only macro view, so both are
+estimates.
+
+Open: the five exceptions that matched no path in r03, and the record file,
+stand in the pending list until the run's last checks are read.
