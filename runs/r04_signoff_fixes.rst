@@ -13,13 +13,15 @@ flow's own reports after fill:
    finish: setup SS worst 29.7 ps, total 0.0 ps; hold SS worst 29.4 ps, FF worst 6.4 ps, total FF 0.0 ps; shift hold worst 6.4 ps
    finish: clock slew at TT 45.7 ps (g_load\[0\].u_load_pipe.g_tag\[0\].u_tag.u_macro/wclk)
 
-A full sign-off run with --record was started on this layout. When this
-record was written, these checks had finished, all passing: lock, placement,
-size, structure, design, grid, equiv, lvs, macros, bench, coverage,
-crossings, rtl, parasitics, electrical, corners, slack (36 of 36), routing,
-gatesim (20 of 20 on the synthesized and the routed netlist), drc, mutants,
-power and ir. Still running were clocks, sdc, constrained, exceptions, goals
-and record.
+A full sign-off run with --record on this layout took 47 minutes and ended
+in SIGNOFF PASS: 28 checks passed and frozen, antenna, rebuilt, levels,
+faults and record (first recording) were not applicable.
+
+::
+
+   figures: die_area_um2=19106 core_area_um2=18271 cell_area_um2=8093.2 wire_length_um=4.7135e+05
+            power_mw=162.86 setup_slack_ns=0.040126 hold_slack_ns=0.00521
+   SIGNOFF PASS sfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -47,5 +49,7 @@ The drop is static, fed over the M9 pin shapes, with 1.2 mW added to each
 register file. Power and drop rest on the typical-only macro view, so both are
 estimates.
 
-Open: the five exceptions that matched no path in r03, and the record file,
-stand in the pending list until the run's last checks are read.
+The five exceptions that matched no path in r03 matched paths this time
+(exceptions 3 of 3). The only change to them was a comment of their own
+above each, so we do not know what made the difference, and we watch this
+item in the next runs.

@@ -1,0 +1,17 @@
+name,figure,value
+sfc,bench_commits_per_cycle,1
+sfc,bench_loads_per_cycle,3
+sfc,bench_store_burst_per_cycle,2
+sfc,cell_area_um2,8093.24
+sfc,core_area_um2,18271.1
+sfc,die_area_um2,19106.2
+sfc,excepted_endpoints,106
+sfc,exceptions,10
+sfc,hold_slack_ns,0.00521
+sfc,max_delays_ns,0.9375
+sfc,period_ns,0.9375
+sfc,power_mw,162.855
+sfc,setup_slack_ns,0.040126
+sfc,synth_cells,36954
+sfc,timed_endpoints,48284
+sfc,wire_length_um,471346

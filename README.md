@@ -22,8 +22,8 @@ unless the last column names another run. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.7 MHz (937.5 ps), setup at SS with 5% OCV | +29.7 ps at SS after fill, sign-off slack 36 of 36 items passed | r04 |
-| Hold | SS and FF, 8 ps uncertainty | +6.4 ps at FF, +29.4 ps at SS, both modes | r04 |
+| Clock | 1,066.7 MHz (937.5 ps), setup at SS with 5% OCV | +40.1 ps worst setup at sign-off (+29.7 ps in the flow's own report) | r04 sign-off |
+| Hold | SS and FF, 8 ps uncertainty | +5.2 ps worst hold at sign-off, every mode and corner | r04 sign-off |
 | Size | about 85,000 placed instances (estimate) | 36,975 synthesized cells, 45,233 placed instances, 49,577 after the clock tree and repair (fill excluded) | r04 flow |
 | Macros | 21 two-port 64x64 | 21 | r04 flow |
 | Floorplan | rectangle, 2:1, 66% starting utilization | 2:1, 65.9% at floorplan, core 18,271 um2, die 19,106 um2 | r04 flow |
@@ -34,9 +34,9 @@ unless the last column names another run. Runs are recorded in `runs/`.
 | Commits | 1 per cycle sustained | 1.000 | bench workload |
 | Latency | forwarded data or miss within 5 cycles | 5 cycles, compared every cycle with the reference model | bench |
 | Store visibility | a load in the next cycle sees the store | seen from the same cycle on | bench forward |
-| I/O budgets | 420, 470, 515 ps in, 470, 420 ps out, APB 4 ns | constrained as specified (sdc 23 of 23 in r03), met at SS | r03, r04 |
-| Clock slew at TT | 60 ps | 45.7 ps at a macro clock pin, 16 of 16 clock items passed in r03 | r04, r03 |
-| Static IR drop | 3% per rail, 1.2 mW per macro | 1.60% on VDD, 1.31% on VSS (estimate, typical-only macro view) | r04 sign-off |
+| I/O budgets | 420, 470, 515 ps in, 470, 420 ps out, APB 4 ns | constrained as specified, sdc 23 of 23 items, met at SS | r04 sign-off |
+| Clock slew at TT | 60 ps | 45.7 ps at a macro clock pin, clocks 16 of 16 items | r04 sign-off |
+| Static IR drop | 3% per rail, 1.2 mW per macro | 1.60% on VDD, 1.31% on VSS at 162.9 mW (estimate, typical-only macro view) | r04 sign-off |
 | Coverage | 90% of lines and branches | 100% of 430 lines, 100% of 149 branches | r04 sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | r04 sign-off mutants |
 
@@ -45,12 +45,11 @@ macro view, so those figures are estimates.
 
 ## Status
 
-The design is **not signed off**. The full sign-off of run r03 passed every
-check but crossings, gatesim, power, ir, drc, exceptions and record, and the
-fixes of run r04 made crossings, gatesim, power, ir and drc pass. When this
-README was written, r04's last checks (clocks, sdc, constrained, exceptions,
-goals and record) were still running. Every item that may still fail stands
-in `signoff/pending` with its figure and cause.
+The design is **signed off**: the full run of `signoff` on the layout of run
+r04 ended in SIGNOFF PASS (28 checks passed, the rest not applicable), and the
+project's own checks passed on the same flow built from a clean clone in CI.
+`signoff/pending` is empty. The figures of that run are recorded in
+`runs/signoff.csv`.
 
 - The RTL is frozen at commit 5504752. A later RTL change needs a reason from a
   report, a review or a failing test, named in its commit message.
