@@ -53,9 +53,9 @@ macros. Each run's record has the paths and reports behind its row.
    * - :doc:`r04_signoff_fixes`
      - b62ad2d
      - GDS, sign-off
-     - +29.7
+     - +40.1
      - 0.0
-     - +6.4
+     - +5.2
      - 0
      - 0
      - 13,110
