@@ -3,7 +3,8 @@ Anchor-SFC integration notes
 
 Anchor-SFC is one flat hard block, ``sfc``, placed once in every core next
 to the load-store unit. It is built on ASAP7 with RVT and LVT cells only, at
-218 x 109 um (planning estimate, frozen with the RTL), and uses M1 to M9.
+a die of 195.48 x 97.74 um (core 191.16 x 95.58 um, sized from the frozen
+RTL at 66% utilization), and uses M1 to M9.
 These notes cover what the core owner needs to place, clock, power and test
 it. The full port behaviour is in *Anchor-SFC interface*.
 
