@@ -100,9 +100,9 @@ check-route: $(DESIGN)/6_final.odb
 	    || (tail -30 $(LOGS)/check_route.log; exit 1)
 	@grep -h "^check_route:" $(LOGS)/check_route.log
 
-eqcheck: $(LAST_NETLIST)
+equivalence: $(LAST_NETLIST)
 	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(DESIGN)/synth/stages \
-	    -kit $(KIT)/kit.tcl -out $(DESIGN)/eqcheck -clocks "$(CLOCKS)" -hold "scan_en 0" \
+	    -kit $(KIT)/kit.tcl -out $(DESIGN)/equivalence -clocks "$(CLOCKS)" -hold "scan_en 0" \
 	    -remove scan_out -budget 3600 -- $(RTL)
 
 SIGNOFF_INPUTS ?= $(DESIGN)/final.def $(DESIGN)/final.gds
@@ -123,4 +123,4 @@ ci:
 
 FORCE:
 
-.PHONY: kit synth bench early check-slvt check-slack check-route own-checks eqcheck signoff ci FORCE
+.PHONY: kit synth bench early check-slvt check-slack check-route own-checks equivalence signoff ci FORCE
