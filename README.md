@@ -47,7 +47,8 @@ macro view, so those figures are estimates.
 
 The design is **signed off**: the full run of `signoff` on the layout of run
 r04 ended in SIGNOFF PASS (28 checks passed, the rest not applicable), and the
-project's own checks passed on the same flow built from a clean clone in CI.
+project's own checks passed on the same flow built from a clean clone in CI,
+whose routed DEF is byte for byte the one that was signed off.
 `signoff/pending` is empty. The figures of that run are recorded in
 `runs/signoff.csv`.
 
