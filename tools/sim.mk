@@ -62,8 +62,8 @@ xcheck: $(XCHECK_LIST)
 # Both clocks run at the 10 ns shift period with scan_en high. The chain
 # lengths are traced in the netlist first, and the bench measures each chain
 # again and checks the pattern that comes out.
-SCAN_NETLIST ?= $(BUILD)/sfc/final.v
-SCAN_DIR      = $(SIM_DIR)/scan
+SCAN_NETLIST ?= $(BUILD)/$(PRODUCT)/final.v
+SCAN_DIR      = $(SIM_DIR)/scan/$(PRODUCT)
 KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RVT_MODELS    = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
 SCAN_FILES    = $(RVT_MODELS) $(KIT_MODELS)/empty.v tb/models/fakeregfile_64x64.sv tests/scan/sfc_scan_tb.sv
