@@ -2,10 +2,22 @@ BUILD   ?= build
 THREADS ?= 4
 TOP     := sfc
 
-KIT    := $(BUILD)/kit
-DESIGN := $(BUILD)/$(TOP)
-STAMPS := $(BUILD)/stamps
-LOGS   := $(DESIGN)/logs
+# PRODUCT
+# sfc is release 1.0. sfc_dense is the dense derivative: the same netlist,
+# ports, clocks and limits in a smaller outline. Both share the kit and the
+# synthesis, and each has its own layout folder, stamps, views, sign-off
+# configuration and hand-off set.
+PRODUCTS := sfc sfc_dense
+PRODUCT  ?= sfc
+ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
+$(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
+endif
+
+KIT       := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/$(TOP)
+DESIGN    := $(BUILD)/$(PRODUCT)
+STAMPS    := $(BUILD)/stamps
+LOGS      := $(DESIGN)/logs
 
 include tools/tools.mk
 include tools/sim.mk
@@ -30,7 +42,7 @@ endef
 
 # Later stages move these on: the flow include names its last netlist and
 # placed layout.
-LAST_NETLIST ?= $(DESIGN)/synth.v
+LAST_NETLIST ?= $(SYNTH_DIR)/synth.v
 LAST_LAYOUT  ?=
 
 # KIT
@@ -48,17 +60,17 @@ $(KIT)/kit.mk: $(STAMPS)/kit.sum
 	tclsh scripts/kit_setup.tcl $(KIT)
 
 # SYNTHESIS
-synth: $(DESIGN)/synth.v
+synth: $(SYNTH_DIR)/synth.v
 
 $(STAMPS)/synth.sum: FORCE
 	$(call content_stamp,design.json $(RTL) $(FUNC_SDC) tools/synth.tcl)
 
-$(DESIGN)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
-	@mkdir -p $(LOGS)
-	$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(FUNC_SDC) $@ $(DESIGN)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
-	    > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(LOGS)/synth.log
-	@cat $(DESIGN)/synth/flops.rpt
+$(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
+	@mkdir -p $(SYNTH_DIR)/logs
+	$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(FUNC_SDC) $@ $(SYNTH_DIR)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
+	    > $(SYNTH_DIR)/logs/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/logs/synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/logs/synth.log
+	@cat $(SYNTH_DIR)/synth/flops.rpt
 
 # FLOORPLAN, POWER GRID, SCAN AND PLACEMENT
 -include flow/flow.mk
@@ -67,18 +79,18 @@ $(DESIGN)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
 -include model/model.mk
 
 # SIGN-OFF
-SIGNOFF       := signoff run signoff/sfc.toml -D build=$(BUILD) -j $(THREADS)
+SIGNOFF       := signoff run signoff/$(PRODUCT).toml -D build=$(BUILD) -j $(THREADS)
 BENCH_CHECKS  ?= lock,design,bench,coverage
 BENCH_OUT     ?= bench
-EARLY_INPUT   ?= $(or $(LAST_LAYOUT),$(DESIGN)/synth.v)
+EARLY_INPUT   ?= $(or $(LAST_LAYOUT),$(SYNTH_DIR)/synth.v)
 
 bench:
 	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$(BENCH_OUT)
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early_$(PRODUCT)
 
-CHECK_SLVT_INPUTS ?= $(sort $(DESIGN)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT))
+CHECK_SLVT_INPUTS ?= $(sort $(SYNTH_DIR)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT))
 
 check-slvt: $(CHECK_SLVT_INPUTS)
 	tclsh scripts/check_slvt.tcl $(CHECK_SLVT_INPUTS)
@@ -93,7 +105,7 @@ check-slack: $(CHECK_SLACK_DEF) $(CHECK_SLACK_SPEF)
 	@mkdir -p $(LOGS)
 	KIT_TCL=$(abspath $(KIT)/kit.tcl) DEF_FILE=$(abspath $(CHECK_SLACK_DEF)) SDC_FILE=$(abspath $(CHECK_SLACK_SDC)) \
 	    SPEF_FILE=$(abspath $(CHECK_SLACK_SPEF)) \
-	    THREADS=$(THREADS) $(LAYOUT) scripts/check_slack.tcl > $(LOGS)/check_slack.log 2>&1 \
+	    SIGNOFF_NAME=$(PRODUCT) THREADS=$(THREADS) $(LAYOUT) scripts/check_slack.tcl > $(LOGS)/check_slack.log 2>&1 \
 	    || (tail -30 $(LOGS)/check_slack.log; exit 1)
 	@grep -h "^check_slack:" $(LOGS)/check_slack.log
 
@@ -105,17 +117,17 @@ CHECK_ROUTE_MARKERS ?= $(DESIGN)/reports/6_final_drc.rpt
 check-route: $(CHECK_ROUTE_DB)
 	@mkdir -p $(LOGS)
 	KIT_TCL=$(abspath $(KIT)/kit.tcl) DB_FILE=$(abspath $(CHECK_ROUTE_DB)) \
-	    DRC_REPORT=$(abspath $(CHECK_ROUTE_MARKERS)) THREADS=$(THREADS) \
+	    DRC_REPORT=$(abspath $(CHECK_ROUTE_MARKERS)) SIGNOFF_NAME=$(PRODUCT) THREADS=$(THREADS) \
 	    $(LAYOUT) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1 \
 	    || (tail -30 $(LOGS)/check_route.log; exit 1)
 	@grep -h "^check_route:" $(LOGS)/check_route.log
 
 equivalence: $(LAST_NETLIST)
-	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(DESIGN)/synth/stages \
+	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(SYNTH_DIR)/synth/stages \
 	    -kit $(KIT)/kit.tcl -out $(DESIGN)/equivalence -clocks "$(CLOCKS)" -hold "scan_en 0" \
 	    -remove scan_out -budget 3600 -- $(RTL)
 
-SIGNOFF_INPUTS ?= $(DESIGN)/final.def $(DESIGN)/final.gds $(VIEW_FILES)
+SIGNOFF_INPUTS ?= $(SYNTH_DIR)/synth.v $(DESIGN)/final.def $(DESIGN)/final.gds $(VIEW_FILES)
 
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off run.
 SIGNOFF_OPTIONS ?=
@@ -126,9 +138,32 @@ OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck
 
 own-checks: $(OWN_CHECKS)
 
-signoff: $(DESIGN)/synth.v $(SIGNOFF_INPUTS)
-	$(SIGNOFF) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sfc; verdict=$$?; \
+# One product: its layout, sign-off and own checks.
+signoff-inputs: $(SIGNOFF_INPUTS)
+
+signoff-product: $(SIGNOFF_INPUTS)
+	$(SIGNOFF) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(PRODUCT); verdict=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks && exit $$verdict
+
+# Both products: synthesis once, the two layouts side by side, then one
+# sign-off at a time, since each takes most of the machine's memory. Both
+# are run whatever the first verdict, and either failure fails the target.
+SIGNOFF_PRODUCTS ?= $(PRODUCTS)
+PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS)
+
+signoff:
+	$(PRODUCT_MAKE) synth
+	status=0; pids=; \
+	for product in $(SIGNOFF_PRODUCTS); do \
+	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-inputs > $(BUILD)/flow_$$product.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for product in $(SIGNOFF_PRODUCTS); do tail -n 3 $(BUILD)/flow_$$product.log; done; \
+	test $$status -eq 0 || exit 1; \
+	for product in $(SIGNOFF_PRODUCTS); do \
+	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-product SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" || status=1; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -138,4 +173,5 @@ ci:
 
 FORCE:
 
-.PHONY: kit synth bench early check-slvt check-slack check-route own-checks equivalence signoff ci FORCE
+.PHONY: kit synth bench early check-slvt check-slack check-route own-checks equivalence signoff-inputs \
+	signoff-product signoff ci FORCE

@@ -3,12 +3,15 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD   ?= build
 THREADS ?= 4
 TOP     ?= sfc
+PRODUCT ?= $(TOP)
 STAMPS  ?= $(BUILD)/stamps
 
-LAYOUT_DIR    := $(BUILD)/$(TOP)
+# Each product lays out the one synthesized netlist in a folder of its own.
+LAYOUT_DIR    := $(BUILD)/$(PRODUCT)
 LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
 LAYOUT_REPORT := $(LAYOUT_DIR)/reports
-SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth.v
+LAYOUT_STAMPS := $(STAMPS)/$(PRODUCT)
+SYNTH_NETLIST ?= $(BUILD)/$(TOP)/synth.v
 FUNC_SDC      ?= constraints/$(TOP).func.sdc
 SHIFT_SDC     ?= constraints/$(TOP).shift.sdc
 
@@ -31,16 +34,30 @@ LAYOUT_ENV = \
 	SIGNAL_LAYERS=M2-M7 \
 	CLOCK_LAYERS=M4-M7
 
+# PRODUCT SETTINGS
+# Release 1.0 starts at 66% utilization. The dense derivative starts at
+# 75% in the same 2:1 outline with the same die margins; its settings and
+# their reasons are in the plan's section on the derivative's floorplan.
+ifeq ($(PRODUCT),sfc_dense)
+CORE_UTILIZATION := 75
+FILTER_STRIP     := 5.0
+PLACE_DENSITY    := 0.80
+else
+CORE_UTILIZATION := 66
+FILTER_STRIP     := 10.0
+PLACE_DENSITY    := 0.72
+endif
+
 # FLOORPLAN SETTINGS
 FLOORPLAN_ENV = \
 	NETLIST=$(abspath $(SYNTH_NETLIST)) \
-	CORE_UTILIZATION=66 \
+	CORE_UTILIZATION=$(CORE_UTILIZATION) \
 	CORE_ASPECT=2 \
 	CORE_MARGIN_ROWS=4 \
 	MACRO_CHANNEL=5.0 \
 	MACRO_HALO_X=1.08 \
 	MACRO_HALO_Y=1.08 \
-	FILTER_STRIP=10.0 \
+	FILTER_STRIP=$(FILTER_STRIP) \
 	CHANNEL_DENSITY=50 \
 	TAP_DISTANCE=25 \
 	PDN_MESH_WIDTH=0.96 \
@@ -58,7 +75,7 @@ PLACE_ENV = \
 	SDC_FILE=$(abspath $(FUNC_SDC)) \
 	SFC_SCAN_EN_FREE=1 \
 	SCAN_CHAINS=32 \
-	PLACE_DENSITY=0.72 \
+	PLACE_DENSITY=$(PLACE_DENSITY) \
 	PLACE_SEED=1
 
 # The final netlist and layout are the newest the flow makes.
@@ -75,10 +92,10 @@ place: $(LAYOUT_DIR)/3_place.odb
 picture: $(LAYOUT_REPORT)/3_place.png
 
 # FLOORPLAN
-$(STAMPS)/floorplan.sum: $(BUILD)/kit/kit.mk $(SYNTH_NETLIST) FORCE
+$(LAYOUT_STAMPS)/floorplan.sum: $(BUILD)/kit/kit.mk $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 
-$(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(STAMPS)/floorplan.sum
+$(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(LAYOUT_STAMPS)/floorplan.sum
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
 	$(LAYOUT_ENV) $(FLOORPLAN_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/2_floorplan.time \
 	    $(LAYOUT) $(FLOW_DIR)/floorplan.tcl > $(LAYOUT_LOGS)/2_floorplan.log 2>&1 \
@@ -87,10 +104,10 @@ $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(STAMPS)/floorpl
 	@cat $(LAYOUT_LOGS)/2_floorplan.time
 
 # PLACEMENT
-$(STAMPS)/place.sum: $(LAYOUT_DIR)/2_floorplan.odb FORCE
+$(LAYOUT_STAMPS)/place.sum: $(LAYOUT_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(STAMPS)/place.sum
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_STAMPS)/place.sum
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
 	$(LAYOUT_ENV) $(PLACE_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/3_place.time \
 	    $(LAYOUT) $(FLOW_DIR)/place.tcl > $(LAYOUT_LOGS)/3_place.log 2>&1 \
@@ -203,10 +220,10 @@ gds: $(LAYOUT_DIR)/final.gds
 .DEFAULT_GOAL := gds
 
 # CLOCK TREE
-$(STAMPS)/cts.sum: $(LAYOUT_DIR)/3_place.odb FORCE
+$(LAYOUT_STAMPS)/cts.sum: $(LAYOUT_DIR)/3_place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 
-$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(STAMPS)/cts.sum
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_STAMPS)/cts.sum
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
 	$(LAYOUT_ENV) $(REPAIR_ENV) $(CTS_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/4_cts.time \
 	    $(LAYOUT) $(FLOW_DIR)/cts.tcl > $(LAYOUT_LOGS)/4_cts.log 2>&1 \
@@ -215,10 +232,10 @@ $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(STAMPS)/cts.sum
 	@cat $(LAYOUT_LOGS)/4_cts.time
 
 # ROUTING
-$(STAMPS)/route.sum: $(LAYOUT_DIR)/4_cts.odb FORCE
+$(LAYOUT_STAMPS)/route.sum: $(LAYOUT_DIR)/4_cts.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
-$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.spef &: $(STAMPS)/route.sum
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.spef &: $(LAYOUT_STAMPS)/route.sum
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
 	$(LAYOUT_ENV) $(REPAIR_ENV) $(ROUTE_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/5_route.time \
 	    $(LAYOUT) $(FLOW_DIR)/route.tcl > $(LAYOUT_LOGS)/5_route.log 2>&1 \
@@ -230,10 +247,10 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.spef &
 # ECO
 # Repairs only what still fails on the extracted routes. With nothing to
 # repair the routed database goes on as it is.
-$(STAMPS)/eco.sum: $(LAYOUT_DIR)/5_route.odb FORCE
+$(LAYOUT_STAMPS)/eco.sum: $(LAYOUT_DIR)/5_route.odb FORCE
 	$(call content_stamp,$(ECO_INPUTS))
 
-$(LAYOUT_DIR)/6_eco.odb: $(STAMPS)/eco.sum
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_STAMPS)/eco.sum
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
 	$(LAYOUT_ENV) $(REPAIR_ENV) $(ECO_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/6_eco.time \
 	    $(LAYOUT) $(FLOW_DIR)/eco.tcl > $(LAYOUT_LOGS)/6_eco.log 2>&1 \
@@ -242,10 +259,10 @@ $(LAYOUT_DIR)/6_eco.odb: $(STAMPS)/eco.sum
 	@cat $(LAYOUT_LOGS)/6_eco.time
 
 # FILL AND FINAL FILES
-$(STAMPS)/finish.sum: $(LAYOUT_DIR)/6_eco.odb FORCE
+$(LAYOUT_STAMPS)/finish.sum: $(LAYOUT_DIR)/6_eco.odb FORCE
 	$(call content_stamp,$(FINISH_INPUTS))
 
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STAMPS)/finish.sum
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_STAMPS)/finish.sum
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
 	$(LAYOUT_ENV) $(REPAIR_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/6_final.time \
 	    $(LAYOUT) $(FLOW_DIR)/finish.tcl > $(LAYOUT_LOGS)/6_final.log 2>&1 \
@@ -254,10 +271,10 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STA
 	@cat $(LAYOUT_LOGS)/6_final.time
 
 # GDS
-$(STAMPS)/gds.sum: $(LAYOUT_DIR)/final.def FORCE
+$(LAYOUT_STAMPS)/gds.sum: $(LAYOUT_DIR)/final.def FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/final.def scripts/merge_gds.py $(BUILD)/kit/kit.mk)
 
-$(LAYOUT_DIR)/final.gds: $(STAMPS)/gds.sum
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	$(STAGE_TIME) $(LAYOUT_LOGS)/final_gds.time \
 	    $(MERGE_PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/final.def --tech $(call kit_value,KIT_LYT) \
 	    --lef $(call kit_value,KIT_TECH_LEF) $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) \

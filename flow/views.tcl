@@ -26,15 +26,15 @@ proc replace_header {path open close} {
 # pass between the block's wires.
 if {$view eq "lef"} {
     read_db $::env(RESULTS_DIR)/6_final.odb
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
-    replace_header $views/$::env(DESIGN).lef "#" {}
+    write_abstract_lef -bloat_occupied_layers $views/$::env(VIEW_NAME).lef
+    replace_header $views/$::env(VIEW_NAME).lef "#" {}
     exit
 }
 
 # NETLIST WITH SUPPLIES
 if {$view eq "netlist"} {
     read_db $::env(RESULTS_DIR)/6_final.odb
-    write_verilog -include_pwr_gnd $views/$::env(DESIGN).pg.v
+    write_verilog -include_pwr_gnd $views/$::env(VIEW_NAME).pg.v
     exit
 }
 
@@ -57,5 +57,5 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
-replace_header $views/$::env(DESIGN)_$corner.lib "/*" "*/"
+write_timing_model -library_name $::env(VIEW_NAME)_$corner $views/$::env(VIEW_NAME)_$corner.lib
+replace_header $views/$::env(VIEW_NAME)_$corner.lib "/*" "*/"

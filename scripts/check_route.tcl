@@ -5,6 +5,9 @@ read_db $::env(DB_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Items carry the product's sign-off name, as sign-off's own keys do.
+set name [expr {[info exists ::env(SIGNOFF_NAME)] ? $::env(SIGNOFF_NAME) : "sfc"}]
+
 # PENDING ITEMS
 # A fault passes only while signoff/pending lists it under sign-off's key.
 set pending {}
@@ -49,7 +52,7 @@ foreach line [split [read $input] \n] {
     }
 }
 close $input
-verdict sfc:routing:rules/* $markers "router markers after fill"
+verdict $name:routing:rules/* $markers "router markers after fill"
 
 # UNROUTED NETS
 # Every signal net with a driver and a load has wires.
@@ -65,7 +68,7 @@ foreach net [$block getNets] {
         incr unrouted
     }
 }
-verdict sfc:routing:opens $unrouted "signal nets without wires"
+verdict $name:routing:opens $unrouted "signal nets without wires"
 
 # SUPPLY PINS
 set unconnected 0
@@ -81,7 +84,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict sfc:grid:* $unconnected "supply pins on no net"
+verdict $name:grid:* $unconnected "supply pins on no net"
 
 # MACROS
 # Each macro lies inside the core, on the manufacturing grid, and clear of
@@ -111,6 +114,6 @@ foreach inst $macros {
         }
     }
 }
-verdict sfc:macros:* $illegal "illegal macros of [llength $macros]"
+verdict $name:macros:* $illegal "illegal macros of [llength $macros]"
 
 exit [expr {$failed ? 1 : 0}]

@@ -42,6 +42,9 @@ set hold  [worst_slack -min -corner FF]
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1
 
+# Items carry the product's sign-off name, as sign-off's own keys do.
+set name [expr {[info exists ::env(SIGNOFF_NAME)] ? $::env(SIGNOFF_NAME) : "sfc"}]
+
 # PENDING ITEMS
 # A miss passes only while signoff/pending lists it, under the keys that
 # sign-off gives its slack items.
@@ -66,7 +69,7 @@ proc listed {item} {
 }
 
 set failed 0
-foreach {item slack} [list sfc:slack:setup/func/SS $setup sfc:slack:hold/func/FF $hold] {
+foreach {item slack} [list $name:slack:setup/func/SS $setup $name:slack:hold/func/FF $hold] {
     set verdict PASS
     if {$slack < 0} {
         set verdict [expr {[listed $item] ? "OPEN" : "FAIL"}]

@@ -159,7 +159,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--views", required=True, help="folder of DESIGN.lef and DESIGN_CORNER.lib")
+    parser.add_argument("--view-name", help="file name of the views, NAME.lef and NAME_CORNER.lib; DESIGN by default")
+    parser.add_argument("--views", required=True, help="folder of NAME.lef and NAME_CORNER.lib")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -190,12 +191,13 @@ def main():
         with open(files[name], "w") as output:
             output.write(text)
     say(f"wrapper top {files[args.design + '_wrapper.v']} with {count} ports")
-    lef = os.path.abspath(os.path.join(args.views, f"{args.design}.lef"))
+    view_name = args.view_name or args.design
+    lef = os.path.abspath(os.path.join(args.views, f"{view_name}.lef"))
 
     # FLAT AND MODEL TIMING
     faults = []
     for corner in args.corners:
-        model_lib = os.path.abspath(os.path.join(args.views, f"{args.design}_{corner}.lib"))
+        model_lib = os.path.abspath(os.path.join(args.views, f"{view_name}_{corner}.lib"))
         try:
             flat, flat_seconds = run_session(args, "flat", corner, {
                 "NETLIST": os.path.abspath(args.netlist), "SPEF": os.path.abspath(args.spef),

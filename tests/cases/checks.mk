@@ -1,4 +1,4 @@
-CASES_DIR      := $(BUILD)/cases
+CASES_DIR      := $(BUILD)/cases/$(PRODUCT)
 EXPECT_FAILURE := bash scripts/expect_failure.sh
 CASE_MAKE      := $(MAKE) --no-print-directory
 
@@ -60,16 +60,18 @@ case-floorplan-macro: $(CASES_DIR)/floorplan_macro.def ; @$(EXPECT_FAILURE) $@ "
 case-floorplan-pin: $(CASES_DIR)/floorplan_pin.def ; @$(EXPECT_FAILURE) $@ "MISS port ld0_valid on the top edge" $(CASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$<
 case-floorplan-scan-chain: $(CASES_DIR)/place_scan-cut.def ; @$(EXPECT_FAILURE) $@ "scan flops on no chain" $(CASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$<
 case-floorplan-scan-enable: $(CASES_DIR)/place_scan-enable.def ; @$(EXPECT_FAILURE) $@ "MISS scan_en reaches" $(CASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$<
+# The derivative's targets on release 1.0's floorplan, which starts at 66%.
+case-floorplan-dense-targets: ; @$(EXPECT_FAILURE) $@ "MISS floorplan utilization 65.9%, target 75%" $(CASE_MAKE) check-floorplan PRODUCT=sfc_dense CHECK_FLOORPLAN_DEFS=$(BUILD)/sfc/2_floorplan.def
 
 # SLACK
-case-slack-setup: $(CASES_DIR)/routed/final.def $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL sfc:slack:setup/func/SS" $(CASE_MAKE) check-slack CHECK_SLACK_DEF=$< CHECK_SLACK_SPEF=$(CASES_DIR)/routed/6_final.spef CHECK_SLACK_SDC=tests/cases/slack_setup.sdc
-case-slack-hold: $(CASES_DIR)/routed/final.def $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL sfc:slack:hold/func/FF" $(CASE_MAKE) check-slack CHECK_SLACK_DEF=$< CHECK_SLACK_SPEF=$(CASES_DIR)/routed/6_final.spef CHECK_SLACK_SDC=tests/cases/slack_hold.sdc
+case-slack-setup: $(CASES_DIR)/routed/final.def $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):slack:setup/func/SS" $(CASE_MAKE) check-slack CHECK_SLACK_DEF=$< CHECK_SLACK_SPEF=$(CASES_DIR)/routed/6_final.spef CHECK_SLACK_SDC=tests/cases/slack_setup.sdc
+case-slack-hold: $(CASES_DIR)/routed/final.def $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):slack:hold/func/FF" $(CASE_MAKE) check-slack CHECK_SLACK_DEF=$< CHECK_SLACK_SPEF=$(CASES_DIR)/routed/6_final.spef CHECK_SLACK_SDC=tests/cases/slack_hold.sdc
 
 # ROUTED LAYOUT
-case-route-markers: $(CASES_DIR)/route_markers.odb ; @$(EXPECT_FAILURE) $@ "FAIL sfc:routing:rules/*" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$< CHECK_ROUTE_MARKERS=$(CASES_DIR)/route_markers.rpt
-case-route-open: $(CASES_DIR)/route_open.odb ; @$(EXPECT_FAILURE) $@ "FAIL sfc:routing:opens 1" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$<
-case-route-supply: $(CASES_DIR)/route_supply.odb ; @$(EXPECT_FAILURE) $@ "FAIL sfc:grid:* 1" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$<
-case-route-macro: $(CASES_DIR)/route_macro.odb ; @$(EXPECT_FAILURE) $@ "FAIL sfc:macros:*" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$<
+case-route-markers: $(CASES_DIR)/route_markers.odb ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):routing:rules/*" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$< CHECK_ROUTE_MARKERS=$(CASES_DIR)/route_markers.rpt
+case-route-open: $(CASES_DIR)/route_open.odb ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):routing:opens 1" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$<
+case-route-supply: $(CASES_DIR)/route_supply.odb ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):grid:* 1" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$<
+case-route-macro: $(CASES_DIR)/route_macro.odb ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):macros:*" $(CASE_MAKE) check-route CHECK_ROUTE_DB=$<
 
 # SCAN SHIFT
 case-scan-sim-chain: $(CASES_DIR)/netlist_scan-cut.v ; @$(EXPECT_FAILURE) $@ "traces back to undriven net" $(CASE_MAKE) scan-sim SCAN_NETLIST=$<
@@ -90,6 +92,7 @@ case-kit-slvt: $(KIT_CASE_LIB) ; @$(EXPECT_FAILURE) $@ "which is not RVT" $(CASE
 # Cases run one after the other, because several share a check's log.
 CASES += case-slvt-netlist case-slvt-def case-slvt-empty \
 	case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-floorplan-scan-enable \
+	case-floorplan-dense-targets \
 	case-slack-setup case-slack-hold \
 	case-route-markers case-route-open case-route-supply case-route-macro \
 	case-scan-sim-chain case-scan-sim-enable case-xcheck-core-reset case-kit-slvt

@@ -3,18 +3,18 @@
 # prerequisites, so that a case cannot start the flow.
 $(CASES_DIR)/lef_moved_pin.lef: tests/cases/lef_moved_pin.sed
 	@mkdir -p $(@D)
-	sed -f $< $(VIEWS_DIR)/$(TOP).lef > $@
-	@! cmp -s $@ $(VIEWS_DIR)/$(TOP).lef || (echo "$@: the edit changed nothing"; exit 1)
+	sed -f $< $(VIEWS_DIR)/$(VIEW_NAME).lef > $@
+	@! cmp -s $@ $(VIEWS_DIR)/$(VIEW_NAME).lef || (echo "$@: the edit changed nothing"; exit 1)
 
-$(CASES_DIR)/views_slow_arc/$(TOP)_SS.lib: tests/cases/views_slow_arc.awk
+$(CASES_DIR)/views_slow_arc/$(VIEW_NAME)_SS.lib: tests/cases/views_slow_arc.awk
 	@mkdir -p $(@D)
-	awk -f $< $(VIEWS_DIR)/$(TOP)_SS.lib > $@
-	@! cmp -s $@ $(VIEWS_DIR)/$(TOP)_SS.lib || (echo "$@: the edit changed nothing"; exit 1)
-	ln -sfn $(abspath $(VIEWS_DIR))/$(TOP).lef $(@D)/$(TOP).lef
+	awk -f $< $(VIEWS_DIR)/$(VIEW_NAME)_SS.lib > $@
+	@! cmp -s $@ $(VIEWS_DIR)/$(VIEW_NAME)_SS.lib || (echo "$@: the edit changed nothing"; exit 1)
+	ln -sfn $(abspath $(VIEWS_DIR))/$(VIEW_NAME).lef $(@D)/$(VIEW_NAME).lef
 
 # ABSTRACT AND TIMING MODELS
 case-lef-moved-pin: $(CASES_DIR)/lef_moved_pin.lef $(CASES_DIR)/routed/final.def ; @$(EXPECT_FAILURE) $@ "FAIL pin sfc_ready" $(MAKE) --no-print-directory check-lef CHECK_LEF_FILE=$< CHECK_LEF_DEF=$(CASES_DIR)/routed/final.def
-case-views-slow-arc: $(CASES_DIR)/views_slow_arc/$(TOP)_SS.lib $(CASES_DIR)/routed/final.v $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL SS rsp0_valid max" $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(CASES_DIR)/views_slow_arc CHECK_VIEWS_CORNERS=SS CHECK_VIEWS_ROUTED=$(CASES_DIR)/routed CHECK_VIEWS_OUT=$(CASES_DIR)/views_slow_arc/check
+case-views-slow-arc: $(CASES_DIR)/views_slow_arc/$(VIEW_NAME)_SS.lib $(CASES_DIR)/routed/final.v $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL SS rsp0_valid max" $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(CASES_DIR)/views_slow_arc CHECK_VIEWS_CORNERS=SS CHECK_VIEWS_ROUTED=$(CASES_DIR)/routed CHECK_VIEWS_OUT=$(CASES_DIR)/views_slow_arc/check
 
 CASES += case-lef-moved-pin case-views-slow-arc
 
