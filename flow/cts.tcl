@@ -111,6 +111,11 @@ proc load_pins {net} {
 
 set dbu [$block getDbUnitsPerMicron]
 set hung 0
+
+# The places kept free beside the clock pins are freed for the leaves.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 dict for {root pins} $macro_clocks {
     set tap_nets {}
     set registers {}

@@ -216,6 +216,55 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_x $::env(MACRO_HALO_X) \
     -halo_width_y $::env(MACRO_HALO_Y)
 
+# ROOM FOR THE MACRO CLOCK LEAVES
+# In a narrow channel the placer fills the free strip between the halos,
+# and a leaf buffer inserted later beside the clock pins is legalized far
+# away. A hard blockage of up to MACRO_CLOCK_ROOM (width and height in um)
+# in the row segment that the clock pins face, inside its end caps, keeps a
+# place until the clock tree stage frees it for the leaf.
+if {[info exists ::env(MACRO_CLOCK_ROOM)] && $::env(MACRO_CLOCK_ROOM) ne ""} {
+    lassign $::env(MACRO_CLOCK_ROOM) room_width room_height
+    set cap_width [[$db findMaster $KIT_TAP_CELL] getWidth]
+    set rooms 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $macro_master} continue
+        set macro_box [$inst getBBox]
+        set pin_boxes [lmap name $::env(MACRO_CLOCK_PINS) { [$inst findITerm $name] getBBox }]
+        set pin_y [expr {[tcl::mathop::+ {*}[lmap box $pin_boxes { expr {[$box yMin] + [$box yMax]} }]] \
+            / 2.0 / [llength $pin_boxes] / $dbu}]
+        set west [expr {[[lindex $pin_boxes 0] xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
+        # The row segment that the pins face, between its end caps.
+        set segment ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] > $pin_y * $dbu || [$box yMax] <= $pin_y * $dbu} continue
+            if {$west && [$box xMax] <= [$macro_box xMin]} {
+                if {$segment eq "" || [$box xMax] > [lindex $segment 1]} { set segment [list [$box xMin] [$box xMax]] }
+            } elseif {!$west && [$box xMin] >= [$macro_box xMax]} {
+                if {$segment eq "" || [$box xMin] < [lindex $segment 0]} { set segment [list [$box xMin] [$box xMax]] }
+            }
+        }
+        if {$segment eq ""} {
+            error "floorplan: no row beside the clock pins of [$inst getName]"
+        }
+        lassign $segment row_lx row_ux
+        set row_lx [expr {double($row_lx + $cap_width) / $dbu}]
+        set row_ux [expr {double($row_ux - $cap_width) / $dbu}]
+        if {$west} {
+            set ux $row_ux
+            set lx [expr {max($row_lx, $ux - $room_width)}]
+        } else {
+            set lx $row_lx
+            set ux [expr {min($row_ux, $lx + $room_width)}]
+        }
+        set ly [expr {max($core_ly, $pin_y - $room_height / 2)}]
+        set uy [expr {min($core_uy, $ly + $room_height)}]
+        odb::dbBlockage_create $block {*}[lmap value [list $lx $ly $ux $uy] { expr {round($value * $dbu)} }]
+        incr rooms
+    }
+    puts [format "floorplan: %d clock leaf places of %.2f x %.2f um kept free" $rooms $room_width $room_height]
+}
+
 # SCAN FLOPS
 scan_swap_flops scan_en
 

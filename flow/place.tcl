@@ -20,8 +20,12 @@ global_placement -timing_driven -routability_driven \
 
 # The channel blockages only steer global placement. They go now, so that
 # repair and later the hold buffers of the macro inputs can use the channels.
+# Hard blockages, the places kept for the macro clock leaves, stay until the
+# clock tree stage.
 foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
 # SCAN CHAINS
