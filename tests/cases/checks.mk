@@ -89,13 +89,18 @@ case-equivalence-gate: $(CASES_DIR)/netlist_gate.v ; @$(EXPECT_FAILURE) $@ "exit
 case-kit-slvt: $(KIT_CASE_LIB) ; @$(EXPECT_FAILURE) $@ "which is not RVT" $(CASE_MAKE) kit FLOW_HOME=$(abspath $(KIT_CASE)) KIT=$(CASES_DIR)/kit STAMPS=$(CASES_DIR)/kit_stamps
 
 # EVERY CASE
-# Cases run one after the other, because several share a check's log.
-CASES += case-slvt-netlist case-slvt-def case-slvt-empty \
-	case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-floorplan-scan-enable \
-	case-floorplan-dense-targets \
+# Cases run one after the other, because several share a check's log. The
+# cases that read no layout run with release 1.0 only, so that the two
+# products' lists can run side by side.
+CASES += case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-floorplan-scan-enable \
 	case-slack-setup case-slack-hold \
 	case-route-markers case-route-open case-route-supply case-route-macro \
-	case-scan-sim-chain case-scan-sim-enable case-xcheck-core-reset case-kit-slvt
+	case-scan-sim-chain case-scan-sim-enable
+ifeq ($(PRODUCT),sfc)
+CASES += case-slvt-netlist case-slvt-def case-slvt-empty case-xcheck-core-reset case-kit-slvt
+else
+CASES += case-floorplan-dense-targets
+endif
 CASES_SLOW += case-equivalence-gate
 
 cases: CASE_LIST = $(CASES) $(CASES_SLOW)
