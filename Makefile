@@ -134,7 +134,8 @@ SIGNOFF_OPTIONS ?=
 
 # The project's own checks cover what sign-off does not measure. They run
 # after sign-off whatever its verdict, and either failure fails the target.
-OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck check-lef check-views trial-top
+OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck check-lef check-views check-handoff-sdc \
+	trial-top
 
 own-checks: $(OWN_CHECKS)
 
