@@ -33,11 +33,12 @@ FUNC_SDC := constraints/sfc.func.sdc
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage is redone on new content, never on a new date.
-# Stage rules depend on the stamp and list their inputs in its recipe.
+# Stage rules depend on the stamp and list their inputs in its recipe. The
+# new sum is written under a name of its own, since the two products' runs
+# remake the shared stamps side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@md5sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; md5sum $(1) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Later stages move these on: the flow include names its last netlist and
