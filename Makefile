@@ -80,7 +80,9 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
 -include model/model.mk
 
 # SIGN-OFF
-SIGNOFF       := signoff run signoff/$(PRODUCT).toml -D build=$(BUILD) -j $(THREADS)
+# Sign-off's own parallel jobs; the flow's thread count stays pinned.
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF       := signoff run signoff/$(PRODUCT).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 BENCH_CHECKS  ?= lock,design,bench,coverage
 BENCH_OUT     ?= bench
 EARLY_INPUT   ?= $(or $(LAST_LAYOUT),$(SYNTH_DIR)/synth.v)
@@ -151,7 +153,7 @@ signoff-product: $(SIGNOFF_INPUTS)
 # sign-off at a time, since each takes most of the machine's memory. Both
 # are run whatever the first verdict, and either failure fails the target.
 SIGNOFF_PRODUCTS ?= $(PRODUCTS)
-PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS)
+PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
 signoff:
 	$(PRODUCT_MAKE) synth
