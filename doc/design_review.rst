@@ -8,8 +8,9 @@ Only faults shown with a failing case were kept. R1 to R7 and m1 to m4 come
 from that review. C1 to C3 come from a second review of the plan after those
 fixes. D1 to D6 come from the same kind of review of the changed plan, with
 commit and L1 write done split, the done rule and the live check. F1 and F2
-come from the protocol model. Every fix is now part of the specification and
-the interface.
+come from the protocol model. DD1 and DD2 come from a review of the plan's
+dense derivative. Every fix is now part of the specification and the
+interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -246,6 +247,51 @@ Checked without a fault
 - Not checked: the macro's behaviour at a read and a write of one row, and
   its per-bit write mask. The kit does not state either.
 
+
+Review of the dense derivative
+------------------------------
+
+The plan's section on the dense derivative was reviewed in the same way,
+against the requirements and the plan alone, before its first layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DD1
+     - With F0 to F2 in a column beside the band's end, an 84 um stack in
+       an 89.64 um core overlaps the band's rows, the band must end by
+       x = 170.92 um, and with a channel for F0's west pins the nine
+       channels fall to 2.04 um, less than twice the 1.08 um halo.
+     - Serious
+     - The filter group stays below the band's last slot, as in 1.0 (F0
+       over F1 on the east edge, F2 beside F1), so the band spans the core
+       width: channels of 3.20 um planned, 3.14 um after track snapping,
+       and a strip of 5.31 um between band and group.
+     - Floorplan log of runs r06 and r08; ``check-floorplan`` with the
+       derivative's targets in the run of record; the layout picture
+   * - DD2
+     - 8,194 um² of cells after repair over 16,070 - 4,916 = 11,155 um² is
+       73.5% only if channels and halo rings take cells; with the 1.08 um
+       halos about 900 um² is lost and the placer sees about 80%.
+     - Serious
+     - The density target is stated after halos. The first run is a trial
+       placement of the frozen netlist, judged on density, displacement,
+       overflow and placed slack before routing. The locked goal stays
+       16,860 um².
+     - Run r06 (minimum feasible density 0.750, no overflow, placed WNS
+       -1.4 ps); run r08 (about 81% after routing); sign-off of the
+       derivative in the run of record
+
+The trial placement found a fault that the review did not: at 1.0's mesh
+pitch the power grid removed the rows of three of the nine channels (run
+r06). The derivative's mesh pitch was changed for it (run r08, and the
+plan's section on the derivative).
 
 Protocol model
 --------------

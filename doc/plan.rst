@@ -494,6 +494,74 @@ edge has room to spare.
   pins may use the edge above the group. The pin placer puts them in the
   strip below the band, at the two-track minimum spacing.
 
+Dense derivative
+~~~~~~~~~~~~~~~~
+
+The derivative ``sfc_dense`` lays out the same netlist in a smaller outline
+for a core that pays for die area. Ports, pin edges, clocks, modes, corners,
+budgets and limits are those of release 1.0; ``PRODUCT=sfc_dense`` selects
+its settings in the flow. The figures below are from run r08 unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0
+     - Derivative
+   * - Starting utilization, rows
+     - 66%, 354 rows
+     - 75%, 332 rows
+   * - Core, die
+     - 191.16 x 95.58 um, 19,106 um²
+     - 179.28 x 89.64 um, 16,854 um²
+   * - Band slots, channels between pairs
+     - 21.24 um, 4.49 um
+     - 19.92 um, 3.14 um
+   * - Free strip in a channel between the 1.08 um halos
+     - 2.33 um
+     - 0.98 um (0.76 um inside the end caps)
+   * - Strip between band and filter group
+     - 11.26 um
+     - 5.31 um
+   * - M9 mesh pitch and offset (M8 over the macros follows)
+     - 5.4 um, 1.0 um
+     - 4.98 um, 1.23 um
+   * - Global placement density
+     - 0.72
+     - 0.80
+   * - Standard cells after routing, over the area outside the halos
+     - about 66%
+     - about 81%
+
+- **Channels.** The plan's 3.20 um channels come out at 3.14 um once each
+  pair is snapped to the M4 and M5 tracks. They keep 1.0's 1.08 um halos,
+  with which the register files' pins routed clean in r08; a narrower halo
+  was not tried. A channel holds the clock leaves of its two macros and
+  whatever the placer and hold repair put there, under the same 50% density
+  cap as in 1.0 during global placement.
+- **Grid.** At 1.0's 5.4 um pitch the mesh left three channels with a strap
+  of one supply net only, and the grid removed their rows (run r06). At
+  4.98 um, a quarter of a slot, every channel lies midway between two strap
+  pairs and keeps its rows (run r08). The pitch is 8% finer than 1.0's,
+  which lowers the drop a little and takes a few more tracks under the
+  via stacks.
+- **Clock leaves.** Each register file's leaf buffer must stand beside its
+  clock pins, or its clock wire runs along the band (r06: leaves up to
+  22 um away, 60.8 ps of slew at TT). A hard blockage of 0.70 x 1.08 um in
+  the row segment that the pins face, inside its end caps, is kept from the
+  floorplan until the clock tree stage frees it for the leaf. In r08 every
+  leaf is within 3.2 um of its pins and the macros are clocked -0.8 to
+  +12.2 ps from the registers' mean at SS.
+- **Placement density.** The cells at placement need 0.745 of the free area
+  (0.627 in 1.0). 0.80 leaves the placer the same kind of margin that 0.72
+  left in 1.0, and routing shows no overflow (32.4% of M2 to M7, 41.2% on
+  M6).
+- **Hold buffers of the macro inputs.** Hold repair put them in the channels
+  and beside the filter copies (in r08, 10 of the 23 that drive a macro pin
+  stand in a band channel, the rest beside the filter group). None had to
+  move south of the band, so no region is set aside for them there.
+
 Layers
 ~~~~~~
 
