@@ -70,6 +70,36 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,110
      - 65.9%
+   * - :doc:`r06_dense_trial`
+     - b244378, edited
+     - derivative, GDS
+     - +8.6
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 13,176
+     - 74.9%
+   * - :doc:`r07_dense_leaf_room`
+     - 0c46e18, edited
+     - derivative, tree (failed)
+     - +5.0
+     - 0.0
+     - +5.6
+     - n/a
+     - n/a
+     - 13,129
+     - 74.9%
+   * - :doc:`r08_dense_grid`
+     - d8fe1f5
+     - derivative, GDS
+     - +24.4
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 13,098
+     - 74.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an

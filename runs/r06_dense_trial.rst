@@ -4,8 +4,8 @@ Run r06: trial placement of the derivative at 75%
 The frozen netlist of release 1.0 laid out in the derivative's outline with
 1.0's flow otherwise unchanged: 75% starting utilization at 2:1, the same
 die margins, halos and pin edges, and a placement density of 0.80 (1.0 has
-0.72). Built from a copy of commit 0c46e18's flow with those three settings
-changed (four threads), then carried on to GDS to see the routed figures.
+0.72). Built from a copy of commit b244378 (release 1.0) with those three
+settings changed (four threads), then carried on to GDS to see the routed figures.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,9 @@
 Run r08: the derivative's grid gives every channel its rows
 ===========================================================
 
-Commit d8fe1f5, ``make gds PRODUCT=sfc_dense`` at four threads. The M9
+The flow of commit d8fe1f5 (run from a copy of 0c46e18 with the same
+changes), ``make gds PRODUCT=sfc_dense`` at four threads. The CI run of
+commit d685111 rebuilt its routed DEF and extraction byte for byte. The M9
 mesh of the derivative (and the M8 straps over the macros, which follow it)
 runs at 4.98 um instead of 5.4 um, a quarter of the 19.92 um slot, with an
 offset of 1.23 um from the core's west edge. Every band channel and the
