@@ -274,7 +274,8 @@ against the requirements and the plan alone, before its first layout run.
        width: channels of 3.20 um planned, 3.14 um after track snapping,
        and a strip of 5.31 um between band and group.
      - Floorplan log of runs r06 and r08; ``check-floorplan`` with the
-       derivative's targets in the run of record; the layout picture
+       derivative's targets in the run of record r09 (channels of 3.14 um,
+       5.31 um below the band); the layout picture
    * - DD2
      - 8,194 um² of cells after repair over 16,070 - 4,916 = 11,155 um² is
        73.5% only if channels and halo rings take cells; with the 1.08 um
@@ -286,7 +287,8 @@ against the requirements and the plan alone, before its first layout run.
        16,860 um².
      - Run r06 (minimum feasible density 0.750, no overflow, placed WNS
        -1.4 ps); run r08 (about 81% after routing); sign-off of the
-       derivative in the run of record
+       derivative in the run of record r09 (SIGNOFF PASS, setup +32.8 ps,
+       hold +7.4 ps, die 16,854 um²)
 
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run

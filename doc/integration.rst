@@ -8,19 +8,27 @@ built on ASAP7 with RVT and LVT cells only and has two clocks, ``clk_core`` at
 register files (``fakeregfile_64x64``) and 10,342 scan flops on 32 chains.
 The port behaviour is specified in *Anchor-SFC interface*.
 
-Every figure comes from the layout of run r04 unless another source is
-named. The sign-off run of record, r05, rebuilt that layout byte for byte
-from a clean clone and signed it off with the same figures. Paths through
-the register files rest on the kit's typical-only macro view (derated by 10%
-either way), so every timing and power figure that involves them is an
-estimate.
+The block comes as two products of the same netlist and cell: release 1.0
+and the dense derivative ``sfc_dense``, which has a smaller die. The sections
+up to `Scan`_ describe release 1.0, and `Dense derivative sfc_dense`_ gives
+what differs in the derivative.
+
+Every figure of release 1.0 comes from the layout of run r04 unless another
+source is named. The sign-off run of record, r05, rebuilt that layout byte
+for byte from a clean clone and signed it off with the same figures. Paths
+through the register files rest on the kit's typical-only macro view
+(derated by 10% either way), so every timing and power figure that involves
+them is an estimate.
 
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of one routed database in
-``build/handoff/``:
+``build/handoff/PRODUCT/``, where ``PRODUCT`` is ``sfc`` for release 1.0 (the
+default) or ``sfc_dense`` for the derivative (``make handoff
+PRODUCT=sfc_dense``). Every file is named after its product. The table gives
+the names of release 1.0:
 
 ================================================  ==========================================================
 File                                              Contents
@@ -31,16 +39,17 @@ File                                              Contents
 ``sfc.v``, ``sfc.pg.v``                           Routed netlist with the scan chains, without and with
                                                   supply connections
 ``sfc.spef``                                      Extracted parasitics of the routed block
-``sfc.func.sdc``, ``sfc.shift.sdc``               The block's constraints of the functional and shift modes
+``sfc.func.sdc``, ``sfc.shift.sdc``               The block's constraints of the functional and shift
+                                                  modes, standing alone (see `Timing at the top`_)
 ``sfc.lef``                                       Abstract with the outline, pins, supply straps and
                                                   obstructions
 ``sfc_SS.lib``, ``sfc_TT.lib``, ``sfc_FF.lib``    Timing models of the ports, one corner each
 ``manifest.txt``                                  SHA-256 of every file and the commit it was built from
 ================================================  ==========================================================
 
-The abstract and the models are also committed in ``views/``. Sign-off holds
-them to the views rebuilt from the layout, and ``make check-lef`` holds the
-abstract to the routed DEF.
+The abstracts and the models of both products are also committed in
+``views/``. Sign-off holds them to the views rebuilt from each product's
+layout, and ``make check-lef`` holds each abstract to its routed DEF.
 
 
 Outline and pins
@@ -87,13 +96,21 @@ Routing blockages and keep-outs
 
 - The abstract obstructs M1 to M9 and the threshold-voltage layers over the
   whole die. The top must not route over the block on any metal layer.
+- M8 and M9 are obstructed too, so the top's supply grid cannot lay straps
+  of its own on them over the block. V9 and the Pad layer above M9 are not
+  obstructed, and the top's grid reaches the block's M9 straps from Pad
+  through V9 (see `Power`_).
 - The obstructions also cover the pin shapes, as the layout tool writes them
   with no cut-outs. The pins lie on the die edge, so the top's router reaches
-  them from outside on the pin's own layer. Some routers refuse pin access
-  through an obstruction on the pin's layer. We have not routed a top around
-  this abstract, so pin access is unchecked.
-- V9 and the Pad layer above M9 are not obstructed, which leaves a way down
-  to the supply straps (see `Power`_).
+  them from outside on the pin's own layer.
+- ``make trial-top`` checks pin access. It places the abstract in a top of
+  its own, wires every signal pin to a top pin on the facing edge and routes
+  the top on M2 to M7. Its supply straps run on Pad and drop V9 cuts onto the
+  block's M9 straps. With the release 1.0 views of run r05, the router
+  reached 1,109 of 1,109 pins with 0 router markers, and VDD 42 of 42 and
+  VSS 38 of 38 straps took a cut. Some routers refuse pin access through an
+  obstruction on the pin's layer, so a top built with another router should
+  be checked the same way.
 - The abstract sets no halo. The block's rows stop inside its own die edge by
   the insets above, so the top's cells may abut it. A placement blockage
   along the busy south and east edges may help the top's pin access, but we
@@ -116,9 +133,11 @@ The supply pins are the M9 straps themselves (``views/sfc.lef``):
   from y 67.2 to 96.7 um.
 
 That makes 42 VDD and 38 VSS shapes, the same as in the routed DEF. The top's
-grid must connect to every strap along its length, either from straps above
-through V9 or by its own M9 straps laid on the block's strap positions. We
-have not tried either with the top's grid generator.
+grid must connect to every strap along its length. M8 and M9 are obstructed
+over the block, so the grid does it with Pad straps that run east to west
+across the block and drop V9 cuts onto the M9 straps. The trial top's grid
+(Pad straps 2.0 um wide at a 10 um pitch) put cuts on all 42 VDD and 38 VSS
+straps.
 
 Sign-off analyzed static IR drop with an ideal supply on every pin shape,
 that is on the whole length of every M9 strap, and 162.9 mW from the
@@ -286,16 +305,25 @@ flat, so the top needs no exception on the block's pins for the crossing.
   (``set_case_analysis 0``). Time the scan ports in the shift mode, as
   ``sfc.shift.sdc`` does.
 
-The hand-off SDCs source ``/opt/signoff/sdc.tcl``, a sign-off helper that an
-integrator will not have, for ``at_mean_arrival``. It returns
+The committed SDCs in ``constraints/`` source ``/opt/signoff/sdc.tcl``, a
+sign-off helper, for ``at_mean_arrival``. It returns
 ``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of the
 block register whose arrival is nearest the mean at every corner (macros and
 clock gates left out). The input and output delays thus count from the mean
 clock arrival at the block's registers. Before the clock tree is built it
-returns ``-clock CLOCK`` alone. To re-time the block flat without the helper,
-name such a register clock pin in ``-reference_pin``, or add the mean arrival
-of the table above to each delay at each corner. A top timed with the models
-does not need the helper.
+returns ``-clock CLOCK`` alone.
+
+The hand-off SDCs stand alone and need no helper. ``make handoff-sdc`` writes
+a copy of each mode's SDC in which every reference pin is the helper's answer
+on the routed layout, with SS, TT and FF loaded, written by name, and nothing
+is sourced. In release 1.0, ``clk_core`` counts from
+``u_tag_array.g_way[0].g_set[37].seq[1]$_DFF_P_/CLK``. ``make
+check-handoff-sdc`` reads each copy with ``source`` refused and times it
+against the committed SDC read with the helper, on the same layout. The
+constraints, port delays and reference pins must be alike, and every port's
+setup slack at SS and hold slack at FF must agree within 0.1 ps. Use these
+copies to re-time the block flat. A top timed with the models does not need
+them.
 
 
 Resets and sfc_ready
@@ -391,6 +419,221 @@ The chain data come from the stitcher's log and from
 flops on the 32 chains.
 
 
+Dense derivative sfc_dense
+--------------------------
+
+The derivative ``sfc_dense`` is the same netlist laid out in a die 12%
+smaller, for a core that pays for die area. It is the same cell ``sfc`` with
+the same ports on the same edges, and it has the same clocks, modes,
+constraints and budgets. Its abstract and models therefore replace those of
+release 1.0 in a top without a change to the top's netlist. The pins move
+with the smaller outline, so the top's floorplan and its routing to the
+block must follow. The rules and methods of the sections above hold for the
+derivative. Their figures are those of release 1.0, and this section gives
+the derivative's own.
+
+The figures below come from the routed derivative that the CI run at commit
+d685111 built from a clean clone (run r08 layout, rebuilt in CI) and from the
+views built from it, unless another source is named. Its sign-off figures
+will come from the derivative's sign-off run of record.
+
+``make handoff PRODUCT=sfc_dense`` writes the hand-off set to
+``build/handoff/sfc_dense/``: ``sfc_dense.gds``, ``sfc_dense.v``,
+``sfc_dense.pg.v``, ``sfc_dense.spef``, ``sfc_dense.func.sdc``,
+``sfc_dense.shift.sdc``, ``sfc_dense.lef``, ``sfc_dense_SS.lib``,
+``sfc_dense_TT.lib``, ``sfc_dense_FF.lib`` and ``manifest.txt``. Each holds
+what its counterpart in `Hand-off views`_ holds. The stand-alone SDCs of the
+derivative name reference registers of its own layout: in the CI run of
+commit ad09ac5, ``u_tag_array.g_way[1].g_set[42].mask[5]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_apb_bridge.write_data_pin[2]$_DFF_P_/CLK`` for
+``clk_apb``, each within 0.08 ps of the mean arrival at every corner, and
+``make check-handoff-sdc PRODUCT=sfc_dense`` matched every port's slack with
+the committed constraints'.
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 183.60 x 91.80 um (16,854 um², against 19,106 um² for 1.0) with
+its origin at the lower left corner. The core is 179.28 x 89.64 um, inset by
+2.16 um from the east and west edges and by 1.08 um from the north and south
+edges, as in 1.0. The die is that of the abstract and the routed DEF, and the
+core is the extent of the DEF's rows.
+
+The pins have the shapes, layers and spacing of 1.0's (24 x 84 nm, M5 on the
+north and south edges, M4 on the east and west edges, mostly 96 nm apart and
+48 nm where a scan pin sits between two APB pins). Every pin is on the same
+edge as in 1.0, and the ports follow each other along each edge in the same
+order, except that ``scan_en`` now lies just south of ``clk_core``. The
+bits of a port are in another order, as the pin placer chose them for each
+layout, so the top's wiring to the block must be routed again for the
+derivative.
+
+.. table:: Pins by edge (``sfc_dense.lef``, run r08 layout, rebuilt in CI)
+
+   =====  =====  ====  ================  ===========================================================
+   Edge   Layer  Pins  Span (um)         Ports
+   =====  =====  ====  ================  ===========================================================
+   South  M5     430   x 8.1 to 155.3    ``sfc_ready`` at 8.1, then west to east ``ld0``, ``st0``,
+                                         ``ld1``, ``st1``, ``ld2``
+   North  M5     255   x 19.1 to 154.6   ``rsp0`` (x 19.1 to 58.8), ``rsp1`` (65.0 to 96.8),
+                                         ``rsp2`` (124.8 to 154.6)
+   East   M4     274   y 6.2 to 72.3     ``ret1`` and ``ret2`` (y 6.2 to 28.1), ``ret0`` (30.4 to
+                                         56.3), ``cmt_done`` (58.4 to 59.4), then ``cmt`` (59.5 to
+                                         72.3) with ``rex0`` to ``rex2`` and ``sq`` among its pins
+                                         (64.1 to 65.6)
+   West   M4     150   y 1.5 to 61.1     ``scan_in`` and ``scan_out`` in pairs about every 1.9 um
+                                         (y 1.5 to 61.1), ``rst_core_n`` at 19.3, ``clk_apb`` at
+                                         23.2, ``scan_en`` at 24.7, ``clk_core`` at 24.8,
+                                         ``rst_apb_n`` at 25.1, APB (25.3 to 55.5)
+   =====  =====  ====  ================  ===========================================================
+
+On the south edge the ports lie at x 18.1 to 43.9 (``ld0``), 44.0 to 82.8
+(``st0``), 82.9 to 88.5 (``ld1``), 100.8 to 139.5 (``st1``) and 139.6 to
+155.3 (``ld2``). The stretch east of x 155.3, toward the filter macros, has
+no pins.
+
+We read the table from the abstract with a scratch reader built on the LEF
+reader of ``scripts/check_lef.py`` (not kept in the repository). Positions
+are pin centres. In the same CI run, ``make check-lef PRODUCT=sfc_dense``
+found all 1,109 signal pins at their places in the routed DEF.
+
+Blockages and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the
+whole die and leaves V9 and Pad free, as 1.0's does. Each of those 13 layers
+is covered over 100% of the die in ``sfc_dense.lef``. `Routing blockages and
+keep-outs`_ applies unchanged.
+
+``make trial-top PRODUCT=sfc_dense`` routed a top around the derivative's
+abstract in the CI run of commit d685111: 1,109 of 1,109 block pins and
+1,109 of 1,109 top pins reached, no unrouted net, no wire over the block,
+0 router markers, and the top's Pad straps cut onto all 46 VDD and 46 VSS
+M9 straps.
+
+The supply pins are the M9 straps of the derivative's 4.98 um mesh
+(``sfc_dense.lef``):
+
+- 36 VDD and 36 VSS straps, 0.96 um wide at a 4.98 um pitch, running north
+  to south from about y 1.0 to 90.7 um. The first VDD strap is at x 2.91 um
+  and the first VSS strap at x 4.47 um.
+- 10 VDD and 10 VSS narrow pieces, 0.12 um wide. Nine of each lie over the
+  channels between the register files of the band, from y 61.3 to 90.7 um,
+  and one of each over the channel between the two southern filter register
+  files, from y 1.0 to 30.6 um.
+
+That makes 46 VDD and 46 VSS shapes, the same as in the routed DEF, shape for
+shape. The top's Pad straps reach them through V9 as they reach 1.0's.
+
+.. table:: Static IR drop of the derivative (run r09 sign-off, 0.7 V)
+
+   ====  ================  ================  =========================================================
+   Rail  Block's drop      Left to the top   Worst point
+   ====  ================  ================  =========================================================
+   VDD   1.20% (8.39 mV)   1.80% (12.6 mV)   tag macro ``g_load[0].u_load_pipe.g_tag[1]`` at (37.78, 76.61)
+   VSS   1.26% (8.79 mV)   1.74% (12.2 mV)   filter macro ``u_commit_filter.g_copy[1]`` at (177.22, 15.02)
+   ====  ================  ================  =========================================================
+
+Sign-off took 163.0 mW from the workload test at TT, as for 1.0, with an
+ideal supply on every one of the 46 VDD and 46 VSS pin shapes. The drop is
+lower than 1.0's (1.60% and 1.31%) although the current per unit of rail
+length is higher, because the mesh is 8% finer and the narrow straps reach
+every channel. It is an estimate for the same reason as 1.0's.
+
+Clock arrival of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Clock arrival at the block's registers from its clock pin, in ps (run r08 layout, rebuilt in CI)
+
+   ============  ======  ============  ===========================  ==============  ==============
+   Clock         Corner  Mean arrival  Sign-off figure              Model min tree  Model max tree
+   ============  ======  ============  ===========================  ==============  ==============
+   ``clk_core``  SS      229.3         227.9                          208.6           242.6
+   ``clk_core``  TT      171.8         171.1                          158.1           183.8
+   ``clk_core``  FF      139.9         139.6                          127.2           150.8
+   ``clk_apb``   SS      233.8         232.5                          227.2           240.7
+   ``clk_apb``   TT      169.5         168.7                          166.6           175.6
+   ``clk_apb``   FF      132.0         131.4                          130.5           137.0
+   ============  ======  ============  ===========================  ==============  ==============
+
+- The mean arrival was measured as for 1.0, in flat timing of the routed
+  netlist with its parasitics and the functional constraints, one corner per
+  session (``mean_clock_arrival``). The same session on the 1.0 layout of the
+  same CI run gives 225.2 ps on ``clk_core`` and 234.6 ps on ``clk_apb`` at
+  SS, as in 1.0's table.
+- On ``clk_core`` the mean is 4.1 to 4.5 ps later than in 1.0, and on
+  ``clk_apb`` 0.7 to 0.8 ps earlier. A top that takes the derivative in
+  place of 1.0 must bring ``clk_core`` to the block's pin that much earlier
+  to keep the same share of each budget.
+- The model columns are the ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` rise values of ``sfc_dense_SS.lib``, ``_TT.lib``
+  and ``_FF.lib`` at a 20 ps clock transition.
+
+- The sign-off figures (``clock_arrival_*``, run r09) come from sign-off's
+  own extraction and differ from the flat means by up to 1.4 ps.
+- Sign-off gives 19.3 ps of register clock skew (``clock_skew_ns``), against
+  23.5 ps in 1.0. The registers on port paths are within 9.5 ps of the mean
+  on ``clk_core`` at SS (8.8 ps at TT, 8.3 ps at FF) and within 1.2 ps on
+  ``clk_apb`` (``port_skew_ns``, run r09).
+
+Port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The values were read from ``sfc_dense_SS.lib``, ``_TT.lib`` and ``_FF.lib`` at
+the conditions of `Port timing`_ (20 ps clock and data transition, 5 fF on
+each output), with the same scratch command. OpenSTA (``sta``) timed a
+wrapper around each model at the same conditions and agreed to within 2.9 ps
+at SS and 1.7 ps at FF.
+
+.. table:: Inputs of the derivative, worst requirement at the pin in ps (run r08 layout, rebuilt in CI)
+
+   ================================  =====  ========  ========  ========  =======  =======  =======
+   Ports                             Clock  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+   ================================  =====  ========  ========  ========  =======  =======  =======
+   Loads (``ld*``)                   core   20.1      -11.5     -25.8     144.6    116.6    101.3
+   Stores (``st*``)                  core   15.5      -13.6     -27.3     150.4    121.2    104.1
+   Commit, done, retire, squash      core   12.0      -17.0     -28.9     138.7    113.4    99.7
+   APB inputs                        apb    -87.5     -72.4     -60.4     176.6    133.7    105.8
+   ``scan_en``                       core   152.1     98.3      69.0      155.3    117.2    99.6
+   ``scan_en``                       apb    -41.4     -33.5     -23.7     212.9    151.1    118.7
+   ``scan_in[30:0]``                 core   -9.2      -26.5     -34.2     144.2    119.2    106.4
+   ``scan_in[31]``                   apb    -53.9     -51.8     -45.3     139.8    108.6    88.2
+   ``rst_core_n``                    core   -146.1    -116.6    -97.9     none     none     none
+   ``rst_apb_n``                     apb    -153.0    -114.6    -90.4     none     none     none
+   ================================  =====  ========  ========  ========  =======  =======  =======
+
+.. table:: Outputs of the derivative, clock to output in ps at 5 fF (run r08 layout, rebuilt in CI)
+
+   ========================  =====  ==============  ==============  ==============
+   Ports                     Clock  SS              TT              FF
+   ========================  =====  ==============  ==============  ==============
+   Responses (``rsp*``)      core   337.3 to 467.7  246.8 to 328.7  194.9 to 251.7
+   Flags (``rex*``)          core   367.9 to 447.3  268.3 to 316.7  211.1 to 243.1
+   ``sfc_ready``             core   477.0 to 519.3  338.6 to 364.1  259.2 to 276.5
+   APB outputs               apb    336.7 to 381.9  241.1 to 267.0  184.8 to 200.7
+   ``scan_out[30:0]``        core   347.1 to 412.0  252.4 to 295.4  197.9 to 229.7
+   ``scan_out[31]``          apb    359.5 to 378.6  255.9 to 266.8  195.6 to 202.1
+   ========================  =====  ==============  ==============  ==============
+
+Against 1.0's tables, the stores need 19.6 to 39.0 ps less setup and
+``sfc_ready`` comes 25.4 to 58.1 ps later at every corner, while each other
+figure moves by at most 21.5 ps (the hold of ``scan_en`` on ``clk_apb`` at
+SS) and 60 of the 90 by less than 8 ps.
+
+The comparison run of the views in the same CI run (``make check-views
+PRODUCT=sfc_dense``) compared 1,076 ports a corner at SS and FF, all within
+2.9 ps. The worst was the hold slack of ``rsp0_valid`` at SS, 331.9 ps flat
+against 329.0 ps in the model.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's chains have the lengths, clocks and inversion of the table
+in `Scan`_. ``scripts/scan_chains.py`` on its routed netlist finds all 10,342
+scan flops on the 32 chains. The chains were stitched in the derivative's
+own layout, so test patterns must come from its own routed netlist.
+
+
 What the block does not do
 --------------------------
 
@@ -406,9 +649,10 @@ What the block does not do
 Not checked
 -----------
 
-- No top has been placed, routed or powered around the abstract. Pin access
-  under the obstructions, the grid connection to the M9 straps and any halo
-  are therefore unchecked.
+- The trial top checks pin access and a cut on every M9 supply strap, and
+  nothing else. It has no cells and no timing, and the drop of its grid is
+  not analyzed, so a halo or placement blockage at the top and the top's
+  share of the drop are unchecked.
 - No capture mode is constrained. The functional mode covers capture within
   one clock. Capture paths between the two clocks have no hold check (false
   in the functional mode and not selected in shift), so ATPG should not rely

@@ -100,8 +100,20 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,098
      - 74.9%
+   * - :doc:`r09_record`
+     - 2948553
+     - sign-off of record, both
+     - +40.1 / +32.8
+     - 0.0
+     - +5.2 / +7.4
+     - 0
+     - 0
+     - 13,110 / 13,098
+     - 65.9% / 74.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
 estimate of what the routing stage will see. From r03 on, every figure is
 the routing stage's or sign-off's own, and hold is with the built tree.
+Where a row holds two figures, the first is release 1.0's and the second
+the derivative's.

@@ -17,3 +17,21 @@ sfc,setup_slack_ns,0.040126
 sfc,synth_cells,36954
 sfc,timed_endpoints,48284
 sfc,wire_length_um,471346
+sfc_dense,bench_commits_per_cycle,1
+sfc_dense,bench_loads_per_cycle,3
+sfc_dense,bench_store_burst_per_cycle,2
+sfc_dense,bench_store_miss_commits_per_cycle,0.281
+sfc_dense,bench_store_miss_loads_per_cycle,0.843
+sfc_dense,cell_area_um2,8159.54
+sfc_dense,core_area_um2,16070.7
+sfc_dense,die_area_um2,16854.5
+sfc_dense,excepted_endpoints,106
+sfc_dense,exceptions,10
+sfc_dense,hold_slack_ns,0.007384
+sfc_dense,max_delays_ns,0.9375
+sfc_dense,period_ns,0.9375
+sfc_dense,power_mw,162.953
+sfc_dense,setup_slack_ns,0.032796
+sfc_dense,synth_cells,36954
+sfc_dense,timed_endpoints,48284
+sfc_dense,wire_length_um,449008
