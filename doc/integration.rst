@@ -435,7 +435,8 @@ the derivative's own.
 The figures below come from the routed derivative that the CI run at commit
 d685111 built from a clean clone (run r08 layout, rebuilt in CI) and from the
 views built from it, unless another source is named. Its sign-off figures
-will come from the derivative's sign-off run of record.
+come from the derivative's sign-off run of record, r09, which rebuilt that
+layout byte for byte.
 
 ``make handoff PRODUCT=sfc_dense`` writes the hand-off set to
 ``build/handoff/sfc_dense/``: ``sfc_dense.gds``, ``sfc_dense.v``,

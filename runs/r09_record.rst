@@ -154,5 +154,19 @@ straps cut by the trial top).
 Release runs
 ------------
 
-See the README's release section for the ``--release`` runs of both
-products on this build.
+On the same build, after the record, one product at a time at eight jobs:
+
+::
+
+   signoff run signoff/sfc.toml -D build=build -j 8 --release --out build/signoff/release_sfc
+   SIGNOFF PASS sfc: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/sfc_dense.toml -D build=build -j 8 --release --out build/signoff/release_sfc_dense
+   SIGNOFF PASS sfc_dense: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared 20 of 20 items for each product against
+``runs/signoff.csv`` as written by this run (40 and 42 minutes).
+``signoff/pending`` is empty and there is no ``tb/pending``. ``make
+handoff`` and ``make handoff PRODUCT=sfc_dense`` on this build wrote 11
+files each, and ``sha256sum -c`` of each manifest passed; the manifests say
+"dirty tree" only because the record had rewritten ``runs/signoff.csv`` in
+the clone.
