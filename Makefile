@@ -4,10 +4,12 @@ TOP     := sfc
 
 # PRODUCT
 # sfc is release 1.0. sfc_dense is the dense derivative: the same netlist,
-# ports, clocks and limits in a smaller outline. Both share the kit and the
-# synthesis, and each has its own layout folder, stamps, views, sign-off
-# configuration and hand-off set.
-PRODUCTS := sfc sfc_dense
+# ports, clocks and limits in a smaller outline. sfc_1133 is the speed
+# grade: the same netlist, ports, pins and outline as 1.0, closed at a core
+# period of 882.35 ps with constraint files of its own. All share the kit
+# and the synthesis, and each has its own layout folder, stamps, views,
+# sign-off configuration and hand-off set.
+PRODUCTS := sfc sfc_dense sfc_1133
 PRODUCT  ?= sfc
 ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
 $(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
@@ -28,7 +30,13 @@ RTL    := $(call design_field,d['files'])
 RESETS := $(call design_field,[d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []])
 CLOCKS := $(call design_field,[c['port'] for c in d['clocks']])
 
-FUNC_SDC := constraints/sfc.func.sdc
+# Synthesis reads release 1.0's functional constraints for every product.
+# The layout and the checks read the product's own: the speed grade has
+# its own period, budgets and bounds in both modes.
+SYNTH_SDC := constraints/sfc.func.sdc
+SDC_NAME  := $(if $(filter sfc_1133,$(PRODUCT)),sfc_1133,sfc)
+FUNC_SDC  := constraints/$(SDC_NAME).func.sdc
+SHIFT_SDC := constraints/$(SDC_NAME).shift.sdc
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -64,11 +72,11 @@ $(KIT)/kit.mk: $(STAMPS)/kit.sum
 synth: $(SYNTH_DIR)/synth.v
 
 $(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,design.json $(RTL) $(FUNC_SDC) tools/synth.tcl)
+	$(call content_stamp,design.json $(RTL) $(SYNTH_SDC) tools/synth.tcl)
 
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
 	@mkdir -p $(SYNTH_DIR)/logs
-	$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(FUNC_SDC) $@ $(SYNTH_DIR)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
+	$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(SYNTH_SDC) $@ $(SYNTH_DIR)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
 	    > $(SYNTH_DIR)/logs/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/logs/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/logs/synth.log
 	@cat $(SYNTH_DIR)/synth/flops.rpt
@@ -125,6 +133,46 @@ check-route: $(CHECK_ROUTE_DB)
 	    || (tail -30 $(LOGS)/check_route.log; exit 1)
 	@grep -h "^check_route:" $(LOGS)/check_route.log
 
+# CLOSURE REPORTS
+# Setup endpoints under CLASSES_SLACK ps by class, on a routed layout in the
+# flow's own timing (SS, its extraction) and in the last sign-off run's;
+# hold at FF into the partial-tag array's registers in each mode; and the
+# make-up of the last sign-off run's power figure.
+CLASSES_DB    ?= $(DESIGN)/6_final.odb
+CLASSES_SPEF  ?= $(DESIGN)/6_final.spef
+CLASSES_SLACK ?= 0
+CLASSES_OUT   ?= $(LOGS)/setup_classes
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(PRODUCT)
+ARRAY_MARGIN  ?= 15
+
+setup-classes: $(CLASSES_DB) $(CLASSES_SPEF)
+	@mkdir -p $(dir $(CLASSES_OUT))
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) THREADS=$(THREADS) DB_FILE=$(abspath $(CLASSES_DB)) \
+	    SPEF_FILE=$(abspath $(CLASSES_SPEF)) SDC_FILE=$(abspath $(FUNC_SDC)) SLACK_MAX=$(CLASSES_SLACK) \
+	    OUT_FILE=$(abspath $(CLASSES_OUT)).rpt $(LAYOUT) scripts/setup_classes.tcl > $(CLASSES_OUT).log 2>&1 \
+	    || (tail -20 $(CLASSES_OUT).log; exit 1)
+	@grep -h "^setup_classes:" $(CLASSES_OUT).log
+	@python3 scripts/setup_classes.py --limit $(CLASSES_SLACK) $(CLASSES_OUT).rpt
+
+setup-classes-signoff:
+	python3 scripts/setup_classes.py --signoff --limit $(CLASSES_SLACK) $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
+
+array-hold: $(CLASSES_DB) $(CLASSES_SPEF)
+	@mkdir -p $(LOGS)
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    log=$(LOGS)/array_hold_$$(basename $$sdc .sdc).log; \
+	    KIT_TCL=$(abspath $(KIT)/kit.tcl) THREADS=$(THREADS) DB_FILE=$(abspath $(CLASSES_DB)) \
+	        SPEF_FILE=$(abspath $(CLASSES_SPEF)) SDC_FILE=$(abspath $$sdc) MARGIN=$(ARRAY_MARGIN) \
+	        $(LAYOUT) scripts/array_hold.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -h "^array_hold: worst" $$log; \
+	done
+
+power-makeup:
+	python3 scripts/power_makeup.py --signoff $(SIGNOFF_OUT) --limits signoff/$(PRODUCT).limits.toml
+
+cell-mix: $(LAST_LAYOUT)
+	python3 scripts/cell_mix.py $(LAST_LAYOUT) --lef $(call kit_value,KIT_CELL_LEFS)
+
 equivalence: $(LAST_NETLIST)
 	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(SYNTH_DIR)/synth/stages \
 	    -kit $(KIT)/kit.tcl -out $(DESIGN)/equivalence -clocks "$(CLOCKS)" -hold "scan_en 0" \
@@ -139,6 +187,11 @@ SIGNOFF_OPTIONS ?=
 # after sign-off whatever its verdict, and either failure fails the target.
 OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck check-lef check-views check-handoff-sdc \
 	trial-top
+
+# The speed grade also keeps release 1.0's pins.
+ifeq ($(PRODUCT),sfc_1133)
+OWN_CHECKS += check-pins
+endif
 
 own-checks: $(OWN_CHECKS)
 
@@ -178,4 +231,5 @@ ci:
 FORCE:
 
 .PHONY: kit synth bench early check-slvt check-slack check-route own-checks equivalence signoff-inputs \
+	setup-classes setup-classes-signoff array-hold power-makeup cell-mix \
 	signoff-product signoff ci FORCE

@@ -38,6 +38,9 @@ LAYOUT_ENV = \
 # Release 1.0 starts at 66% utilization. The dense derivative starts at
 # 75% in the same 2:1 outline with the same die margins; its settings and
 # their reasons are in the plan's section on the derivative's floorplan.
+# The speed grade keeps 1.0's settings, so that it gets 1.0's outline and
+# pins; its own constraint files give placement and every repair the
+# grade's period.
 ifeq ($(PRODUCT),sfc_dense)
 CORE_UTILIZATION := 75
 FILTER_STRIP     := 5.0

@@ -140,6 +140,18 @@ CHECK_LEF_DEF  ?= $(LAYOUT_DIR)/final.def
 check-lef: $(CHECK_LEF_FILE) $(CHECK_LEF_DEF)
 	python3 scripts/check_lef.py --lef $(CHECK_LEF_FILE) --def $(CHECK_LEF_DEF) --obstructed M1-M7 --supply-layer M9
 
+# PIN CHECK
+# The speed grade drops into the core's floorplan in place of release 1.0,
+# so its abstract keeps 1.0's outline and every pin's direction, use,
+# layers, shapes and places. CHECK_PINS_MOVED lists pins that timing made
+# move, as pairs of a pin and its reason; the check prints them.
+CHECK_PINS_FILE      ?= $(VIEWS_DIR)/$(VIEW_NAME).lef
+CHECK_PINS_REFERENCE ?= views/sfc.lef
+CHECK_PINS_MOVED     ?=
+
+check-pins: $(CHECK_PINS_FILE)
+	python3 scripts/check_pins.py --lef $(CHECK_PINS_FILE) --reference $(CHECK_PINS_REFERENCE) $(CHECK_PINS_MOVED)
+
 # TIMING MODEL CHECK
 # A wrapper top with the block as its abstract and model is timed against
 # flat timing of the routed block at the slow and fast corners. Ports that
@@ -164,4 +176,4 @@ check-views: $(CHECK_VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(CHECK_VIEWS_
 	    grep -h "^check_views:" $(CHECK_VIEWS_OUT)/check_views.log || tail -20 $(CHECK_VIEWS_OUT)/check_views.log; \
 	    exit $$status
 
-.PHONY: views handoff handoff-sdc check-lef check-views check-handoff-sdc
+.PHONY: views handoff handoff-sdc check-lef check-pins check-views check-handoff-sdc

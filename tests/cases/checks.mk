@@ -90,7 +90,7 @@ case-kit-slvt: $(KIT_CASE_LIB) ; @$(EXPECT_FAILURE) $@ "which is not RVT" $(CASE
 
 # EVERY CASE
 # Cases run one after the other, because several share a check's log. The
-# cases that read no layout run with release 1.0 only, so that the two
+# cases that read no layout run with release 1.0 only, so that the
 # products' lists can run side by side.
 CASES += case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-floorplan-scan-enable \
 	case-slack-setup case-slack-hold \
@@ -98,7 +98,8 @@ CASES += case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-
 	case-scan-sim-chain case-scan-sim-enable
 ifeq ($(PRODUCT),sfc)
 CASES += case-slvt-netlist case-slvt-def case-slvt-empty case-xcheck-core-reset case-kit-slvt
-else
+endif
+ifeq ($(PRODUCT),sfc_dense)
 CASES += case-floorplan-dense-targets
 endif
 CASES_SLOW += case-equivalence-gate
