@@ -111,9 +111,32 @@ macros. Each run's record has the paths and reports behind its row.
      - 13,110 / 13,098
      - 65.9% / 74.9%
 
+   * - :doc:`r10_grade_first_timing`
+     - bcf1e02
+     - grade, 1.0's layout timed
+     - -25.4
+     - -1,446.2
+     - +5.2
+     - n/a
+     - n/a
+     - 13,110
+     - 65.9%
+   * - :doc:`r11_grade_closure`
+     - bcf1e02
+     - grade, GDS, sign-off
+     - +19.6
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 13,472
+     - 65.9%
+
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
 estimate of what the routing stage will see. From r03 on, every figure is
 the routing stage's or sign-off's own, and hold is with the built tree.
 Where a row holds two figures, the first is release 1.0's and the second
-the derivative's.
+the derivative's. Rows r10 and r11 are the speed grade's, at 882.35 ps: r10
+times release 1.0's routed layout at the grade's period before any change
+(hold there is sign-off's), r11 is the grade's own layout.

@@ -17,6 +17,24 @@ sfc,setup_slack_ns,0.040126
 sfc,synth_cells,36954
 sfc,timed_endpoints,48284
 sfc,wire_length_um,471346
+sfc_1133,bench_commits_per_cycle,1
+sfc_1133,bench_loads_per_cycle,3
+sfc_1133,bench_store_burst_per_cycle,2
+sfc_1133,bench_store_miss_commits_per_cycle,0.281
+sfc_1133,bench_store_miss_loads_per_cycle,0.843
+sfc_1133,cell_area_um2,8454.75
+sfc_1133,core_area_um2,18271.1
+sfc_1133,die_area_um2,19106.2
+sfc_1133,excepted_endpoints,106
+sfc_1133,exceptions,10
+sfc_1133,hold_slack_ns,0.005914
+sfc_1133,max_delays_ns,0.88235
+sfc_1133,period_ns,0.88235
+sfc_1133,power_mw,173.493
+sfc_1133,setup_slack_ns,0.027893
+sfc_1133,synth_cells,36954
+sfc_1133,timed_endpoints,48284
+sfc_1133,wire_length_um,477154
 sfc_dense,bench_commits_per_cycle,1
 sfc_dense,bench_loads_per_cycle,3
 sfc_dense,bench_store_burst_per_cycle,2
