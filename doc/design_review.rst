@@ -9,8 +9,9 @@ from that review. C1 to C3 come from a second review of the plan after those
 fixes. D1 to D6 come from the same kind of review of the changed plan, with
 commit and L1 write done split, the done rule and the live check. F1 and F2
 come from the protocol model. DD1 and DD2 come from a review of the plan's
-dense derivative. Every fix is now part of the specification and the
-interface.
+dense derivative, and SG1 to SG4 from a review of the plan's speed grade
+against the requirements, the released limits and the grade's limits.
+Every fix is now part of the specification and the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -289,6 +290,53 @@ against the requirements and the plan alone, before its first layout run.
        -1.4 ps); run r08 (about 81% after routing); sign-off of the
        derivative in the run of record r09 (SIGNOFF PASS, setup +32.8 ps,
        hold +7.4 ps, die 16,854 um²)
+   * - SG1
+     - Every ``set_max_delay`` is bounded by the grade's locked
+       ``max_delay_ns`` of 0.88235, but 1.0's constraint files bound the
+       reset pins (both modes) and the two crossings (functional mode) at
+       937.5 ps, and the shared sign-off configuration ties both modes to
+       1.0's files, which an included file can't override.
+     - Serious
+     - The grade has its own functional and shift constraint files and its
+       own copy of the shared configuration; every ``set_max_delay`` is
+       882.35 ps and the half-period ports take 441.2 ps. 1.0's files are
+       not edited.
+     - The grade's sign-off, sdc 23 of 23 and constrained 19 of 19 in both
+       modes, 10 exceptions on 106 endpoints with ``max_delays_ns`` 0.88235
+       (runs r10 and r11); 1.0's constraint files unchanged since release
+       1.1 (``git log``)
+   * - SG2
+     - A netlist synthesized at 882.35 ps with 61 um² more area gets 355
+       rows and a 19,212 um² die, over the 19,110 um² goal.
+     - Serious
+     - The grade starts from 1.0's synthesized netlist and is sized and
+       buffered in placement, tree and repair; a netlist of its own only if
+       its area with the macros stays below about 12,090 um².
+     - ``check-floorplan`` of the grade (65.9%, 354 rows) and the die goal
+       at sign-off (19,106 um², run r11); the grade uses 1.0's netlist
+   * - SG3
+     - Useful skew at the array's 256 clock gates moves 7,424 of the 10,342
+       flops and with them the mean arrival that the port budgets count
+       from; 60 ps at SS would leave about -31 ps of hold at FF on a scan
+       hop into an array register.
+     - Serious
+     - Useful skew only on failing clock-gate enables and macro inputs, at
+       most 20 ps at SS; after the tree, port register skew and hold at FF
+       into the array are checked and scan hops into the array padded.
+     - No useful skew was needed (run r11). Port register skew 15.8 ps at
+       SS against a bound of 44.1 ps (sign-off clocks, 16 of 16); hold at
+       FF into the array +9.4 ps in the flow's extraction (``make
+       array-hold``, a scan hop) with 256 array endpoints under 15 ps, and
+       +5.9 ps worst hold at sign-off over the whole block
+   * - SG4
+     - The plan asked for 55 to 65 ps on a few hundred paths, which is the
+       period cut, not the shortfall.
+     - Moderate
+     - The plan states the shortfall (about -15 ps at sign-off on 26
+       endpoints, about -25 ps in the flow), and the first run times 1.0's
+       routed layout at 882.35 ps before any change.
+     - Run r10: -15.0 ps on 26 endpoints at sign-off, -25.4 ps on 180 in
+       the flow, by class
 
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run
@@ -298,7 +346,7 @@ plan's section on the derivative).
 Protocol model
 --------------
 
-The protocol models (doc/model.rst) found F1 and F2. They also confirmed
+The protocol models, described in *Protocol models*, found F1 and F2. They also confirmed
 these mechanisms, each with a check that fails once the mechanism is taken
 out:
 

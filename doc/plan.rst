@@ -14,8 +14,7 @@ clocked at 1,066.7 MHz (937.5 ps). We keep it flat because the critical path
 runs from the shared partial-tag array through every load pipeline, and a
 partition boundary would cut it.
 
-What the core sees at the pins is specified in *Anchor-SFC interface*
-(doc/interface.rst). The protocol model, and what it leaves out, is
+What the core sees at the pins is specified in *Anchor-SFC interface*. The protocol model, and what it leaves out, is
 described in :doc:`model`.
 
 
@@ -561,6 +560,61 @@ its settings in the flow. The figures below are from run r08 unless marked.
   and beside the filter copies (in r08, 10 of the 23 that drive a macro pin
   stand in a band channel, the rest beside the filter group). None had to
   move south of the band, so no region is set aside for them there.
+
+Speed grade
+~~~~~~~~~~~
+
+The speed grade ``sfc_1133`` is release 1.0 closed at a core clock of
+1,133.3 MHz (882.35 ps), one third of a 3,400 MHz memory I/O clock, so that
+the core needs no resynchronization to its memory controller. The frozen
+RTL, the synthesized netlist, ports, pins, outline, modes, corners and scan
+are 1.0's; ``PRODUCT=sfc_1133`` lays the netlist out with 1.0's flow
+settings and the grade's own constraint files. Releases 1.0 and 1.1 stay
+buildable and unchanged beside it.
+
+- **Clock and budgets.** ``clk_core`` is 882.35 ps in the functional mode,
+  with 28 ps of setup and 8 ps of hold uncertainty and 5% OCV as before.
+  The port budgets keep their share of the period (16/17 of 1.0's): load
+  requests 395.3 ps in, store requests 442.4 ps in, responses 442.4 ps
+  out, commit, retire and squash 484.8 ps in, re-execute flags 395.3 ps
+  out, APB 4 ns. The ports held to half the period (``sfc_ready``,
+  ``scan_en``, the core chains' scan ports) take 441.2 ps. ``clk_apb`` and
+  the shift mode stay at 100 MHz.
+- **Bounds.** Every ``set_max_delay`` in both modes, the reset pins' and
+  the two crossings', is one grade period, 882.35 ps. The grade therefore
+  has its own functional and shift constraint files and its own copy of the
+  sign-off configuration that 1.0 and the derivative share (review finding
+  SG1).
+- **Netlist and outline.** The grade starts from 1.0's synthesized netlist,
+  so that 66% gives 1.0's 354 rows and its die of 195.48 x 97.74 um
+  (19,106 um², under the 19,110 um² goal). A netlist synthesized at the
+  grade's period would be used only if its area with the macros stayed
+  below about 12,090 um², since one more row makes a 19,212 um² die (SG2).
+  None was needed.
+- **Pins.** The pins keep 1.0's edges, order and places, so that the grade
+  drops into the core's floorplan in place of 1.0. The flow's pin placement
+  gives them by itself from the same netlist and floorplan; ``check-pins``
+  holds the grade's abstract to 1.0's.
+- **Closure.** Timed at 882.35 ps before any change, 1.0's routed layout
+  fails setup on 26 endpoints by up to 15.0 ps at sign-off and on 180 by up
+  to 25.4 ps in the flow's report (run r10): the stage-3 age pick, the
+  commit filter's retire check, the array's clock-gate enables, the window
+  pointers, the store broadcast into the tag macros and the stage-2
+  way-byte select. Placement, the tree's repair and the routing stage's
+  repair all time against the grade's period, and they sized, buffered and
+  moved to LVT the cells of those paths: the grade's first layout met
+  setup with +27.9 ps at sign-off (run r11). No useful skew was given
+  (SG3 allows at most 20 ps at SS, on failing clock-gate enables and macro
+  inputs only), so the port registers' skew and the mean arrival that the
+  budgets count from are those of an ordinary tree.
+- **Limit.** The worst path left is the stage-3 age pick of load port 1,
+  a chain of 19 cells from the stage-2 way sequence registers through the
+  pairwise age compares (three majority stages of the modular compare)
+  into the oldest-candidate registers. It is logic depth of the RTL; the
+  five-cycle latency and next-cycle store visibility give it no cycle.
+- **Power.** Dynamic power rises with the clock. Each register file is
+  counted at 1.275 mW beyond its view at the full rate (1.2 mW x 1,133.3 /
+  1,066.7), and the VDD drop rises from 1.60% to about 1.7%.
 
 Layers
 ~~~~~~
