@@ -42,7 +42,7 @@ SHIFT_SDC := constraints/$(SDC_NAME).shift.sdc
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage is redone on new content, never on a new date.
 # Stage rules depend on the stamp and list their inputs in its recipe. The
-# new sum is written under a name of its own, since the two products' runs
+# new sum is written under a name of its own, since the products' runs
 # remake the shared stamps side by side.
 define content_stamp
 	@mkdir -p $(@D)
@@ -202,9 +202,9 @@ signoff-product: $(SIGNOFF_INPUTS)
 	$(SIGNOFF) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(PRODUCT); verdict=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks && exit $$verdict
 
-# Both products: synthesis once, the two layouts side by side, then one
-# sign-off at a time, since each takes most of the machine's memory. Both
-# are run whatever the first verdict, and either failure fails the target.
+# Every product: synthesis once, the layouts side by side, then one
+# sign-off at a time, since each takes most of the machine's memory. All
+# are run whatever the first verdict, and any failure fails the target.
 SIGNOFF_PRODUCTS ?= $(PRODUCTS)
 PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
