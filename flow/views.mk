@@ -152,6 +152,15 @@ CHECK_PINS_MOVED     ?=
 check-pins: $(CHECK_PINS_FILE)
 	python3 scripts/check_pins.py --lef $(CHECK_PINS_FILE) --reference $(CHECK_PINS_REFERENCE) $(CHECK_PINS_MOVED)
 
+# PORT TIMING TABLES
+# The integration notes' port tables, read from the committed models of the
+# product at a 20 ps clock and data transition and 5 fF on each output.
+MODEL_PORTS_DIR ?= views
+
+model-ports: $(foreach corner,$(VIEW_CORNERS),$(MODEL_PORTS_DIR)/$(VIEW_NAME)_$(corner).lib)
+	python3 scripts/model_ports.py --slew 20 --load 5 \
+	    $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(MODEL_PORTS_DIR)/$(VIEW_NAME)_$(corner).lib)
+
 # TIMING MODEL CHECK
 # A wrapper top with the block as its abstract and model is timed against
 # flat timing of the routed block at the slow and fast corners. Ports that
@@ -176,4 +185,4 @@ check-views: $(CHECK_VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(CHECK_VIEWS_
 	    grep -h "^check_views:" $(CHECK_VIEWS_OUT)/check_views.log || tail -20 $(CHECK_VIEWS_OUT)/check_views.log; \
 	    exit $$status
 
-.PHONY: views handoff handoff-sdc check-lef check-pins check-views check-handoff-sdc
+.PHONY: views handoff handoff-sdc check-lef check-pins check-views check-handoff-sdc model-ports

@@ -76,6 +76,10 @@ def main():
     expected = macros * args.macro_mw
     print(f"power_makeup: per-instance sum {instance_sum:.2f} mW: register files' view "
           f"{sum(groups['register files'][:3]):.2f} mW, standard cells {cells:.2f} mW")
+    names = ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro")
+    figures = report["figures"]
+    print("power_makeup: sign-off's figures (mW): " + ", ".join(
+        f"{name} {float(figures[name + '_power_mw']):.2f}" for name in names if name + "_power_mw" in figures))
     print(f"power_makeup: figure {figure:.2f} mW, of which {allowance:.2f} mW beyond the per-instance sum "
           f"({macros} register files x {args.macro_mw:g} mW = {expected:.2f} mW)")
     return 0
