@@ -8,10 +8,13 @@ built on ASAP7 with RVT and LVT cells only and has two clocks, ``clk_core`` at
 register files (``fakeregfile_64x64``) and 10,342 scan flops on 32 chains.
 The port behaviour is specified in *Anchor-SFC interface*.
 
-The block comes as two products of the same netlist and cell: release 1.0
-and the dense derivative ``sfc_dense``, which has a smaller die. The sections
-up to `Scan`_ describe release 1.0, and `Dense derivative sfc_dense`_ gives
-what differs in the derivative.
+The block comes as three products of the same netlist and cell: release
+1.0, the dense derivative ``sfc_dense``, which has a smaller die, and the
+speed grade ``sfc_1133``, which is 1.0's outline and pins closed at a core
+clock of 882.35 ps. The sections up to `Scan`_ describe release 1.0, `Dense
+derivative sfc_dense`_ gives what differs in the derivative and `Speed grade
+sfc_1133`_ what differs in the grade. `Power make-up`_ gives each product's
+power figure by its parts.
 
 Every figure of release 1.0 comes from the layout of run r04 unless another
 source is named. The sign-off run of record, r05, rebuilt that layout byte
@@ -26,8 +29,9 @@ Hand-off views
 
 ``make handoff`` collects the views of one routed database in
 ``build/handoff/PRODUCT/``, where ``PRODUCT`` is ``sfc`` for release 1.0 (the
-default) or ``sfc_dense`` for the derivative (``make handoff
-PRODUCT=sfc_dense``). Every file is named after its product. The table gives
+default), ``sfc_dense`` for the derivative (``make handoff
+PRODUCT=sfc_dense``) or ``sfc_1133`` for the speed grade. Every file is
+named after its product. The table gives
 the names of release 1.0:
 
 ================================================  ==========================================================
@@ -47,7 +51,7 @@ File                                              Contents
 ``manifest.txt``                                  SHA-256 of every file and the commit it was built from
 ================================================  ==========================================================
 
-The abstracts and the models of both products are also committed in
+The abstracts and the models of every product are also committed in
 ``views/``. Sign-off holds them to the views rebuilt from each product's
 layout, and ``make check-lef`` holds each abstract to its routed DEF.
 
@@ -633,6 +637,212 @@ The derivative's chains have the lengths, clocks and inversion of the table
 in `Scan`_. ``scripts/scan_chains.py`` on its routed netlist finds all 10,342
 scan flops on the 32 chains. The chains were stitched in the derivative's
 own layout, so test patterns must come from its own routed netlist.
+
+
+Speed grade sfc_1133
+--------------------
+
+The speed grade ``sfc_1133`` is release 1.0's netlist, outline and pins,
+laid out again and closed with ``clk_core`` at 882.35 ps (1,133.3 MHz). It
+is the same cell ``sfc`` with the same ports, and its abstract keeps 1.0's
+die and every pin's layer, shape and place: ``make check-pins
+PRODUCT=sfc_1133`` compares the grade's abstract with ``views/sfc.lef`` and
+found all 1,111 pins (1,189 shapes, supply straps included) equal in run
+r11. The grade therefore drops into the core's floorplan in place of 1.0,
+with the same routing to its pins, the same blockages (`Routing blockages
+and keep-outs`_) and the same supply straps (42 VDD and 38 VSS shapes on
+M9). What differs for the integrator is the timing only, and the power.
+The rules and methods of the sections above hold; this section gives the
+grade's own figures. They come from run r11 (the grade's layout and views,
+rebuilt byte for byte by the later runs) unless another run is named.
+
+``make handoff PRODUCT=sfc_1133`` writes ``sfc_1133.gds``, ``sfc_1133.v``,
+``sfc_1133.pg.v``, ``sfc_1133.spef``, ``sfc_1133.func.sdc``,
+``sfc_1133.shift.sdc``, ``sfc_1133.lef``, ``sfc_1133_SS.lib``,
+``sfc_1133_TT.lib``, ``sfc_1133_FF.lib`` and ``manifest.txt`` to
+``build/handoff/sfc_1133/``. The stand-alone SDCs count ``clk_core`` from
+``g_load[1].u_load_pipe.rsp_data[36]$_SDFF_PP0_/CLK`` and ``clk_apb`` from
+``u_apb_bridge.apb_pslverr$_SDFF_PP0_/CLK``, each within 0.08 ps of the
+mean arrival at every corner, and ``make check-handoff-sdc
+PRODUCT=sfc_1133`` matched every port's slack with the committed
+constraints' (largest difference 0.000 ps).
+
+Clock and constraints of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``clk_core`` is 882.35 ps in the functional mode, with the same 28 ps of
+  setup and 8 ps of hold uncertainty and 5% OCV. ``clk_apb`` stays at
+  10 ns, and the shift mode at 100 MHz on both clocks.
+- The port budgets are 16/17 of 1.0's: load requests 395.3 ps in, store
+  requests 442.4 ps in, responses 442.4 ps out, commit, done, retire and
+  squash 484.8 ps in, re-execute flags 395.3 ps out, APB 4 ns. The ports
+  held to half the period (``sfc_ready``, ``scan_en`` and the core chains'
+  scan ports) take 441.2 ps.
+- Bound the top's crossings and the paths to the reset pins at one grade
+  period, 882.35 ps, as the grade's own constraint files
+  (``constraints/sfc_1133.func.sdc`` and ``.shift.sdc``) do inside the
+  block; `Timing at the top`_ holds with 882.35 in place of 937.5.
+
+Clock arrival of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Clock arrival at the grade's registers from its clock pin, in ps (run r11)
+
+   ============  ======  ===============  ==============  ==============
+   Clock         Corner  Sign-off figure  Model min tree  Model max tree
+   ============  ======  ===============  ==============  ==============
+   ``clk_core``  SS      222.8            201.8           242.1
+   ``clk_core``  TT      166.7            152.2           185.3
+   ``clk_core``  FF      135.6            123.7           153.3
+   ``clk_apb``   SS      234.1            229.1           242.1
+   ``clk_apb``   TT      169.9            167.8           176.8
+   ``clk_apb``   FF      132.4            131.4           138.0
+   ============  ======  ===============  ==============  ==============
+
+- The sign-off figures are the mean arrival at the registers
+  (``clock_arrival_*``, r11 sign-off); the model columns are the rise
+  values of the clock tree paths in ``sfc_1133_SS.lib``, ``_TT.lib`` and
+  ``_FF.lib`` at a 20 ps clock transition (``make model-ports
+  PRODUCT=sfc_1133``).
+- No useful skew was given in the grade, so its tree is an ordinary one:
+  register clock skew 25.5 ps (``clock_skew_ns``), and the registers on
+  port paths within 15.8 ps of the mean on ``clk_core`` at SS (15.0 ps at
+  TT, 14.5 ps at FF) and within 0.9 ps on ``clk_apb`` (``port_skew/*``,
+  r11 sign-off).
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The values are read from ``sfc_1133_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+by ``make model-ports PRODUCT=sfc_1133`` (``scripts/model_ports.py``) at a
+20 ps clock and data transition and 5 fF on each output. The comparison run
+of the views (``make check-views PRODUCT=sfc_1133``, run r11) timed a
+wrapper around each model against flat timing of the routed block: all
+1,076 compared ports a corner within 2.9 ps at SS and 1.8 ps at FF.
+
+.. table:: Inputs of the grade, worst requirement at the pin in ps (run r11 models)
+
+   ================================  =====  ========  ========  ========  =======  =======  =======
+   Ports                             Clock  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+   ================================  =====  ========  ========  ========  =======  =======  =======
+   Loads (``ld*``)                   core   -11.6     -27.1     -33.1     147.5    118.5    101.5
+   Stores (``st*``)                  core   12.1      -15.5     -27.8     146.8    116.3    101.5
+   Commit, done, retire, squash      core   -10.0     -28.2     -36.0     152.0    122.0    104.3
+   APB inputs                        apb    -94.0     -76.9     -63.7     177.9    134.7    107.2
+   ``scan_en``                       core   118.5     83.4      64.4      153.7    113.9    94.8
+   ``scan_en``                       apb    -58.0     -47.5     -37.9     203.8    147.8    113.8
+   ``scan_in[30:0]``                 core   -27.7     -37.7     -40.9     148.6    119.5    104.0
+   ``scan_in[31]``                   apb    -72.0     -59.5     -50.2     147.6    114.7    93.0
+   ``rst_core_n``                    core   -136.3    -108.7    -90.8     none     none     none
+   ``rst_apb_n``                     apb    -161.0    -120.1    -91.9     none     none     none
+   ================================  =====  ========  ========  ========  =======  =======  =======
+
+.. table:: Outputs of the grade, clock to output in ps at 5 fF (run r11 models)
+
+   ========================  =====  ==============  ==============  ==============
+   Ports                     Clock  SS              TT              FF
+   ========================  =====  ==============  ==============  ==============
+   Responses (``rsp*``)      core   337.5 to 446.1  244.9 to 316.2  191.4 to 241.8
+   Flags (``rex*``)          core   360.8 to 410.9  261.7 to 291.6  204.5 to 224.8
+   ``sfc_ready``             core   352.0 to 357.1  254.2 to 256.4  197.7 to 198.7
+   APB outputs               apb    329.4 to 366.7  237.9 to 257.8  183.7 to 194.5
+   ``scan_out[30:0]``        core   345.5 to 398.6  252.6 to 284.2  197.7 to 219.5
+   ``scan_out[31]``          apb    399.6 to 402.8  283.4 to 285.9  215.4 to 217.4
+   ========================  =====  ==============  ==============  ==============
+
+Against 1.0's models read the same way (``make model-ports``), every
+input but ``rst_core_n`` needs 1.0 to 42.4 ps less setup (the stores 42.4 ps
+and the loads 31.7 ps less at SS), because the tighter period made the
+repairs size those paths up; ``rst_core_n`` needs 0.6 ps more. The hold
+requirements move by -12.4 to +12.7 ps, the most on ``scan_en`` (up to
+12.7 ps more), ``scan_in[31]`` (11.4 ps) and the commit side (10.1 ps). The
+responses, flags and APB outputs come out up to 32.6 ps earlier (the flags
+at SS), ``sfc_ready`` 72 ps earlier at SS, and ``scan_out[31]`` up to
+32.3 ps later. A top that keeps 1.0's hold margins at the block's inputs
+should recheck the ``scan_en``, ``scan_in[31]`` and commit-side paths with
+the grade's models.
+
+The output tables of 1.0 and the derivative above were first read with a
+command that is not kept in the repository. ``make model-ports`` gives the
+same input and clock tree figures for both, to the 0.1 ps, but reads the
+clock to output ranges differently (from the late timing groups only), so
+its output ranges for 1.0 and the derivative differ from those tables by
+0.2 to 36.6 ps, the most on ``sfc_ready`` (up to 36.6 ps for 1.0 and 28.0 ps
+for the derivative) and at most 19.7 ps elsewhere. The comparison above
+uses ``make model-ports`` for both products; for the figures that a top
+times against, run it on the product's committed models.
+
+Static IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Static IR drop of the grade (run r11 sign-off, 0.7 V)
+
+   ====  ================  ================  ==============================================================
+   Rail  Block's drop      Left to the top   Worst point
+   ====  ================  ================  ==============================================================
+   VDD   1.70% (11.9 mV)   1.30% (9.1 mV)    ``clkbuf_macro12786`` at (33.32, 94.77)
+   VSS   1.39% (9.72 mV)   1.61% (11.3 mV)   tag macro ``g_load[2].u_load_pipe.g_tag[1]`` at (167.86, 82.56)
+   ====  ================  ================  ==============================================================
+
+Sign-off took 173.5 mW from the workload test at the grade's period, with an
+ideal supply on every one of the 42 VDD and 38 VSS pin shapes. The core's
+grid has 0.10 percentage points less on VDD and 0.08 less on VSS than with
+1.0 (1.60% and 1.31%). The drop is an estimate for the same reason as
+1.0's.
+
+The grade's chains are stitched in its own layout, with the lengths, clocks
+and inversion of `Scan`_; test patterns must come from its own routed
+netlist.
+
+
+Power make-up
+-------------
+
+Sign-off gives each product's power at TT from the activity of the
+workload test at the product's own period, as one figure (``power_mw``) and
+by parts. Most of it is the register files' share, and that share is an
+estimate: the kit's register file has a typical-only Liberty view, and the
+limits add an allowance per macro (1.2 mW at 1,066.7 MHz, 1.275 mW at
+1,133.3 MHz) for what the view leaves out. The table splits sign-off's
+figure by its parts, from sign-off's per-instance power report (the
+internal, switching and leakage power of every instance), the instances of
+its clock network, and its figures (``make power-makeup PRODUCT=...`` on a
+sign-off folder). The standard-cell rows equal sign-off's own ``clock``,
+``sequential`` and ``combinational`` figures to the 0.01 mW.
+
+.. table:: Power make-up in mW at TT (runs r12 for sfc and sfc_dense, r11 for sfc_1133, whose layout r12 rebuilt byte for byte)
+
+   ==============================================  ======================  ======================  ======================
+   Part                                            ``sfc``                 ``sfc_dense``           ``sfc_1133``
+   ==============================================  ======================  ======================  ======================
+   Register files, Liberty view (estimate):        123.42                  123.42                  131.09
+   internal / switching / leakage                  120.47 / 0.25 / 2.71    120.47 / 0.25 / 2.71    128.12 / 0.26 / 2.71
+   Register files, allowance, 21 macros            25.20                   25.20                   26.78
+   (estimate)
+   Clock network (tree buffers, clock gates):      4.89                    4.94                    5.31
+   internal / switching / leakage                  1.81 / 3.07 / 0.01      1.87 / 3.06 / 0.01      2.01 / 3.29 / 0.01
+   Registers (10,342 scan flops):                  5.15                    5.18                    5.54
+   internal / switching / leakage                  4.82 / 0.32 / 0.01      4.83 / 0.34 / 0.01      5.19 / 0.33 / 0.01
+   Other logic (fill and taps draw nothing):       4.19                    4.21                    4.79
+   internal / switching / leakage                  1.15 / 3.03 / 0.02      1.20 / 3.00 / 0.02      1.40 / 3.36 / 0.03
+   Standard cells                                  14.23                   14.33                   15.63
+   Per-instance sum                                137.66                  137.75                  146.72
+   Total, sign-off's ``power_mw``                  162.86                  162.95                  173.49
+   ==============================================  ======================  ======================  ======================
+
+- The register files make up 91% of each total (148.6 mW of 162.9 for 1.0,
+  157.9 mW of 173.5 for the grade), and their view's internal power is
+  nearly all of it. That share is the kit's typical view scaled by the
+  clock, not a measurement of a real register file, so the totals, and the
+  IR drops that follow from them, are estimates. The standard cells'
+  14.2 to 15.6 mW rest on the kit's cell views and the bench's activity
+  without cell delays (no glitch power).
+- The grade's total is 10.6 mW (6.5%) above 1.0's: 7.7 mW from the
+  register files' view at the faster clock, 1.6 mW more allowance, and
+  1.4 mW from the standard cells (the clock and more, larger and LVT
+  cells).
+- Leakage is 2.74 to 2.75 mW in all three, 2.71 mW of it in the register
+  files' view.
 
 
 What the block does not do

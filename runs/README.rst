@@ -132,6 +132,17 @@ macros. Each run's record has the paths and reports behind its row.
      - 13,472
      - 65.9%
 
+   * - :doc:`r12_record`
+     - a6f57e5
+     - sign-off of record, three products
+     - +40.1 / +32.8 / +27.9
+     - 0.0
+     - +5.2 / +7.4 / +5.9
+     - 0
+     - 0
+     - 13,110 / 13,098 / 13,472
+     - 65.9% / 74.9% / 65.9%
+
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
 estimate of what the routing stage will see. From r03 on, every figure is
@@ -139,4 +150,6 @@ the routing stage's or sign-off's own, and hold is with the built tree.
 Where a row holds two figures, the first is release 1.0's and the second
 the derivative's. Rows r10 and r11 are the speed grade's, at 882.35 ps: r10
 times release 1.0's routed layout at the grade's period before any change
-(hold there is sign-off's), r11 is the grade's own layout.
+(hold there is sign-off's), r11 is the grade's own layout. In r12's row the
+figures are 1.0's, the derivative's and the grade's, setup and hold at
+sign-off.
