@@ -7,26 +7,64 @@ searching an age-ordered store queue. Forwarding is speculative: a commit
 filter checks every retiring load and flags the loads that may have read stale
 bytes, and the core re-executes them. The block is one flat level, `sfc`, on
 ASAP7 with RVT and LVT cells only (no SLVT), clocked at 1,066.7 MHz
-(937.5 ps), with 21 two-port 64x64 register files.
+(937.5 ps), or at 1,133.3 MHz (882.35 ps) in its speed grade, with 21
+two-port 64x64 register files.
 
-The repository builds two products from one frozen RTL and one synthesized
-netlist, both the cell `sfc` with the same ports, pin edges, clocks, modes,
-budgets and limits:
+The repository builds three products from one frozen RTL and one
+synthesized netlist, all the cell `sfc` with the same ports and pin edges:
 
 - **`sfc`, release 1.0**: 66% starting utilization, die 195.48 x 97.74 um
-  (19,106 um2). `make` with no variables builds it.
+  (19,106 um2), core clock 937.5 ps. `make` with no variables builds it.
 - **`sfc_dense`, the dense derivative**: 75% starting utilization, die
-  183.60 x 91.80 um (16,854 um2, 12% smaller). `PRODUCT=sfc_dense` selects
-  it, in a build folder of its own (`build/sfc_dense`), with its own
-  sign-off configuration (`signoff/sfc_dense.toml`) and hand-off set.
+  183.60 x 91.80 um (16,854 um2, 12% smaller), core clock 937.5 ps.
+  `PRODUCT=sfc_dense` selects it, in a build folder of its own
+  (`build/sfc_dense`), with its own sign-off configuration
+  (`signoff/sfc_dense.toml`) and hand-off set.
+- **`sfc_1133`, the speed grade**: 1.0's outline and pins, closed with the
+  core clock at 882.35 ps (1,133.3 MHz), with constraint files of its own
+  (`constraints/sfc_1133.*.sdc`), its own sign-off configuration
+  (`signoff/sfc_1133.toml`) and hand-off set. `PRODUCT=sfc_1133` selects
+  it. It drops into the core's floorplan in place of 1.0: its abstract's
+  pins equal 1.0's (`make check-pins PRODUCT=sfc_1133`).
 
-| Release 1.0 (`sfc`) | Dense derivative (`sfc_dense`) |
-|---|---|
-| ![Placed block, release 1.0](runs/sfc_placed.png) | ![Placed block, derivative](runs/sfc_dense_placed.png) |
+| Release 1.0 (`sfc`) | Dense derivative (`sfc_dense`) | Speed grade (`sfc_1133`) |
+|---|---|---|
+| ![Placed block, release 1.0](runs/sfc_placed.png) | ![Placed block, derivative](runs/sfc_dense_placed.png) | ![Placed block, speed grade](runs/sfc_1133_placed.png) |
 
-The placed blocks (`make picture`, `make picture PRODUCT=sfc_dense`): the 18
-load-port macros in nine mirrored pairs along the north edge, the three
-filter copies in the south-east corner, and the logic between them.
+The placed blocks (`make picture PRODUCT=...`): the 18 load-port macros in
+nine mirrored pairs along the north edge, the three filter copies in the
+south-east corner, and the logic between them.
+
+## Release 1.2
+
+Release 1.2 is commit a6f57e5: releases 1.0 and 1.1 unchanged beside the
+speed grade `sfc_1133`. Its sign-off run of record is r12: `make signoff
+THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--record` from a clean clone of
+a6f57e5 with an empty build folder laid out the three products side by side
+and gave **SIGNOFF PASS (29 checks)** for `sfc`, `sfc_dense` and `sfc_1133`,
+and the own checks passed on all three (86 minutes, exit 0). The record
+left `runs/signoff.csv` unchanged: every product's figures equal those of
+its earlier record runs (r05, r09, r11). 1.0's and the derivative's routed
+DEF, netlist and extraction are byte for byte those of a rebuild of release
+1.1, and their flow commands are release 1.1's (record of r12). `signoff
+run signoff/PRODUCT.toml --release` on the same build, one product at a
+time, then gave SIGNOFF PASS for each (30 checks, record 20 of 20 figures
+compared; 1,469 s for `sfc`, 1,452 s for `sfc_dense`, 1,701 s for
+`sfc_1133` at eight jobs), with nothing open in `signoff/pending` and no
+`tb/pending`.
+Commits after a6f57e5 change documents and the run records only. `make
+handoff PRODUCT=...` builds the three hand-off sets from r12's build, each
+verified with `sha256sum -c`.
+
+Closed and open, by product:
+
+- **`sfc`** and **`sfc_dense`**: as in release 1.1, signed off again in
+  r12 with the same figures; nothing new is open.
+- **`sfc_1133`**: signed off at 882.35 ps with +27.9 ps setup and +5.9 ps
+  hold; its pins equal 1.0's, so it drops in place of 1.0. Open: its worst
+  path is RTL logic depth (the stage-3 age pick), and its power and IR
+  drop, like the others', rest on the register files' typical-only view.
+- For all three, the list under release 1.1 below still holds.
 
 ## Release 1.1
 
@@ -39,8 +77,10 @@ folder laid out both products side by side and gave **SIGNOFF PASS (29 checks)**
 both. `signoff run signoff/PRODUCT.toml --release` on the same build then
 gave SIGNOFF PASS for `sfc` (30 checks, record 20 of 20 figures compared, 40 minutes at eight jobs) and SIGNOFF PASS for `sfc_dense` (30 checks, record 20 of 20, 42 minutes), with nothing open in `signoff/pending` and no `tb/pending`. Release 1.0's
 routed DEF, netlist and extraction in r09 are byte for byte those of r05
-(the record of r09 shows the `cmp`). Commits after 2948553 change documents
-and the run record `runs/signoff.csv` only. `make handoff` and `make handoff PRODUCT=sfc_dense` build the two
+(the record of r09 shows the `cmp`). The commits after 2948553 up to 67e4ece
+change documents and the run record `runs/signoff.csv` only; the speed
+grade's commits after them leave 1.0's and the derivative's flow commands
+and layouts unchanged (r12). `make handoff` and `make handoff PRODUCT=sfc_dense` build the two
 hand-off sets (see [Hand-off](#hand-off)).
 
 Not covered by release 1.1 (either product):
@@ -70,8 +110,8 @@ release 1.1.
 ## Targets and results, release 1.0 (`sfc`)
 
 Figures come from the sign-off run of record, r05 (commit 828445e, RTL
-frozen at 5504752), unless the last column names another run. Run r09
-rebuilt this layout byte for byte and signed it off again with the same
+frozen at 5504752), unless the last column names another run. Runs r09 and
+r12 rebuilt this layout byte for byte and signed it off again with the same
 figures. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -105,6 +145,8 @@ states the rate and its conditions.
 Every target of 1.0 holds for the derivative, with the die goal of its own
 locked limits. Figures come from the sign-off run of record, r09 (commit
 2948553, RTL frozen at 5504752), unless the last column names another run.
+Run r12 rebuilt this layout byte for byte and signed it off again with the
+same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -124,37 +166,83 @@ locked limits. Figures come from the sign-off run of record, r09 (commit
 | Views | LEF and Liberty match the routed database | LEF pins and die equal to the DEF; models within 2.9 ps of flat timing at SS and FF | r09 check-lef, check-views |
 | Hand-off | stand-alone constraints, pin access through the abstract | the hand-off SDCs match the committed ones within 0.1 ps of slack on every port with nothing sourced; a trial top reaches 1,109 of 1,109 pins with 0 router markers and cuts onto all 46 VDD and 46 VSS straps | r09 check-handoff-sdc, trial-top |
 
+## Targets and results, speed grade (`sfc_1133`)
+
+Every target of 1.0 holds for the grade at its own period and port budgets,
+with the die goal of its own locked limits (1.0's). Figures come from the
+grade's first closure run, r11 (commit bcf1e02, RTL frozen at 5504752),
+unless the last column names another run. The sign-off run of record of
+release 1.2, r12 (commit a6f57e5), rebuilt this layout byte for byte and
+signed it off again with the same figures.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 1,133.3 MHz (882.35 ps), setup at SS with 5% OCV and 28 ps uncertainty | +27.9 ps worst setup at sign-off (g_load[1].u_load_pipe.l2_way_seq[11] -> l3_oldest[2], the stage-3 age pick); +19.6 ps in the flow's own report | r11 sign-off, flow |
+| Starting point | 1.0's routed layout timed at 882.35 ps before any change | -15.0 ps on 26 endpoints at sign-off, -25.4 ps on 180 in the flow (age pick, retire check, array clock-gate enables, window pointers, store broadcast, way-byte select) | r10 |
+| Hold | SS and FF, 8 ps uncertainty, both modes | +5.9 ps worst hold at sign-off, every mode and corner; +9.4 ps at FF into the array's registers (a scan hop) in the flow | r11 sign-off, array-hold |
+| Useful skew | at most 20 ps at SS, failing clock-gate enables and macro inputs only | none given; port register skew 15.8 ps at SS (bound 44.1 ps) | r11 sign-off |
+| Pins and outline | 1.0's outline, edges, order and places | die 19,106 um2 (195.48 x 97.74 um, goal at most 19,110); all 1,111 pins of the abstract equal to 1.0's in layer, shape and place | r11 sign-off, check-pins |
+| Size | planned size 75,000 cells in the locked limits | 1.0's synthesized netlist (36,954 cells); 49,903 placed cells by sign-off's count (1.0: 46,083) | r11 sign-off |
+| LVT share | RVT and LVT only | 45.7% of the logic cells by count, 39.0% by area (1.0: 31.0% and 24.5%); no SLVT anywhere | r11 cell-mix, check-slvt |
+| Macros | 21 two-port 64x64 | 21 | r11 sign-off |
+| Layers | signals M1 to M7, power grid M8 and M9 | signals on M2 to M7, grid as 1.0's | r11 sign-off routing |
+| Throughput | 3 loads, 2 burst stores, 1 commit per cycle at the grade's period | 3.000, 2.000, 1.000 (bench at 882.35 ps) | r11 bench workload |
+| I/O budgets | 395.3, 442.4, 484.8 ps in, 442.4, 395.3 ps out, half-period ports 441.2 ps, APB 4 ns | constrained as specified, met at SS | r11 sign-off |
+| Clock slew at TT | 60 ps | 22.3 ps at the registers' clock pins | r11 sign-off |
+| Static IR drop | 3% per rail, 1.275 mW per macro | 1.70% on VDD, 1.39% on VSS at 173.5 mW (estimate, typical-only macro view) | r11 sign-off |
+| DRC and LVS | clean | DRC and LVS pass | r11 sign-off |
+| Views | LEF and Liberty match the routed database | LEF pins and die equal to the DEF; models within 2.9 ps of flat timing at SS and FF | r11 check-lef, check-views |
+| Hand-off | stand-alone constraints, pin access through the abstract | hand-off SDCs match the committed ones within 0.000 ps of slack; trial top reaches 1,109 of 1,109 pins, 0 markers, VDD 42/42, VSS 38/38 | r11 check-handoff-sdc, trial-top |
+
 ## Status
 
-Both products are **signed off**: release 1.0 (`sfc`, run r05, and again
-in r09) and the dense derivative (`sfc_dense`, run r09), released together
-as 1.1. Sign-off timing is flat, because the block is one level: every path
-is timed through the routed netlist and its extraction, with no timing
-model in between.
+All three products are **signed off**: release 1.0 (`sfc`, run r05, and
+again in r09 and r12), the dense derivative (`sfc_dense`, runs r09 and r12)
+and the speed grade (`sfc_1133`, runs r11 and r12). Sign-off timing is flat,
+because the block is one level: every path is timed through the routed
+netlist and its extraction, with no timing model in between.
 
 - The RTL is frozen at commit 5504752. A later RTL change needs a reason from a
   report, a review or a failing test, named in its commit message.
-- The flow builds both products from a clean checkout to GDS in about 11
-  minutes, side by side at four threads each (run r09), and CI runs both at
-  full size through detailed routing and GDS.
+- The flow builds the three products from a clean checkout to GDS side by
+  side at four threads each, and CI runs all three at full size through
+  detailed routing and GDS with early sign-off and the own checks on each
+  (66 steps, 1,010 s on a clean clone of 1548e57).
+- Releases 1.0 and 1.1 are unchanged beside the grade: their flow commands
+  are those of release 1.1 (`make -n` compared), and their routed DEF,
+  netlist and extraction are byte for byte those of r05 and r09 (the record
+  of r12 shows the `cmp`).
 - The derivative's floorplan (*Anchor-SFC specification*, section "Dense
   derivative") was decided from a trial placement (r06) and two fixes: a
   4.98 um M9 mesh, at which no band channel loses its rows to the grid, and
   a kept place for each register file's clock leaf (r07, r08).
+- The speed grade (*Anchor-SFC specification*, section "Speed grade") closed
+  at its first layout: 1.0's netlist and settings with the grade's
+  constraints, so that placement and every repair work against 882.35 ps
+  (r10 times 1.0's layout at the grade's period, r11 closes it). No useful
+  skew and no pin move were needed.
 - Own checks that stand beside sign-off, each seen to fail on a bad input
-  kept in `tests/cases/` (`make cases`, `make cases PRODUCT=sfc_dense`): SLVT
-  cells (`check-slvt`), floorplan and scan targets of each product
+  kept in `tests/cases/` (`make cases PRODUCT=...`): SLVT cells
+  (`check-slvt`), floorplan and scan targets of each product
   (`check-floorplan`), routed layout against the pending list
   (`check-route`), slack on the extracted layout (`check-slack`), the scan
   shift through all 32 chains (`scan-sim`), the four-state reset check of the
   control outputs (`xcheck`), the abstract LEF against the routed DEF
   (`check-lef`), the timing models against flat timing at SS and FF
   (`check-views`), the stand-alone hand-off constraints against the
-  committed ones (`check-handoff-sdc`) and a trial top routed around the
-  abstract (`trial-top`).
+  committed ones (`check-handoff-sdc`), a trial top routed around the
+  abstract (`trial-top`) and, for the grade, its abstract's pins against
+  1.0's (`check-pins`).
 
 Open items and known weaknesses:
 
+- The grade's worst path, the stage-3 age pick (+27.9 ps at sign-off), is
+  logic depth of the RTL: 19 cells through the pairwise modular age
+  compares. A faster grade would need that stage changed, which the frozen
+  RTL does not allow.
+- The grade's hold at FF into the array's registers is +9.4 ps in the
+  flow's extraction (a scan hop); its 256 array endpoints under 15 ps are
+  padded by the flow's usual hold repair, not by a rule of their own.
 - The overflow guard of the routing stage was never seen to fire, because
   the global router stops on congestion first.
 - `check-slack` times the functional mode only, and `check-route` takes the
@@ -163,30 +251,36 @@ Open items and known weaknesses:
 - The abstract obstructs M8 and M9 over the block as well, so a top's grid
   reaches the block's M9 straps from the Pad layer through V9, as the trial
   top does; a top grid on M8 or M9 cannot cross the block.
-- The two products' port bits lie in different orders along each edge,
-  because the pin placer ran on each layout; a top that swaps one for the
-  other routes its wiring to the block again.
+- The derivative's port bits lie in other orders along each edge than 1.0's
+  and the grade's, because the pin placer ran on its layout; a top that
+  swaps it for one of the others routes its wiring to the block again.
 - The hand-off constraints hold the reference pins that the sign-off helper
   chooses with all three corners loaded; sign-off itself chooses one pin a
   corner, so flat timing of a hand-off copy can read port slacks up to about
   2.5 ps apart from sign-off's (measured on the r05 layout).
+- The integration notes' output tables of 1.0 and the derivative came from
+  a command that is not kept; `make model-ports` reproduces their input and
+  clock tree figures but reads clock to output 0.2 to 36.6 ps apart.
 
 ## Using the repository
 
-Every layout target takes `PRODUCT=sfc` (the default, release 1.0) or
-`PRODUCT=sfc_dense` (the derivative). Both share `build/kit` and the
-synthesized netlist `build/sfc/synth.v`; each lays out in `build/PRODUCT`.
+Every layout target takes `PRODUCT=sfc` (the default, release 1.0),
+`PRODUCT=sfc_dense` (the derivative) or `PRODUCT=sfc_1133` (the speed
+grade). All share `build/kit` and the synthesized netlist
+`build/sfc/synth.v`; each lays out in `build/PRODUCT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command of CI: testbench, coverage, mutants and the four-state reset check beside both products' flows at full size to GDS, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with the RTL, and each product's quick bad-input cases |
+| `bash .ci/run` | The test command of CI: testbench (also at the grade's period), coverage, mutants and the four-state reset check beside the three products' flows at full size to GDS, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with the RTL, the grade's pin check, and each product's quick bad-input cases |
 | `make gds` | Kit set-up, synthesis, floorplan, placement, clock tree, routing, fill and GDS under `build/` |
-| `make signoff` | Synthesis, both products' layouts side by side, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_dense` takes one product) |
+| `make signoff` | Synthesis, the three products' layouts side by side, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
 | `make signoff-product` | The same for the one product that `PRODUCT` names |
 | `make views` | Abstract LEF and the SS, TT and FF Liberty models of the routed layout in `build/PRODUCT/views/` (committed copies in `views/`) |
 | `make handoff` | The hand-off set from the routed layout in `build/handoff/PRODUCT/`, with `manifest.txt` |
 | `make trial-top` | Places the product's abstract in a top of its own and routes every pin to the top's edge |
 | `make check-handoff-sdc` | The stand-alone hand-off SDCs against the committed constraints, without the sign-off helper |
+| `make check-pins PRODUCT=sfc_1133` | The grade's abstract against 1.0's: outline and every pin's layer, shape and place |
+| `make setup-classes`, `setup-classes-signoff`, `array-hold`, `power-makeup`, `cell-mix`, `model-ports` | Closure and integration reports: setup endpoints by class in the flow's and in sign-off's timing, hold into the tag array, the power figure by its parts, the Vt mix, the models' port tables |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
 | `make cases` | Every own check on its bad input, each passing only when the check fails (`cases-quick` leaves out equivalence) |
 | `make model` | The two protocol models (needs the rumur package, outside CI) |
@@ -203,12 +297,13 @@ equivalence tools, their versions and the step each one runs are listed in
 
 `make handoff PRODUCT=...` collects in `build/handoff/PRODUCT/` what the
 integrator receives, all from the routed database of one run, with files
-named after the product: the GDS (`sfc.gds` or `sfc_dense.gds`), the routed
+named after the product: the GDS (`sfc.gds`, `sfc_dense.gds` or `sfc_1133.gds`), the routed
 netlist (`.v`), the netlist with supply pins for the top's LVS (`.pg.v`),
 the parasitics (`.spef`), the SDC of each mode (`.func.sdc`, `.shift.sdc`),
 the abstract LEF (`.lef`) and the Liberty models at SS, TT and FF
 (`_SS.lib`, `_TT.lib`, `_FF.lib`). Every file describes the cell `sfc`, so
-the integrator swaps one product's set for the other's. The SDCs stand
+the integrator swaps one product's set for another's; the speed grade also
+keeps 1.0's pin places. The SDCs stand
 alone: `make handoff-sdc` writes them from the committed constraints with
 the reference pins of the sign-off helper resolved on the routed layout, and
 `make check-handoff-sdc` holds them to the committed constraints.
