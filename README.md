@@ -207,7 +207,7 @@ netlist and its extraction, with no timing model in between.
 - The flow builds the three products from a clean checkout to GDS side by
   side at four threads each, and CI runs all three at full size through
   detailed routing and GDS with early sign-off and the own checks on each
-  (66 steps, 1,010 s on a clean clone of 1548e57).
+  (66 steps passed, 1,016 s on a clean clone of e4a7fa9).
 - Releases 1.0 and 1.1 are unchanged beside the grade: their flow commands
   are those of release 1.1 (`make -n` compared), and their routed DEF,
   netlist and extraction are byte for byte those of r05 and r09 (the record
