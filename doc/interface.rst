@@ -416,6 +416,36 @@ S = C - 1.
 A replayed load is presented again by the core. It is answered replay again
 as long as the aliasing store stays live.
 
+Partial forwarding off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL.PARTIAL_OFF`` exists in ``sfc_eco1`` only (see `Register map`_).
+While it is 1, a load whose status would be partial is answered replay
+instead: data 0, byte valids 0, S = C - 1, status 11. Hit, miss and replay
+answers do not change. The core then presents the load again, and it waits
+in this way until the stores that would supply it are done, after which it
+reads the L1 cache.
+
+- The bit is sampled in the load's status stage, cycle t+4 for a load
+  presented in t. The answer follows the value that PARTIAL_OFF holds during
+  t+4, whatever it held earlier or later in the load's life.
+- The stores that supply a load are sampled at its lookup, from the table and
+  pointers as they stand during t+2. A store stops supplying loads presented
+  in the cycle of its ``cmt_done`` or later (see `Cycle timing`_), so a
+  replayed load that is presented again in that cycle or later is answered
+  hit, partial or miss by the rules above, without that store.
+- FORWARD_OFF acts on the candidates before the status is chosen. With both
+  bits at 1 nothing is forwarded, every load is answered miss and
+  PARTIAL_OFF changes nothing.
+- The wait always ends. Every store that can supply a load is older than the
+  load, so the core commits it before the load retires and its L1 write does
+  not wait on the load. A load is therefore replayed at most until the
+  youngest supplying store is done. A store older than the load that is
+  presented after the load's first answer can extend the wait, but only by
+  its own time to be done.
+- A replay caused by PARTIAL_OFF counts in REPLAYS, not in PARTIALS. LOADS
+  and HITS are unchanged.
+
 
 Stores
 ------
@@ -648,7 +678,9 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Every
-register is in the core domain and reset by the core reset only.
+register is in the core domain and reset by the core reset only. The table
+is that of ``sfc_eco1``. In ``sfc``, ``sfc_dense`` and ``sfc_1133``,
+CONTROL[3] reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +697,8 @@ register is in the core domain and reset by the core reset only.
      - 0
      - [0] FORWARD_OFF, every load is answered miss. [1] COUNT_OFF, the
        counters hold. [2] CLEAR_COUNTERS, writing 1 sets every counter to
-       0, reads 0.
+       0, reads 0. [3] PARTIAL_OFF, a load that would be answered partial
+       is answered replay (see `Partial forwarding off`_).
    * - 0x004
      - STATUS
      - W1C
@@ -894,8 +927,12 @@ Registers and resets
    * - Case
      - Outcome
    * - CONTROL written while loads are in flight
-     - The order is free. Loads in flight may be answered under either
-       setting. Loads presented after the transfer ends use the new one.
+     - The order is free. The new value takes effect at one core edge
+       between the start of the transfer's setup phase and the end of the
+       cycle in which ``apb_pready`` is high. A load whose cycle t+4 (t+1
+       for FORWARD_OFF, which is sampled at the request's decode) falls in
+       that interval may be answered under either value. A load presented
+       after that cycle uses the new one.
    * - CLEAR_COUNTERS or COUNT_OFF and events in one core cycle
      - The order is free. The events of that cycle may or may not be counted.
    * - Error and its W1C clear in one core cycle
@@ -905,7 +942,9 @@ Registers and resets
    * - Core reset alone, in traffic
      - See `Resets and sfc_ready`_. The APB side runs on. A transfer that
        starts during the reset waits with ``apb_pready`` low and ends with
-       ``apb_pslverr`` = 1 after it.
+       ``apb_pslverr`` = 1 after it. FORWARD_OFF, COUNT_OFF and PARTIAL_OFF
+       are 0 from the edge that clears the core state, so a load presented in
+       the first cycle with ``sfc_ready`` high may be answered partial.
    * - APB transfer overlapping a core reset
      - One outcome, decided in the core domain. The transfer ends normally
        when its answer left the core domain before the reset, and otherwise
@@ -916,7 +955,9 @@ Registers and resets
      - Served normally.
    * - APB reset alone, in traffic
      - The core domain runs on, traffic is unaffected and the registers keep
-       their values. A transfer that the master holds across the reset is
+       their values, every CONTROL bit included. A read of CONTROL that
+       starts in the first cycle after the reset ends returns the bits as
+       they were written before it. A transfer that the master holds across the reset is
        served after it, and its access may then be performed twice. An
        answer cut off by the reset is never taken by a later transfer.
    * - Requests while ``sfc_ready`` is low
