@@ -1,10 +1,5 @@
-# Speed grade sfc_1133: release 1.0's functional constraints at a core
-# period of 882.35 ps (1,133.3 MHz). Every port budget keeps its share of
-# the period, the ports held to half the period take 441.2 ps and every
-# set_max_delay is one grade period.
-# Times in ps, capacitances in fF.
-
 # CORE CLOCK
+# Times are in ps.
 create_clock -name clk_core -period 882.35 [get_ports clk_core]
 
 # APB CLOCK
@@ -33,9 +28,11 @@ if {![info exists ::env(SFC_SCAN_EN_FREE)]} {
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Loads are in fF.
 set_load 5 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers.
+# Port budgets count from the mean clock arrival at the registers. Each is
+# release 1.0's budget scaled to the grade's period (16/17).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set apb  [at_mean_arrival clk_apb]
@@ -69,6 +66,7 @@ for {set chain 0} {$chain < 31} {incr chain} {
     lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
+# The ready and core scan ports are held to half the period, as in 1.0.
 set_input_delay  {*}$core -max 441.2  $core_scan_inputs
 set_input_delay  {*}$core -min 0      $core_scan_inputs
 set_output_delay {*}$core -max 441.2  $core_scan_outputs

@@ -1,10 +1,7 @@
-# Speed grade sfc_1133: release 1.0's shift constraints, with the reset
-# bound at one grade core period (882.35 ps).
-# Times in ps, capacitances in fF.
-
 # CLOCKS
 # In shift both clocks come from the tester at 100 MHz in one phase, so
 # they are timed together and a chain may pass from one domain to the other.
+# Times are in ps.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_apb  -period 10000 [get_ports clk_apb]
 
@@ -28,6 +25,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Loads are in fF.
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.

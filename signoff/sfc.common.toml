@@ -1,8 +1,3 @@
-# What release 1.0 (sfc) and the dense derivative (sfc_dense) share: the
-# modes and their constraint files, the allowances, the register-file model,
-# the scan ports and the crossings. Each product's configuration includes
-# this file beside its locked limits.
-
 # MODES
 [[mode]]
 name = "func"

@@ -1,9 +1,6 @@
-# The speed grade's copy of what release 1.0 and the dense derivative share
-# (signoff/sfc.common.toml): the same allowances, register-file model, scan
-# ports and crossings, with the grade's own constraint files in both modes,
-# since an included file can't be overridden.
-
 # MODES
+# The grade's own constraint files. The rest is a copy of sfc.common.toml,
+# because an included file can't be overridden.
 [[mode]]
 name = "func"
 sdc = ["constraints/sfc_1133.func.sdc"]

@@ -1,8 +1,6 @@
-# The speed grade of release 1.0: the same netlist, ports, pins, outline,
-# modes, corners and scan, closed at a core period of 882.35 ps. Its design
-# description differs from design.json only in the core clock's period, so
-# that the bench and the power workload run at the grade's period.
 include = ["signoff/sfc_1133.limits.toml", "signoff/sfc_1133.common.toml"]
+# Differs from design.json only in the core period, so that the bench and
+# the power workload run at the grade's period.
 design = "design.sfc_1133.json"
 patience = 3
 

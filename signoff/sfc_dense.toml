@@ -1,5 +1,3 @@
-# The dense derivative of release 1.0: the same netlist (synthesized once
-# for both products), modes, crossings and allowances, in its own outline.
 include = ["signoff/sfc_dense.limits.toml", "signoff/sfc.common.toml"]
 design = "design.json"
 patience = 3
@@ -11,6 +9,7 @@ build = "build"
 layout = "final"
 
 [files]
+# One synthesized netlist serves every product.
 synth = "$build/sfc/synth.v"
 def = "$build/sfc_dense/$layout.def"
 gds = "$build/sfc_dense/$layout.gds"
