@@ -4,8 +4,9 @@
 Reads the Liberty models that make views writes (one file per corner) and
 prints, per group of ports, the worst setup and hold requirement at the pin
 (the largest constraint over the group's pins, rise and fall) and the range
-of clock to output, all at a clock and data transition of --slew ps and an
-output load of --load fF; and each clock pin's min and max clock tree path.
+of clock to output, all at a clock and data transition of --slew ps and
+--load fF on each output's net; and each clock pin's min and max clock tree
+path.
 Tables are interpolated bilinearly, as a timer does, and extrapolated past
 their last index. A group whose pins have no such arc shows 'none'; a group
 that matches no pin stops the script, as does any table it cannot read.
@@ -145,13 +146,10 @@ def read_model(path, slew, load):
     model = {}
     for name, pin in pins.items():
         entry = {"direction": pin[2].get("direction"), "arcs": []}
+        # A timer adds the output pin's own capacitance to the load on its net.
+        net_load = load + float(pin[2].get("capacitance", 0)) if entry["direction"] == "output" else load
         for timing in (group for group in pin[3] if group[0] == "timing"):
             kind = timing[2].get("timing_type", "combinational")
-            # The model writer puts early clock to output times in groups
-            # with an sdf_cond; a timer reads the other groups, so those
-            # give the table's range.
-            if kind == "rising_edge" and "sdf_cond" in timing[2]:
-                kind = "rising_edge_early"
             related = timing[2].get("related_pin")
             for table in timing[3]:
                 if table[0] in ("rise_constraint", "fall_constraint"):
@@ -160,7 +158,7 @@ def read_model(path, slew, load):
                     if kind in ("min_clock_tree_path", "max_clock_tree_path"):
                         value = lookup(table, templates, slew)
                     else:
-                        value = lookup(table, templates, slew, load)
+                        value = lookup(table, templates, slew, net_load)
                 else:
                     continue
                 entry["arcs"].append((kind, related, value))
@@ -182,6 +180,8 @@ def worst(model, names, kinds, clock):
     return max(values) if values else None
 
 
+# The model writer puts the early clock to output times in groups with an
+# sdf_cond. A timer takes them on min paths, so they give the low end.
 def span(model, names, clock):
     values = [value for name in names for kind, related, value in model[name]["arcs"]
               if kind in ("rising_edge",) and related == clock]
