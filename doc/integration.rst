@@ -224,13 +224,15 @@ and hold count from the clock edge at the block's clock pin, and a negative
 setup means the data may arrive after that edge. Clock to output runs from
 the clock pin to the output pin.
 
-The values were read from ``views/sfc_SS.lib``, ``sfc_TT.lib`` and
-``sfc_FF.lib`` by linear interpolation, at a clock pin transition of 20 ps, a
-data pin transition of 20 ps and 5 fF of load on each output. The scratch
-command was ``port_timing.py views/sfc_SS.lib views/sfc_TT.lib
-views/sfc_FF.lib --clock-slew 20 --data-slew 20 --load 5`` (not kept in the
-repository). OpenSTA timed a wrapper around each model at the same
-conditions and agreed to within 2.8 ps at SS and 1.7 ps at FF.
+The tables are printed by ``make model-ports`` (``scripts/model_ports.py``)
+from the hand-off models ``views/sfc_SS.lib``, ``sfc_TT.lib`` and
+``sfc_FF.lib``. It interpolates them linearly at a clock pin transition of
+20 ps, a data pin transition of 20 ps and 5 fF of load on each output's net.
+As a timer does, it adds the output pin's own capacitance to those 5 fF
+(11.5 fF on ``sfc_ready`` at SS), and the model's early timing groups give
+the low end of each clock to output range. OpenSTA timed a wrapper around
+each model at the same conditions and agreed to within 2.8 ps at SS and
+1.7 ps at FF, and to within 0.5 ps on every clock to output range.
 
 .. table:: Inputs, worst requirement at the pin in ps (run r04 models)
 
@@ -584,11 +586,10 @@ Clock arrival of the derivative
 Port timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The values were read from ``sfc_dense_SS.lib``, ``_TT.lib`` and ``_FF.lib`` at
-the conditions of `Port timing`_ (20 ps clock and data transition, 5 fF on
-each output), with the same scratch command. OpenSTA (``sta``) timed a
-wrapper around each model at the same conditions and agreed to within 2.9 ps
-at SS and 1.7 ps at FF.
+The tables are printed by ``make model-ports PRODUCT=sfc_dense`` from
+``sfc_dense_SS.lib``, ``_TT.lib`` and ``_FF.lib`` at the conditions of
+`Port timing`_. OpenSTA (``sta``) timed a wrapper around each model at the
+same conditions and agreed to within 2.9 ps at SS and 1.7 ps at FF.
 
 .. table:: Inputs of the derivative, worst requirement at the pin in ps (run r08 layout, rebuilt in CI)
 
@@ -713,12 +714,12 @@ Clock arrival of the grade
 Port timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The values are read from ``sfc_1133_SS.lib``, ``_TT.lib`` and ``_FF.lib``
-by ``make model-ports PRODUCT=sfc_1133`` (``scripts/model_ports.py``) at a
-20 ps clock and data transition and 5 fF on each output. The comparison run
-of the views (``make check-views PRODUCT=sfc_1133``, run r11) timed a
-wrapper around each model against flat timing of the routed block: all
-1,076 compared ports a corner within 2.9 ps at SS and 1.8 ps at FF.
+The tables are printed by ``make model-ports PRODUCT=sfc_1133`` from
+``sfc_1133_SS.lib``, ``_TT.lib`` and ``_FF.lib`` at the conditions of
+`Port timing`_. The comparison run of the views (``make check-views
+PRODUCT=sfc_1133``, run r11) timed a wrapper around each model against flat
+timing of the routed block: all 1,076 compared ports a corner within 2.9 ps
+at SS and 1.8 ps at FF.
 
 .. table:: Inputs of the grade, worst requirement at the pin in ps (run r11 models)
 
@@ -742,35 +743,33 @@ wrapper around each model against flat timing of the routed block: all
    ========================  =====  ==============  ==============  ==============
    Ports                     Clock  SS              TT              FF
    ========================  =====  ==============  ==============  ==============
-   Responses (``rsp*``)      core   337.5 to 446.1  244.9 to 316.2  191.4 to 241.8
-   Flags (``rex*``)          core   360.8 to 410.9  261.7 to 291.6  204.5 to 224.8
-   ``sfc_ready``             core   352.0 to 357.1  254.2 to 256.4  197.7 to 198.7
-   APB outputs               apb    329.4 to 366.7  237.9 to 257.8  183.7 to 194.5
-   ``scan_out[30:0]``        core   345.5 to 398.6  252.6 to 284.2  197.7 to 219.5
-   ``scan_out[31]``          apb    399.6 to 402.8  283.4 to 285.9  215.4 to 217.4
+   Responses (``rsp*``)      core   337.3 to 461.9  245.2 to 326.7  192.2 to 249.3
+   Flags (``rex*``)          core   359.8 to 431.0  262.0 to 304.5  205.8 to 233.7
+   ``sfc_ready``             core   365.6 to 398.3  264.6 to 283.2  206.2 to 218.2
+   APB outputs               apb    319.4 to 373.8  231.5 to 262.0  179.6 to 197.2
+   ``scan_out[30:0]``        core   328.3 to 402.8  240.8 to 287.1  191.0 to 221.6
+   ``scan_out[31]``          apb    387.2 to 404.8  275.1 to 287.1  210.0 to 218.1
    ========================  =====  ==============  ==============  ==============
 
-Against 1.0's models read the same way (``make model-ports``), every
-input but ``rst_core_n`` needs 1.0 to 42.4 ps less setup (the stores 42.4 ps
-and the loads 31.7 ps less at SS), because the tighter period made the
-repairs size those paths up; ``rst_core_n`` needs 0.6 ps more. The hold
-requirements move by -12.4 to +12.7 ps, the most on ``scan_en`` (up to
-12.7 ps more), ``scan_in[31]`` (11.4 ps) and the commit side (10.1 ps). The
-responses, flags and APB outputs come out up to 32.6 ps earlier (the flags
-at SS), ``sfc_ready`` 72 ps earlier at SS, and ``scan_out[31]`` up to
-32.3 ps later. A top that keeps 1.0's hold margins at the block's inputs
-should recheck the ``scan_en``, ``scan_in[31]`` and commit-side paths with
-the grade's models.
+Against 1.0's tables, every input but ``rst_core_n`` needs 1.0 to 42.4 ps
+less setup (the stores 42.4 ps and the loads 31.7 ps less at SS), because
+the tighter period made the repairs size those paths up; ``rst_core_n``
+needs 0.6 ps more. The hold requirements move by -12.4 to +12.7 ps, the most
+on ``scan_en`` (up to 12.7 ps more), ``scan_in[31]`` (11.4 ps) and the
+commit side (10.1 ps). The flags and APB outputs come out up to 23.6 ps
+earlier (at SS) and ``sfc_ready`` 27.6 to 68.3 ps earlier. The responses and
+the core chains' scan outputs stay within 15.2 ps of 1.0's, and
+``scan_out[31]`` comes up to 32.4 ps later. A top that keeps 1.0's hold
+margins at the block's inputs should recheck the ``scan_en``,
+``scan_in[31]`` and commit-side paths with the grade's models.
 
-The output tables of 1.0 and the derivative above were first read with a
-command that is not kept in the repository. ``make model-ports`` gives the
-same input and clock tree figures for both, to the 0.1 ps, but reads the
-clock to output ranges differently (from the late timing groups only), so
-its output ranges for 1.0 and the derivative differ from those tables by
-0.2 to 36.6 ps, the most on ``sfc_ready`` (up to 36.6 ps for 1.0 and 28.0 ps
-for the derivative) and at most 19.7 ps elsewhere. The comparison above
-uses ``make model-ports`` for both products; for the figures that a top
-times against, run it on the product's committed models.
+The grade's output table was first printed by an earlier ``make
+model-ports``, which read clock to output at 5 fF in all, without the output
+pin's own capacitance, and from the late timing groups only. Its ranges were
+0.2 to 41.2 ps from what a timer reads from the same models, the most on
+``sfc_ready`` at SS. 1.0's and the derivative's output tables had been read
+the way a timer reads them and are unchanged. The grade's table and the
+comparison above were printed again with the corrected command.
 
 Static IR drop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -258,9 +258,6 @@ Open items and known weaknesses:
   chooses with all three corners loaded; sign-off itself chooses one pin a
   corner, so flat timing of a hand-off copy can read port slacks up to about
   2.5 ps apart from sign-off's (measured on the r05 layout).
-- The integration notes' output tables of 1.0 and the derivative came from
-  a command that is not kept; `make model-ports` reproduces their input and
-  clock tree figures but reads clock to output 0.2 to 36.6 ps apart.
 
 ## Using the repository
 
