@@ -8,8 +8,9 @@ TOP     := sfc
 # grade: the same netlist, ports, pins and outline as 1.0, closed at a core
 # period of 882.35 ps with constraint files of its own. All share the kit
 # and the synthesis, and each has its own layout folder, stamps, views,
-# sign-off configuration and hand-off set.
-PRODUCTS := sfc sfc_dense sfc_1133
+# sign-off configuration and hand-off set. sfc_eco1 is a functional ECO on
+# 1.0's routed layout (eco/eco.mk).
+PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1
 PRODUCT  ?= sfc
 ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
 $(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
@@ -20,6 +21,11 @@ SYNTH_DIR := $(BUILD)/$(TOP)
 DESIGN    := $(BUILD)/$(PRODUCT)
 STAMPS    := $(BUILD)/stamps
 LOGS      := $(DESIGN)/logs
+
+# The ECO's four-state check reads its patched RTL.
+ifeq ($(PRODUCT),sfc_eco1)
+XCHECK_LIST := $(DESIGN)/xcheck.f
+endif
 
 include tools/tools.mk
 include tools/sim.mk
@@ -82,7 +88,12 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
 	@cat $(SYNTH_DIR)/synth/flops.rpt
 
 # FLOORPLAN, POWER GRID, SCAN AND PLACEMENT
+# The ECO patches 1.0's routed layout by script instead.
+ifeq ($(PRODUCT),sfc_eco1)
+include eco/eco.mk
+else
 -include flow/flow.mk
+endif
 
 # BEHAVIOURAL MODEL
 -include model/model.mk
@@ -95,7 +106,7 @@ BENCH_CHECKS  ?= lock,design,bench,coverage
 BENCH_OUT     ?= bench
 EARLY_INPUT   ?= $(or $(LAST_LAYOUT),$(SYNTH_DIR)/synth.v)
 
-bench:
+bench: $(BENCH_INPUTS)
 	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$(BENCH_OUT)
 
 early: $(EARLY_INPUT)
@@ -173,10 +184,13 @@ power-makeup:
 cell-mix: $(LAST_LAYOUT)
 	python3 scripts/cell_mix.py $(LAST_LAYOUT) --lef $(call kit_value,KIT_CELL_LEFS)
 
+EQUIVALENCE_STAGES ?= $(SYNTH_DIR)/synth/stages
+EQUIVALENCE_RTL    ?= $(RTL)
+
 equivalence: $(LAST_NETLIST)
-	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(SYNTH_DIR)/synth/stages \
+	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(EQUIVALENCE_STAGES) \
 	    -kit $(KIT)/kit.tcl -out $(DESIGN)/equivalence -clocks "$(CLOCKS)" -hold "scan_en 0" \
-	    -remove scan_out -budget 3600 -- $(RTL)
+	    -remove scan_out -budget 3600 -- $(EQUIVALENCE_RTL)
 
 SIGNOFF_INPUTS ?= $(SYNTH_DIR)/synth.v $(DESIGN)/final.def $(DESIGN)/final.gds $(VIEW_FILES)
 
@@ -188,8 +202,8 @@ SIGNOFF_OPTIONS ?=
 OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck check-lef check-views check-handoff-sdc \
 	trial-top
 
-# The speed grade also keeps release 1.0's pins.
-ifeq ($(PRODUCT),sfc_1133)
+# The speed grade and the ECO also keep release 1.0's pins.
+ifneq ($(filter sfc_1133 sfc_eco1,$(PRODUCT)),)
 OWN_CHECKS += check-pins
 endif
 
@@ -208,14 +222,23 @@ signoff-product: $(SIGNOFF_INPUTS)
 SIGNOFF_PRODUCTS ?= $(PRODUCTS)
 PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
+# The ECO starts from 1.0's routed layout, so it is laid out after the
+# others.
+LAYOUT_PRODUCTS = $(filter-out sfc_eco1,$(SIGNOFF_PRODUCTS))
+
 signoff:
 	$(PRODUCT_MAKE) synth
 	status=0; pids=; \
-	for product in $(SIGNOFF_PRODUCTS); do \
+	for product in $(LAYOUT_PRODUCTS); do \
 	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-inputs > $(BUILD)/flow_$$product.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for product in $(SIGNOFF_PRODUCTS); do tail -n 3 $(BUILD)/flow_$$product.log; done; \
+	for product in $(LAYOUT_PRODUCTS); do tail -n 3 $(BUILD)/flow_$$product.log; done; \
+	test $$status -eq 0 || exit 1; \
+	if test -n "$(filter sfc_eco1,$(SIGNOFF_PRODUCTS))"; then \
+	    $(PRODUCT_MAKE) PRODUCT=sfc_eco1 signoff-inputs > $(BUILD)/flow_sfc_eco1.log 2>&1 || status=1; \
+	    tail -n 3 $(BUILD)/flow_sfc_eco1.log; \
+	fi; \
 	test $$status -eq 0 || exit 1; \
 	for product in $(SIGNOFF_PRODUCTS); do \
 	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-product SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" || status=1; \
