@@ -154,7 +154,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 # patched layout with 1.0's settings. Chains are traced as placed.
 check-floorplan: $(LAYOUT_DIR)/final.def
 	@mkdir -p $(LAYOUT_LOGS)
-	KIT_TCL=$(abspath $(BUILD)/kit/kit.tcl) FLOW_DIR=$(abspath $(FLOW_DIR)) DEF_FILE=$(abspath $<) \
+	$(LAYOUT_ENV) DEF_FILE=$(abspath $<) \
 	    CORE_UTILIZATION=66 CORE_ASPECT=2 MACRO_HALO_X=1.08 MACRO_HALO_Y=1.08 FILTER_STRIP=10.0 SCAN_CHAINS=32 \
 	    $(LAYOUT) scripts/check_floorplan.tcl > $(LAYOUT_LOGS)/check_final.log 2>&1 || status=1; \
 	    grep "^check_floorplan:" $(LAYOUT_LOGS)/check_final.log || tail -5 $(LAYOUT_LOGS)/check_final.log; \
