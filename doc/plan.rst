@@ -616,6 +616,62 @@ buildable and unchanged beside it.
   counted at 1.275 mW beyond its view at the full rate (1.2 mW x 1,133.3 /
   1,066.7), and the VDD drop rises from 1.60% to about 1.7%.
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+``sfc_eco1`` is release 1.0 with CONTROL[3] PARTIAL_OFF (see the interface
+document, section Partial forwarding off), made as an ECO on 1.0's routed
+layout. The frozen RTL, testbench and scripts stay as released, so make
+still rebuilds 1.0 byte for byte. ``eco/rtl.patch`` and ``eco/tb.patch``
+are applied to copies in the product's build folder; the patched RTL is
+synthesized only for the equivalence proofs, and a script on 1.0's routed
+database makes the layout change. The derivative and the speed grade stay
+as released.
+
+- **The patch in gates.** In each load pipe, 1.0's netlist has one replay
+  net that feeds two gates: the zeroing gate of data and byte valids
+  (with the not-valid and reset term, into the 72 response registers
+  through its buffer tree) and the gate of status[1]'s next value. One
+  AO21 a pipe takes its place at both: replay OR (PARTIAL_OFF AND
+  status[0]'s next value). status[0]'s next value is 1.0's own partial
+  decode, after the tag check and after FORWARD_OFF has acted, with
+  replay ORed in, which the AO21 ORs in again (review finding E4).
+  status[0] and the sequence number's select keep 1.0's nets, since S is
+  C - 1 for partial and replay alike.
+- **Register block.** CONTROL[3] is a scan flop loaded by a copy of
+  CONTROL[0]'s load gate, so it takes CONTROL[0]'s reset (core reset only,
+  E5). The read of CONTROL sets bit 3 by one term ORed in at read_data[3]'s
+  input: a performed read of address 0 with PARTIAL_OFF at 1, six gates
+  from the state, address and direction registers. The plan's estimate of
+  one flop did not hold: 1.0's synthesis removed write data bit 3 from the
+  pin to the core side, since no register read it. The ECO therefore adds
+  bit 3's pin capture, the bridge's held copy and the core side's held
+  copy, each with bit 2's cells copied (port buffer, hold cell, load
+  gates). That is four flops and 17 gates and buffers, 21 cells.
+- **Layout.** 1.0's rows are filled with one- and two-site fillers. Each
+  new cell takes the nearest run of fillers that is wide enough beside the
+  cell it serves, only those fillers are removed, and the gaps they leave
+  are filled again (E1). Every start cell keeps its place. Each new flop is
+  one more sink on its neighbour's clock leaf and is stitched into the
+  chain right after it (CONTROL[3] after CONTROL[0]), so four chains grow
+  by one flop and the scan ports stay. The bit reaches the three pipes
+  through one buffer placed amid them. Only the nets whose pins changed are
+  routed again, in an incremental session of the global router followed by
+  the detailed router.
+- **Repair.** Setup would be repaired on the changed cones by Vt swaps in
+  place and added buffers, and by sizing only where the sites beside a cell
+  are free, since a wider cell needs sites that start cells or fillers hold
+  (E2). Hold would take buffers on new paths only. The first routed patch
+  met every target, so no repair was made.
+- **Targets.** 1.0's locked limits, unchanged: 937.5 ps, the same budgets,
+  die 19,106 um² (goal 19,110), IR drop 3%. The ECO's own goals: at most 80
+  logic cells added, 20 removed and 400 nets rerouted. Sign-off counts
+  logic cells only (its first run counted none of the removed or added
+  fillers and no placement change), so the bounds need no filler
+  allowance. The [frozen] table keeps ports, pins, pin order, outline,
+  placement, clock tree and the M8 and M9 straps of 1.0's routed layout,
+  with the four new flops as its only exceptions.
+
 Layers
 ~~~~~~
 

@@ -149,6 +149,17 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	@grep -h "^merge_gds" $(LAYOUT_LOGS)/final_gds.log
 	@cat $(LAYOUT_LOGS)/final_gds.time
 
+# PICTURE
+# The ECO's cells marked on the placed layout.
+ECO_CELLS := 'eco_*' 'u_regs.partial_off*' 'u_regs.held_write_data[[]3[]]*' 'u_apb_bridge.write_data[[]3[]]*' \
+	'u_apb_bridge.write_data_pin[[]3[]]*'
+
+picture: $(LAYOUT_REPORT)/eco_cells.png
+
+$(LAYOUT_REPORT)/eco_cells.png: $(LAYOUT_DIR)/final.def $(ECO_DIR)/picture.py
+	$(MERGE_PYTHON) $(ECO_DIR)/picture.py --def $< --lef $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) \
+	    --mark $(ECO_CELLS) --out $@
+
 # FLOORPLAN AND SCAN TARGETS
 # Release 1.0's outline, keep-outs, pin sides and layers, held on the
 # patched layout with 1.0's settings. Chains are traced as placed.
@@ -160,8 +171,11 @@ check-floorplan: $(LAYOUT_DIR)/final.def
 	    grep "^check_floorplan:" $(LAYOUT_LOGS)/check_final.log || tail -5 $(LAYOUT_LOGS)/check_final.log; \
 	    exit $${status:-0}
 
-.PHONY: eco-sources eco-synth eco-start patch finish gds check-floorplan
+.PHONY: eco-sources eco-synth eco-start patch finish gds picture check-floorplan
 
 # HAND-OFF VIEWS
 -include $(FLOW_DIR)/views.mk
 -include $(FLOW_DIR)/trial.mk
+
+# Write data bit 3 is read in the ECO, so its model times it.
+VIEW_UNREAD_INPUTS := apb_paddr[0] apb_paddr[1] $(foreach bit,$(shell seq 4 31),apb_pwdata[$(bit)])

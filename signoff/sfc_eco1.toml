@@ -36,3 +36,20 @@ max = 20
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# VIEWS
+[[rebuilt]]
+committed = "views/sfc_eco1.lef"
+built = "$build/sfc_eco1/views/sfc_eco1.lef"
+
+[[rebuilt]]
+committed = "views/sfc_eco1_SS.lib"
+built = "$build/sfc_eco1/views/sfc_eco1_SS.lib"
+
+[[rebuilt]]
+committed = "views/sfc_eco1_TT.lib"
+built = "$build/sfc_eco1/views/sfc_eco1_TT.lib"
+
+[[rebuilt]]
+committed = "views/sfc_eco1_FF.lib"
+built = "$build/sfc_eco1/views/sfc_eco1_FF.lib"
