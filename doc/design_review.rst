@@ -9,8 +9,9 @@ from that review. C1 to C3 come from a second review of the plan after those
 fixes. D1 to D6 come from the same kind of review of the changed plan, with
 commit and L1 write done split, the done rule and the live check. F1 and F2
 come from the protocol model. DD1 and DD2 come from a review of the plan's
-dense derivative, and SG1 to SG4 from a review of the plan's speed grade
-against the requirements, the released limits and the grade's limits.
+dense derivative, SG1 to SG4 from a review of the plan's speed grade
+against the requirements, the released limits and the grade's limits, and
+E1 to E5 from a review of the plan's functional ECO on 1.0's routed layout.
 Every fix is now part of the specification and the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
@@ -337,6 +338,61 @@ against the requirements and the plan alone, before its first layout run.
        routed layout at 882.35 ps before any change.
      - Run r10: -15.0 ps on 26 endpoints at sign-off, -25.4 ps on 180 in
        the flow, by class
+   * - E1
+     - 1.0's routed rows are filled. Removing and placing all filler again,
+       as a plain ECO round does, removes and adds thousands of start
+       cells, and even a small patch displaces about 20 fillers, against
+       cells_removed <= 20.
+     - Serious
+     - Only the fillers under each new cell are removed and only those
+       gaps are filled again. The goals count logic cells, and how sign-off
+       counts filler is read from its first run.
+     - Run r13: 115 one- and two-site fillers removed under 21 new cells,
+       the gaps refilled; sign-off counted no filler (cells_removed 0,
+       placement 0 changes), so the bounds stay 80, 20 and 400
+   * - E2
+     - Sizing, the only setup repair the plan named, needs sites that
+       locked start cells or fillers hold; an added gate ahead of the
+       zeroing of 72 registers a port can make an east-slice data endpoint
+       miss by a few ps.
+     - Serious
+     - Repair by Vt swaps in place and added buffers first, sizing only
+       where the sites beside a cell are free; every start cell that the
+       [frozen] check reports is listed.
+     - Run r13: the changed cones kept +47.5 ps or more at SS in the flow
+       (port 2's data, from +194.4 ps before the patch), so no repair was
+       needed and no start cell was swapped or sized; [frozen] placement 0
+       changes
+   * - E3
+     - Properties and checks ignored where the design samples: the bit is
+       read at stage 3, valid bits clear one cycle after C passes a store,
+       and a CONTROL write takes effect somewhere between setup and
+       ``apb_pready``.
+     - Minor
+     - Properties are stated at the sampling points (the bit at the
+       load's stage 3, the valid bits at its array read); the interface
+       gives the write's window and the either-answer rule.
+     - The pipeline model's ECO run (``make model``) and the bench's
+       test of the bit written with loads in every stage
+   * - E4
+     - The zeroing term and status[1] took two different decodes of
+       partial, so FORWARD_OFF's place decided whether a miss could become
+       a hit with no bytes.
+     - Minor
+     - Both terms take PARTIAL_OFF and one net, 1.0's own partial decode
+       after the tag check and FORWARD_OFF (status[0]'s next value).
+     - The bench's test of both bits set; equivalence of the patched
+       layout with the patched RTL (sign-off equiv and rtl, make
+       equivalence)
+   * - E5
+     - CONTROL's reset was stated two ways, and neither reset alone was
+       tested with the bit set.
+     - Minor
+     - The bit takes CONTROL[0]'s reset (core reset only); the interface
+       states what each reset alone does to every CONTROL bit; the bench
+       adds each reset alone in traffic with an access in the first cycle
+       after it.
+     - The bench's reset tests of the bit
 
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run

@@ -794,6 +794,81 @@ and inversion of `Scan`_; test patterns must come from its own routed
 netlist.
 
 
+Functional ECO sfc_eco1
+-----------------------
+
+``sfc_eco1`` is release 1.0 with one new control bit, CONTROL[3]
+PARTIAL_OFF, patched into 1.0's routed layout. It is the same cell ``sfc``
+with the same ports, outline, pins, blockages and supply straps: ``make
+check-pins PRODUCT=sfc_eco1`` found all 1,111 pins (1,189 shapes) of its
+abstract equal to ``views/sfc.lef``, and sign-off's [frozen] check found
+ports, pins, pin order, outline, placement and the M8 and M9 straps
+unchanged from 1.0's routed layout (run r13). It drops into the core's
+floorplan in place of 1.0. The sections on 1.0 above hold for it, with the
+differences below. ``make handoff PRODUCT=sfc_eco1`` writes the same set
+of files as 1.0's, named ``sfc_eco1.*``, to ``build/handoff/sfc_eco1/``.
+
+Register map change
+~~~~~~~~~~~~~~~~~~~
+
+CONTROL (0x000) gains bit 3, PARTIAL_OFF, read-write, reset to 0 by the
+core reset and kept through an APB reset. While it is 1, a load that would
+be answered partial is answered replay (data 0, byte valids 0, S = C - 1)
+and counted in REPLAYS. The interface document gives the rule in full
+(section Partial forwarding off). In ``sfc``, ``sfc_dense`` and
+``sfc_1133`` the bit reads 0 and ignores writes, so software can test for
+the ECO by writing the bit and reading it back.
+
+How software uses the bit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Set it with a read-modify-write of CONTROL that keeps bits 0 and 1 and
+  writes 0 to bit 2 (CLEAR_COUNTERS), for example ``(CONTROL & 0x3) |
+  0x8``. Loads presented after the cycle in which ``apb_pready`` ends the
+  write follow the new value; loads in flight may get either answer.
+- The core needs no change: a partial answer already had to be handled,
+  and a replay answer was already presented again. With the bit at 1 a load
+  that overlaps a store in part waits until that store's L1 write is done
+  and then reads the L1 cache. Throughput falls only where such overlaps
+  occur.
+- Clear it the same way. A core reset clears it, so software that wants
+  it set must set it again after every core reset.
+
+Cells and nets changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: The ECO against release 1.0's routed layout (run r13)
+
+   =====================================  =========================================
+   Figure                                 Value
+   =====================================  =========================================
+   Logic cells added                      21: four scan flops, 17 gates and buffers
+   Logic cells removed, resized, moved    0, 0, 0
+   Fillers removed and added              115 removed under the new cells, 5 added
+   Nets routed again                      66 (sign-off's count)
+   Clock tree                             four more sinks on existing leaves
+   Scan                                   four chains one flop longer, same ports
+   =====================================  =========================================
+
+The new flops are CONTROL[3] and write data bit 3's registers, from the pin
+capture in the bridge to the core side's held copy: 1.0's synthesis had
+removed bit 3's path, which no register read. In each load pipe one AO21
+takes the place of the replay term at the zeroing gate of the response
+data and at status[1]'s gate. The plan's section on the ECO lists every
+cell.
+
+What differs in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_pwdata[3]`` is now read, so the models time it like bits 0 to 2: the
+APB inputs' worst hold requirement is 176.9, 133.9 and 107.5 ps at SS, TT
+and FF (1.0: 175.3, 131.6 and 106.0). ``clk_apb``'s tree paths are up to
+0.4 ps longer, and every other figure of ``make model-ports`` is within
+2.7 ps of 1.0's (the largest, ``scan_out[30:0]`` at SS, 399.1 ps against
+396.4, from a chain that now ends one flop later). The abstract is 1.0's,
+pin for pin. Power and IR drop are 1.0's within the run-to-run noise of
+sign-off's figures (run r13).
+
 Power make-up
 -------------
 
