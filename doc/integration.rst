@@ -844,7 +844,7 @@ Cells and nets changed
    =====================================  =========================================
    Logic cells added                      21: four scan flops, 17 gates and buffers
    Logic cells removed, resized, moved    0, 0, 0
-   Fillers removed and added              115 removed under the new cells, 5 added
+   Fillers removed and added              115 removed under the new cells, 9 added
    Nets routed again                      66 (sign-off's count)
    Clock tree                             four more sinks on existing leaves
    Scan                                   four chains one flop longer, same ports

@@ -342,6 +342,7 @@ foreach port $ports {
 # Each new cell goes into the fillers nearest to the cell it serves, with
 # every start cell where it was.
 filler_rows
+set fillers_before [llength [lsearch -all [lmap inst [[block] getInsts] { is_filler $inst }] 1]]
 proc place_at {inst reference} {
     lassign [$reference getLocation] x y
     set distance [place_in_fill $inst $x $y]
@@ -381,8 +382,10 @@ check_placement -verbose
 global_connect
 
 # FIGURES
+# The refill may reuse a removed filler's name, so fillers are counted.
 set added [lsearch -all -inline -not [lmap inst [new_insts] { expr {[is_filler $inst] ? "" : [$inst getName]} }] ""]
-set refilled [expr {[llength [new_insts]] - [llength $added]}]
+set fillers_after [llength [lsearch -all [lmap inst [[block] getInsts] { is_filler $inst }] 1]]
+set refilled [expr {$fillers_after - ($fillers_before - [llength $::eco_removed_fillers])}]
 puts "eco: [llength $added] logic cells added, [llength $::eco_removed_fillers] fillers removed, $refilled fillers added"
 puts "eco: fillers removed: [lsort $::eco_removed_fillers]"
 write_db $::env(RESULTS_DIR)/1_patch.odb

@@ -142,6 +142,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,110 / 13,098 / 13,472
      - 65.9% / 74.9% / 65.9%
+   * - :doc:`r13_eco_patch`
+     - c7df6bd
+     - ECO on 1.0's routed layout, sign-off without the bench
+     - +40.1
+     - 0.0
+     - +5.2
+     - n/a
+     - 0
+     - 13,113
+     - 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -152,4 +162,6 @@ the derivative's. Rows r10 and r11 are the speed grade's, at 882.35 ps: r10
 times release 1.0's routed layout at the grade's period before any change
 (hold there is sign-off's), r11 is the grade's own layout. In r12's row the
 figures are 1.0's, the derivative's and the grade's, setup and hold at
-sign-off.
+sign-off. Row r13 is the ECO ``sfc_eco1`` on 1.0's routed layout, with
+setup and hold at sign-off; its routes were only added to, so it has no
+global-route overflow of its own.
