@@ -203,7 +203,7 @@ index 2c43a74..bd9957e 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 9f0e98a..96d877c 100644
+index 9f0e98a..2a0bcd5 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -15,6 +15,13 @@ module sfc_tb;
@@ -289,7 +289,19 @@ index 9f0e98a..96d877c 100644
              if ((apb_write_request || apb_pslverr) && apb_prdata !== '0) fail($sformatf("apb_prdata %h is not zero on a write or a failed read", apb_prdata));
              apb_phase = PHASE_END;
            end else if (++apb_waited > apb_bound) begin
-@@ -1810,6 +1830,673 @@ module sfc_tb;
+@@ -1716,9 +1736,10 @@ module sfc_tb;
+   endtask
+ 
+   // RANDOM AND WORKLOAD RUNS
+-  task automatic test_random();
++  task automatic test_random(bit partial_forwarding_off = 0);
+     bit [31:0] value;
+     sweep_table(6);
++    if (partial_forwarding_off) apb_write(REG_CONTROL, 32'h8);
+     core = new(64'(seed), STYLE_RANDOM);
+     core.restart(cyc, sweep_base);
+     fill_junk = 1;
+@@ -1810,6 +1831,715 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
    endtask
  
@@ -485,10 +497,18 @@ index 9f0e98a..96d877c 100644
 +        if (fits) found = j - low;
 +      end
 +      if (found < 0) begin
++        probe first_port [$];
++        int   run = 0;
 +        foreach (around[n]) begin
-+          if (around[n].port == 0) answers = {answers, " ", status_name(around[n].status)};
++          if (around[n].port == 0) first_port.push_back(around[n]);
 +        end
-+        fail($sformatf("CONTROL write %0d (%b to %b): no single core edge explains the answers around it; port 0 gave%s",
++        foreach (first_port[n]) begin
++          run++;
++          if (n + 1 < first_port.size() && first_port[n + 1].status === first_port[n].status) continue;
++          answers = {answers, $sformatf(" %0d %s", run, status_name(first_port[n].status))};
++          run = 0;
++        end
++        fail($sformatf("CONTROL write %0d (%b to %b): no single core edge explains the answers around it, port 0 gave%s",
 +                       i, windows[i].old_bits, windows[i].new_bits, answers));
 +      end else begin
 +        $display("CONTROL write %0d (%b to %b): acts %0d core edges after its setup phase, %0d loads around it",
@@ -751,6 +771,7 @@ index 9f0e98a..96d877c 100644
 +  task automatic test_partial_off_write();
 +    bit [45:0] low, pair, high, whole, alias_true, alias_load, empty;
 +    bit [31:0] values [$];
++    int        converted = model.partials_converted;
 +
 +    track_control = 1;
 +    require_partial_off();
@@ -810,10 +831,11 @@ index 9f0e98a..96d877c 100644
 +    probing = 0;
 +    ticks(8);
 +
++    converted = model.partials_converted - converted;
 +    $display("partial_off_write: %0d probe loads, %0d CONTROL writes, %0d answers taken from the open choices, %0d partials converted",
-+             probes.size(), windows.size(), either_answers, model.partials_converted);
++             probes.size(), windows.size(), either_answers, converted);
 +    check_probes();
-+    if (model.partials_converted < 100) fail($sformatf("only %0d partial answers converted", model.partials_converted));
++    if (converted < 100) fail($sformatf("only %0d partial answers converted", converted));
 +    else pass_check();
 +    apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
 +  endtask
@@ -824,7 +846,7 @@ index 9f0e98a..96d877c 100644
 +    bit [63:0] x_data;
 +    bit [31:0] window;
 +    bit [9:0]  number;
-+    int        converted;
++    int        converted = model.partials_converted;
 +
 +    track_control = 1;
 +    require_partial_off();
@@ -840,7 +862,7 @@ index 9f0e98a..96d877c 100644
 +    write_in_traffic(32'hB);
 +    apb_read_expect(REG_CONTROL, 32'hB, "CONTROL with bits 0, 1 and 3 in traffic");
 +    ticks(100);
-+    converted = model.partials_converted;
++    converted = model.partials_converted - converted;
 +    if (converted < 10) fail($sformatf("only %0d partial answers converted in traffic before the core reset", converted));
 +    else pass_check();
 +    reset_in_traffic(3);
@@ -904,6 +926,7 @@ index 9f0e98a..96d877c 100644
 +    real       responses_per_cycle;
 +    bit [9:0]  next_number;
 +    bit [31:0] loads, hits, partials, replays;
++    int        converted = model.partials_converted;
 +    if (!$value$plusargs("partial_odds=%d", partial_odds)) partial_odds = 8;
 +
 +    require_partial_off();
@@ -948,22 +971,53 @@ index 9f0e98a..96d877c 100644
 +    apb_read(REG_REPLAYS, replays);
 +    $display("partial_off_workload: 1 store in %0d writes its low word, %0d loads retired and %0d responses in the window, %0d replays seen, %0d flags, %0d loads checked",
 +             partial_odds, core.window_loads_retired, core.window_responses, core.replays_seen, core.loads_flagged, core.loads_checked);
++    converted = model.partials_converted - converted;
 +    $display("partial_off_workload: counters over both parts %0d responses, %0d hits, %0d partials, %0d replays, %0d converted by the model",
-+             loads, hits, partials, replays, model.partials_converted);
++             loads, hits, partials, replays, converted);
 +    $display("FIGURE partial_off_low_word_loads_per_cycle %.3f", loads_per_cycle);
 +    $display("FIGURE partial_off_low_word_responses_per_cycle %.3f", responses_per_cycle);
 +    $display("FIGURE partial_off_low_word_commits_per_cycle %.3f", commits_per_cycle);
 +    check_value(partials, 32'h0, "PARTIALS with PARTIAL_OFF set");
-+    if (partial_odds > 0 && (replays == 0 || model.partials_converted == 0)) fail("no partial answer converted in the low-word traffic");
++    if (partial_odds > 0 && (replays == 0 || converted == 0)) fail("no partial answer converted in the low-word traffic");
 +    else if (core.loads_checked < 2000) fail($sformatf("only %0d loads checked in the low-word traffic", core.loads_checked));
 +    else pass_check();
 +    apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
 +  endtask
 +
++  // Sign-off takes twelve runs at most, so one run also holds every part
++  // above, each from a core reset, and random traffic with the bit set.
++  task automatic next_part();
++    ticks(8);
++    probing       = 0;
++    track_control = 0;
++    fill_junk     = 0;
++    core_running  = 0;
++    probes.delete();
++    probe_next = 0;
++    windows.delete();
++    core_reset(4);
++    wait_ready();
++    ticks(1);
++  endtask
++
++  task automatic test_partial_off_all();
++    test_partial_off();
++    next_part();
++    test_partial_off_wait();
++    next_part();
++    test_partial_off_write();
++    next_part();
++    test_partial_off_resets();
++    next_part();
++    test_partial_off_workload();
++    next_part();
++    test_random(1);
++  endtask
++
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1828,6 +2515,11 @@ module sfc_tb;
+@@ -1828,6 +2558,12 @@ module sfc_tb;
        "apb_violation":  test_apb_violation();
        "store_miss":     test_store_miss();
        "random":         test_random();
@@ -972,6 +1026,7 @@ index 9f0e98a..96d877c 100644
 +      "partial_off_write":    test_partial_off_write();
 +      "partial_off_resets":   test_partial_off_resets();
 +      "partial_off_workload": test_partial_off_workload();
++      "partial_off_all":      test_partial_off_all();
        default:          fail($sformatf("unknown test %s", test_name));
      endcase
      ticks(8);
