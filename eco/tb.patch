@@ -203,7 +203,7 @@ index 2c43a74..bd9957e 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 9f0e98a..2a0bcd5 100644
+index 9f0e98a..6abe34a 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -15,6 +15,13 @@ module sfc_tb;
@@ -301,7 +301,7 @@ index 9f0e98a..2a0bcd5 100644
      core = new(64'(seed), STYLE_RANDOM);
      core.restart(cyc, sweep_base);
      fill_junk = 1;
-@@ -1810,6 +1831,715 @@ module sfc_tb;
+@@ -1810,26 +1831,716 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
    endtask
  
@@ -533,31 +533,29 @@ index 9f0e98a..2a0bcd5 100644
 +    apb_access(1, REG_CONTROL, 32'h0, value, error);
 +  endtask
 +
++  localparam bit [11:0] TALLY_REGISTERS [4] = '{REG_LOADS, REG_HITS, REG_PARTIALS, REG_REPLAYS};
++
 +  bit [9:0] last_store;
 +  bit [9:0] older_source;
-+  int       tally_loads;
-+  int       tally_hits;
-+  int       tally_partials;
-+  int       tally_replays;
++  int       tally [4];   // loads, hits, partials and replays sent
 +
 +  // A load with the answer it gets under CONTROL bits {PARTIAL_OFF, FORWARD_OFF}.
 +  function automatic void load_under(bit [1:0] control, int k, bit [45:0] addr, bit [1:0] size, bit [1:0] status,
 +                                     bit [63:0] data, bit [7:0] supplied, bit [9:0] hit_source, string what);
-+    bit [7:0] bytes = request_bytes(addr[2:0], size);
 +    if (control[0]) status = STATUS_MISS;
 +    else if (control[1] && status == STATUS_PARTIAL) status = STATUS_REPLAY;
-+    tally_loads++;
++    tally[0]++;
 +    case (status)
 +      STATUS_HIT: begin
-+        tally_hits++;
-+        load_expect(k, addr, size, last_store, status, data, bytes, hit_source, what);
++        tally[1]++;
++        load_expect(k, addr, size, last_store, status, data, supplied, hit_source, what);
 +      end
 +      STATUS_PARTIAL: begin
-+        tally_partials++;
++        tally[2]++;
 +        load_expect(k, addr, size, last_store, status, data, supplied, older_source, what);
 +      end
 +      STATUS_REPLAY: begin
-+        tally_replays++;
++        tally[3]++;
 +        load_expect(k, addr, size, last_store, status, '0, '0, older_source, what);
 +      end
 +      default: load_expect(k, addr, size, last_store, status, '0, '0, older_source, what);
@@ -565,42 +563,49 @@ index 9f0e98a..2a0bcd5 100644
 +  endfunction
 +
 +  task automatic check_tallies(string when);
++    string names [4] = '{"LOADS", "HITS", "PARTIALS", "REPLAYS"};
 +    ticks(8);
-+    apb_read_expect(REG_LOADS, 32'(tally_loads), {"LOADS ", when});
-+    apb_read_expect(REG_HITS, 32'(tally_hits), {"HITS ", when});
-+    apb_read_expect(REG_PARTIALS, 32'(tally_partials), {"PARTIALS ", when});
-+    apb_read_expect(REG_REPLAYS, 32'(tally_replays), {"REPLAYS ", when});
++    for (int r = 0; r < 4; r++) apb_read_expect(TALLY_REGISTERS[r], 32'(tally[r]), {names[r], " ", when});
 +  endtask
 +
-+  bit [45:0] scene_low, scene_pair, scene_whole, scene_halves, scene_true, scene_alias, scene_empty;
-+  bit [63:0] scene_low_data, scene_pair_data, scene_whole_data, scene_halves_data, scene_true_data;
++  // One load of each kind, with its status while both bits are 0, the bytes
++  // supplied and the oldest used store of a hit.
++  localparam int SCENE_LOADS = 12;
 +
-+  // One load of each kind, over four cycles.
++  bit [45:0] scene_address [SCENE_LOADS];
++  bit [1:0]  scene_size    [SCENE_LOADS];
++  bit [1:0]  scene_status  [SCENE_LOADS];
++  bit [63:0] scene_data    [SCENE_LOADS];
++  bit [7:0]  scene_bytes   [SCENE_LOADS];
++  bit [9:0]  scene_source  [SCENE_LOADS];
++  string     scene_name    [SCENE_LOADS];
++
++  function automatic void scene_load(int index, bit [45:0] addr, bit [1:0] size, bit [1:0] status, bit [63:0] data,
++                                     bit [7:0] bytes, bit [9:0] source, string name);
++    scene_address[index] = addr;
++    scene_size[index]    = size;
++    scene_status[index]  = status;
++    scene_data[index]    = data;
++    scene_bytes[index]   = bytes;
++    scene_source[index]  = source;
++    scene_name[index]    = name;
++  endfunction
++
 +  task automatic partial_off_loads(bit [1:0] control, string when);
-+    load_under(control, 0, scene_low, 2'd3, STATUS_PARTIAL, scene_low_data, 8'h0F, 0, {"low word of a whole load ", when});
-+    load_under(control, 1, scene_low | 46'd1, 2'd0, STATUS_HIT, scene_low_data, 8'h02, 10'd3, {"byte inside the stored word ", when});
-+    load_under(control, 2, scene_low | 46'd3, 2'd1, STATUS_PARTIAL, scene_low_data, 8'h08, 0, {"halfword across the stored bytes ", when});
-+    tick();
-+    load_under(control, 0, scene_pair, 2'd3, STATUS_PARTIAL, scene_pair_data, 8'h33, 0, {"bytes from two stores, others missing ", when});
-+    load_under(control, 1, scene_pair | 46'd4, 2'd1, STATUS_HIT, scene_pair_data, 8'h30, 10'd5, {"halfword of the younger store ", when});
-+    load_under(control, 2, scene_whole, 2'd3, STATUS_HIT, scene_whole_data, 8'hFF, 10'd6, {"whole store ", when});
-+    tick();
-+    load_under(control, 0, scene_halves, 2'd3, STATUS_HIT, scene_halves_data, 8'hFF, 10'd7, {"two stores cover the doubleword ", when});
-+    load_under(control, 1, scene_halves | 46'd4, 2'd2, STATUS_HIT, scene_halves_data, 8'hF0, 10'd8, {"upper word of the younger store ", when});
-+    load_under(control, 2, scene_alias, 2'd3, STATUS_REPLAY, '0, '0, 0, {"remainder tag alias ", when});
-+    tick();
-+    load_under(control, 0, scene_true, 2'd3, STATUS_PARTIAL, scene_true_data, 8'h0F, 0, {"true address beside the alias ", when});
-+    load_under(control, 1, scene_alias | 46'd4, 2'd2, STATUS_MISS, '0, '0, 0, {"alias on bytes no store writes ", when});
-+    load_under(control, 2, scene_empty, 2'd3, STATUS_MISS, '0, '0, 0, {"empty set ", when});
-+    tick();
++    for (int i = 0; i < SCENE_LOADS; i++) begin
++      load_under(control, i % LOAD_PORTS, scene_address[i], scene_size[i], scene_status[i], scene_data[i], scene_bytes[i],
++                 scene_source[i], {scene_name[i], " ", when});
++      if (i % LOAD_PORTS == LOAD_PORTS - 1) tick();
++    end
 +  endtask
 +
-+  // Each status with PARTIAL_OFF at 0 and 1, with FORWARD_OFF, and the counters.
++  // Each status under every pair of CONTROL bits, and the counters.
 +  task automatic test_partial_off();
 +    bit [45:0] done_address [3];
-+
-+    require_partial_off();
-+    apb_read_expect(REG_CONTROL, 32'h0, "CONTROL after the check of PARTIAL_OFF");
++    bit [45:0] low, pair, whole, halves, exact, aliased, empty;
++    bit [63:0] low_data, pair_data, whole_data, halves_data, exact_data;
++    bit [31:0] written [8] = '{32'h0, 32'h8, 32'h9, 32'h1, 32'hFFFF_FFF3, 32'hFFFF_FFF8, 32'hC, 32'h0};
++    bit [31:0] readback [8] = '{32'h0, 32'h8, 32'h9, 32'h1, 32'h3, 32'h8, 32'h8, 32'h0};
 +
 +    // three stores done first, so that C - 1 is 2
 +    for (int n = 0; n < 3; n++) done_address[n] = make_address(TAG_A, 10'h140, 6'(1 + n));
@@ -609,87 +614,63 @@ index 9f0e98a..2a0bcd5 100644
 +    tick();
 +    put_store(0, done_address[2], 64'h12, 8'hFF, 10'd2);
 +    tick();
-+    for (int n = 0; n < 3; n++) begin
-+      put_commit(done_address[n], 10'(n));
-+      tick();
-+    end
-+    for (int n = 0; n < 3; n++) begin
-+      put_done(10'(n));
++    for (int n = 0; n < 6; n++) begin
++      if (n < 3) put_commit(done_address[n], 10'(n));
++      else put_done(10'(n - 3));
 +      tick();
 +    end
 +
 +    // one doubleword for each kind of answer
-+    scene_low         = make_address(TAG_A, 10'h141, 6'd21);
-+    scene_pair        = make_address(TAG_A, 10'h142, 6'd22);
-+    scene_whole       = make_address(TAG_A, 10'h143, 6'd23);
-+    scene_halves      = make_address(TAG_A, 10'h144, 6'd24);
-+    scene_true        = make_address(TAG_A, 10'h145, 6'd25);
-+    scene_alias       = make_address(TAG_B, 10'h145, 6'd25);
-+    scene_empty       = make_address(TAG_A, 10'h146, 6'd26);
-+    scene_low_data    = 64'h3737_3636_3535_3434;
-+    scene_pair_data   = 64'h0000_5555_0000_4444;
-+    scene_whole_data  = 64'h6161_6262_6363_6464;
-+    scene_halves_data = 64'h8888_8888_7777_7777;
-+    scene_true_data   = 64'h0000_0000_9999_9999;
-+    put_store(0, scene_low, scene_low_data, 8'h0F, 10'd3);
-+    put_store(1, scene_pair, 64'h0000_0000_0000_4444, 8'h03, 10'd4);
++    low         = make_address(TAG_A, 10'h141, 6'd21);
++    pair        = make_address(TAG_A, 10'h142, 6'd22);
++    whole       = make_address(TAG_A, 10'h143, 6'd23);
++    halves      = make_address(TAG_A, 10'h144, 6'd24);
++    exact       = make_address(TAG_A, 10'h145, 6'd25);
++    aliased     = make_address(TAG_B, 10'h145, 6'd25);
++    empty       = make_address(TAG_A, 10'h146, 6'd26);
++    low_data    = 64'h3737_3636_3535_3434;
++    pair_data   = 64'h0000_5555_0000_4444;
++    whole_data  = 64'h6161_6262_6363_6464;
++    halves_data = 64'h8888_8888_7777_7777;
++    exact_data  = 64'h0000_0000_9999_9999;
++    put_store(0, low, low_data, 8'h0F, 10'd3);
++    put_store(1, pair, pair_data, 8'h03, 10'd4);
 +    tick();
-+    put_store(0, scene_pair, 64'h0000_5555_0000_0000, 8'h30, 10'd5);
-+    put_store(1, scene_whole, scene_whole_data, 8'hFF, 10'd6);
++    put_store(0, pair, pair_data, 8'h30, 10'd5);
++    put_store(1, whole, whole_data, 8'hFF, 10'd6);
 +    tick();
-+    put_store(0, scene_halves, 64'h0000_0000_7777_7777, 8'h0F, 10'd7);
-+    put_store(1, scene_halves, 64'h8888_8888_0000_0000, 8'hF0, 10'd8);
++    put_store(0, halves, halves_data, 8'h0F, 10'd7);
++    put_store(1, halves, halves_data, 8'hF0, 10'd8);
 +    tick();
-+    put_store(0, scene_true, scene_true_data, 8'h0F, 10'd9);
++    put_store(0, exact, exact_data, 8'h0F, 10'd9);
 +    tick();
 +    last_store   = 10'd9;
 +    older_source = 10'd2;
-+    tally_loads    = 0;
-+    tally_hits     = 0;
-+    tally_partials = 0;
-+    tally_replays  = 0;
++    scene_load(0, low, 2'd3, STATUS_PARTIAL, low_data, 8'h0F, 0, "low word of a whole load");
++    scene_load(1, low | 46'd1, 2'd0, STATUS_HIT, low_data, 8'h02, 10'd3, "byte inside the stored word");
++    scene_load(2, low | 46'd3, 2'd1, STATUS_PARTIAL, low_data, 8'h08, 0, "halfword across the stored bytes");
++    scene_load(3, pair, 2'd3, STATUS_PARTIAL, pair_data, 8'h33, 0, "bytes from two stores, others missing");
++    scene_load(4, pair | 46'd4, 2'd1, STATUS_HIT, pair_data, 8'h30, 10'd5, "halfword of the younger store");
++    scene_load(5, whole, 2'd3, STATUS_HIT, whole_data, 8'hFF, 10'd6, "whole store");
++    scene_load(6, halves, 2'd3, STATUS_HIT, halves_data, 8'hFF, 10'd7, "two stores cover the doubleword");
++    scene_load(7, halves | 46'd4, 2'd2, STATUS_HIT, halves_data, 8'hF0, 10'd8, "upper word of the younger store");
++    scene_load(8, aliased, 2'd3, STATUS_REPLAY, '0, '0, 0, "remainder tag alias");
++    scene_load(9, exact, 2'd3, STATUS_PARTIAL, exact_data, 8'h0F, 0, "true address beside the alias");
++    scene_load(10, aliased | 46'd4, 2'd2, STATUS_MISS, '0, '0, 0, "alias on bytes no store writes");
++    scene_load(11, empty, 2'd3, STATUS_MISS, '0, '0, 0, "empty set");
++    tally = '{0, 0, 0, 0};
 +
-+    // both bits at 0
-+    partial_off_loads(2'b00, "with both bits at 0");
-+    check_tallies("with both bits at 0");
-+
-+    // PARTIAL_OFF
-+    apb_write(REG_CONTROL, 32'h8);
-+    apb_read_expect(REG_CONTROL, 32'h8, "CONTROL with PARTIAL_OFF");
-+    partial_off_loads(2'b10, "with PARTIAL_OFF");
-+    check_tallies("with PARTIAL_OFF");
-+
-+    // both bits
-+    apb_write(REG_CONTROL, 32'h9);
-+    apb_read_expect(REG_CONTROL, 32'h9, "CONTROL with FORWARD_OFF and PARTIAL_OFF");
-+    partial_off_loads(2'b11, "with FORWARD_OFF and PARTIAL_OFF");
-+    check_tallies("with FORWARD_OFF and PARTIAL_OFF");
-+
-+    // FORWARD_OFF alone
-+    apb_write(REG_CONTROL, 32'h1);
-+    partial_off_loads(2'b01, "with FORWARD_OFF");
-+    check_tallies("with FORWARD_OFF");
-+
-+    // unlisted bits ignored, CLEAR_COUNTERS with the bit
-+    apb_write(REG_CONTROL, 32'hFFFF_FFF3);
-+    apb_read_expect(REG_CONTROL, 32'h0000_0003, "CONTROL keeps bits 0 and 1 only, bit 3 written 0");
-+    apb_write(REG_CONTROL, 32'hFFFF_FFF8);
-+    apb_read_expect(REG_CONTROL, 32'h0000_0008, "CONTROL keeps bit 3 only");
-+    apb_write(REG_CONTROL, 32'hC);
-+    apb_read_expect(REG_CONTROL, 32'h8, "CLEAR_COUNTERS beside PARTIAL_OFF reads 0");
-+    tally_loads    = 0;
-+    tally_hits     = 0;
-+    tally_partials = 0;
-+    tally_replays  = 0;
-+    check_tallies("cleared with PARTIAL_OFF set");
-+    partial_off_loads(2'b10, "with PARTIAL_OFF again");
-+    check_tallies("with PARTIAL_OFF again");
-+
-+    // back to partial answers
-+    apb_write(REG_CONTROL, 32'h0);
-+    apb_read_expect(REG_CONTROL, 32'h0, "CONTROL cleared");
-+    partial_off_loads(2'b00, "after PARTIAL_OFF is cleared");
-+    check_tallies("after PARTIAL_OFF is cleared");
++    // Writes with bits 31 to 4 set check that only bits 0, 1 and 3 are kept.
++    // CLEAR_COUNTERS is written beside PARTIAL_OFF once.
++    for (int step = 0; step < 8; step++) begin
++      string when = $sformatf("with CONTROL written %h", written[step]);
++      apb_write(REG_CONTROL, written[step]);
++      apb_read_expect(REG_CONTROL, readback[step], {"CONTROL ", when});
++      if (written[step][31]) continue;
++      if (written[step][2]) tally = '{0, 0, 0, 0};
++      partial_off_loads({written[step][3], written[step][0]}, when);
++      check_tallies(when);
++    end
 +    apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
 +  endtask
 +
@@ -699,7 +680,6 @@ index 9f0e98a..2a0bcd5 100644
 +    bit [45:0] x, y, z;
 +    bit [63:0] x_data, y_low, y_high, z_low, z_high;
 +
-+    require_partial_off();
 +    apb_write(REG_CONTROL, 32'h8);
 +
 +    // one supplying store, done in cycle 12
@@ -774,7 +754,6 @@ index 9f0e98a..2a0bcd5 100644
 +    int        converted = model.partials_converted;
 +
 +    track_control = 1;
-+    require_partial_off();
 +
 +    low        = make_address(TAG_A, 10'h161, 6'd41);
 +    pair       = make_address(TAG_A, 10'h162, 6'd42);
@@ -849,7 +828,6 @@ index 9f0e98a..2a0bcd5 100644
 +    int        converted = model.partials_converted;
 +
 +    track_control = 1;
-+    require_partial_off();
 +
 +    // core reset
 +    apb_write(REG_CONTROL, 32'h8);
@@ -929,7 +907,6 @@ index 9f0e98a..2a0bcd5 100644
 +    int        converted = model.partials_converted;
 +    if (!$value$plusargs("partial_odds=%d", partial_odds)) partial_odds = 8;
 +
-+    require_partial_off();
 +    apb_write(REG_CONTROL, 32'hC);
 +
 +    // workload traffic
@@ -1000,33 +977,58 @@ index 9f0e98a..2a0bcd5 100644
 +    ticks(1);
 +  endtask
 +
-+  task automatic test_partial_off_all();
-+    test_partial_off();
-+    next_part();
-+    test_partial_off_wait();
-+    next_part();
-+    test_partial_off_write();
-+    next_part();
-+    test_partial_off_resets();
-+    next_part();
-+    test_partial_off_workload();
-+    next_part();
-+    test_random(1);
-+  endtask
-+
    // MAIN
++  // Every test task has one call site, because the simulator that sign-off
++  // uses copies a task into each place that calls it.
    initial begin
++    string parts [$];
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1828,6 +2558,12 @@ module sfc_tb;
-       "apb_violation":  test_apb_violation();
-       "store_miss":     test_store_miss();
-       "random":         test_random();
-+      "partial_off":          test_partial_off();
-+      "partial_off_wait":     test_partial_off_wait();
-+      "partial_off_write":    test_partial_off_write();
-+      "partial_off_resets":   test_partial_off_resets();
-+      "partial_off_workload": test_partial_off_workload();
-+      "partial_off_all":      test_partial_off_all();
-       default:          fail($sformatf("unknown test %s", test_name));
-     endcase
+     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+     start_bench();
+     core = new(64'(seed), STYLE_RANDOM);
+-    case (test_name)
+-      "workload":       test_workload();
+-      "forward":        test_forward();
+-      "squash":         test_squash();
+-      "filter":         test_filter();
+-      "wrap":           test_wrap();
+-      "core_reset":     test_core_reset();
+-      "apb":            test_apb();
+-      "apb_core_reset": test_apb_core_reset();
+-      "apb_violation":  test_apb_violation();
+-      "store_miss":     test_store_miss();
+-      "random":         test_random();
+-      default:          fail($sformatf("unknown test %s", test_name));
+-    endcase
++    if (test_name == "partial_off_all") begin
++      parts = '{"partial_off", "partial_off_wait", "partial_off_write", "partial_off_resets", "partial_off_workload",
++                "partial_off_random"};
++    end else begin
++      parts = '{test_name};
++    end
++    foreach (parts[i]) begin
++      if (i > 0) next_part();
++      if (parts[i].substr(0, 10) == "partial_off") require_partial_off();
++      case (parts[i])
++        "workload":       test_workload();
++        "forward":        test_forward();
++        "squash":         test_squash();
++        "filter":         test_filter();
++        "wrap":           test_wrap();
++        "core_reset":     test_core_reset();
++        "apb":            test_apb();
++        "apb_core_reset": test_apb_core_reset();
++        "apb_violation":  test_apb_violation();
++        "store_miss":     test_store_miss();
++        "random", "partial_off_random": test_random(parts[i] != "random");
++        "partial_off":          test_partial_off();
++        "partial_off_wait":     test_partial_off_wait();
++        "partial_off_write":    test_partial_off_write();
++        "partial_off_resets":   test_partial_off_resets();
++        "partial_off_workload": test_partial_off_workload();
++        default:          fail($sformatf("unknown test %s", parts[i]));
++      endcase
++    end
      ticks(8);
+     finish_bench();
+   end
