@@ -8,7 +8,7 @@ MODEL_CFLAGS  = -O2 -mcx16
 # MODEL RUNS
 # The pipeline model runs once per part. A part is selected by rewriting the
 # PART constant in a copy, so the source keeps one default.
-MODEL_RUNS = sfc_messages sfc_pipeline_table sfc_pipeline_filter
+MODEL_RUNS = sfc_messages sfc_pipeline_table sfc_pipeline_filter sfc_pipeline_partial
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
@@ -24,6 +24,16 @@ $(MODEL_BUILD)/sfc_pipeline_table.m: model/sfc_pipeline.m
 $(MODEL_BUILD)/sfc_pipeline_filter.m: model/sfc_pipeline.m
 	@mkdir -p $(@D)
 	sed 's/^  PART: .*/  PART:        2;/' $< > $@
+
+# PARTIAL_OFF change
+# The release model stays as it is, and the change is applied to a copy.
+# Fuzz is refused so that a moved context line fails the build.
+$(MODEL_BUILD)/sfc_pipeline_partial.m: model/sfc_pipeline.m eco/sfc_pipeline.m.patch
+	@mkdir -p $(@D)
+	cp $< $@.orig
+	patch -s -F0 --no-backup-if-mismatch -r - $@.orig < eco/sfc_pipeline.m.patch
+	sed 's/^  PART: .*/  PART:        3;/' $@.orig > $@
+	rm $@.orig
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) $< --output $@
