@@ -270,3 +270,275 @@ Early ``cmt_done``
    then covers a done store. Testbench case: the interface checker of the
    testbench rejects a ``cmt_done`` while an older load's flag is
    outstanding, and a directed run sets the sticky squash error.
+
+Partial forwarding off
+----------------------
+
+``CONTROL.PARTIAL_OFF`` (bit 3) makes the block answer replay to a load
+whose status would be partial, with data 0, byte valids 0 and S = C - 1.
+Hit, miss and replay answers are unchanged, and with ``FORWARD_OFF`` set
+nothing is forwarded, so the new bit has no effect. The release model is
+kept as the record of release 1.0. The change is held as a patch against
+it, ``eco/sfc_pipeline.m.patch``, which ``make model`` applies to a copy in
+``$(MODEL_BUILD)`` and runs as part 3 of the pipeline model
+(``sfc_pipeline_partial``). A patch that no longer applies without fuzz
+fails the build.
+
+Stages and sampling points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release model answers at the array read. Part 3 carries each load on
+through L2 and L3, so the bit is read in the cycle in which the RTL decodes
+the status. For a load presented in cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Read in the model
+   * - t+1
+     - L0 decode
+     - ``FORWARD_OFF``, captured at the closing edge as the L1 forward enable
+   * - t+2
+     - L1 array read
+     - valid bits, C and A, the way compare and the byte pick
+   * - t+3
+     - L2
+     - nothing
+   * - t+4
+     - L3 status
+     - ``PARTIAL_OFF``
+   * - t+5
+     - response registers
+     - not modelled, the answer of t+4 leaves unchanged
+
+The RTL picks the youngest way per byte in L2 from the compare results
+registered at the L1 edge, and no input is read between the two. The model
+therefore picks in the L1 cycle and carries only the number of bytes
+supplied, which does not move a sampling point.
+
+Both CONTROL bits are rule parameters and may change in any cycle. To avoid
+duplicate transitions they are driven only in the cycles in which the pipe
+reads them (``FORWARD_OFF`` while a load is in L0, ``PARTIAL_OFF`` while a
+load is in L3). In other cycles their value has no effect.
+
+Followed load
+~~~~~~~~~~~~~
+
+Rumur's liveness holds when a state satisfying the property can be reached
+from every reachable state, so a free bit would let every replay end by
+clearing it. The core can therefore mark one load as followed when it
+presents it. Until that load is answered other than replay:
+
+- ``PARTIAL_OFF`` stays 1 and ``FORWARD_OFF`` stays 0,
+- the core presents it again with the same L after each replay,
+- no squash covers it,
+- only stores at or before its L are done, because a younger store cannot
+  retire before the load.
+
+Loads that are not followed see free bits, so the safety checks keep every
+bit sequence.
+
+Reductions
+~~~~~~~~~~
+
+A first version with one load in flight, but without the other two cuts
+below, reached 5.1 million states in 763 s before its liveness pass, which
+was stopped. Part 3 is cut down in three ways, none of which changes what a
+load is answered:
+
+- One load is in the pipe at a time. A load's answer depends only on the
+  array at its read and on the bit at its L3, and loads do not change the
+  array, so back-to-back loads add states and no answers. Part 1 still runs
+  loads back to back.
+- Each store is taken as committed when it is presented, and ``cmt_`` is
+  not driven. Only ``cmt_done`` moves C, and the earliest commit allows
+  every done that a later one allows. The commit filter is not exercised.
+- Every number is moved down by the next number to be done at the end of
+  each cycle. Part 3 compares numbers only with each other, so the eight
+  rotations of a state are one state. Traces print the moved numbers, and
+  a done shifts every number by one.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Meaning
+   * - ``partial answered while PARTIAL_OFF is set``
+     - L3
+     - No load whose L3 sees the bit at 1 is answered partial.
+   * - ``replay without a live store at the array read``
+     - L3, supplier taken at L1
+     - A replay is answered only if a valid and live store at or before L
+       held one of the load's bytes at its array read, with ``FORWARD_OFF``
+       low. The supplier is computed from the interface rules apart from
+       the pick. Once no such store is live at the read, the load is not
+       replayed.
+   * - ``answer changed other than partial to replay``
+     - L3
+     - Hit and miss answers, and partial answers with the bit at 0, equal
+       the release decode.
+   * - ``answer other than miss under FORWARD_OFF``
+     - L3, bit taken at the L1 capture
+     - The interface rule for ``FORWARD_OFF``, so the new bit changes
+       nothing while it is set.
+   * - ``dead store forwarded`` and
+       ``macro data differs from the array entry read``
+     - L1
+     - The release checks that no stale byte is forwarded, unchanged.
+   * - liveness ``followed load answered``
+     - every state
+     - From every reachable state, the followed load can be answered other
+       than replay.
+   * - deadlock detection (``stuck``)
+     - every state
+     - Every state has a successor.
+
+Progress rests on the order of the interface. Every store that can supply a
+load is older than it, so it commits before the load retires, and its
+``cmt_done`` does not wait for the load. Once C has passed the load's L, no
+live store is at or before L, and the next presentation is answered miss,
+as the replay check requires.
+
+Four more constants of the patch each make one check fail, and the release
+constant ``LIVE_CHECK`` was run again on part 3. The wrong copies were made
+in the build folder only. The figures are from single-thread runs, which
+give the shortest trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Effect when changed
+     - Check that fails
+     - States
+     - Trace (cycles)
+   * - ``PARTIAL_OFF_TERM = false``
+     - the change left out
+     - partial answered while PARTIAL_OFF is set
+     - 23,280
+     - 5
+   * - ``PARTIAL_OFF_LATE = false``
+     - bit read at the array read and carried to L3
+     - partial answered while PARTIAL_OFF is set
+     - 34,715
+     - 5
+   * - ``AFTER_FORWARD_OFF = false``
+     - partial taken from the bytes before ``FORWARD_OFF``
+     - replay without a live store at the array read
+     - 25,920
+     - 5
+   * - ``DONE_FREE = false``
+     - core holds ``cmt_done`` while a load is followed
+     - liveness ``followed load answered``
+     - 145,248
+     - 12 to the state that cannot progress
+   * - ``LIVE_CHECK = false``
+     - array read without the live check
+     - dead store forwarded
+     - 3,910
+     - 4
+
+Results
+~~~~~~~
+
+The figures come from ``make model`` with four threads on a clean build
+folder. The whole target took 6 minutes 42 seconds, compilation included.
+The other runs gave the same state counts as in the results above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - messages
+     - 2,803,248
+     - 18,878,016
+     - 87
+     - no error, liveness holds
+   * - pipeline, part 1
+     - 740,892
+     - 41,176,344
+     - 139
+     - no error
+   * - pipeline, part 2
+     - 85,792
+     - 5,035,176
+     - 17
+     - no error
+   * - pipeline, part 3
+     - 264,041
+     - 3,969,598
+     - 142
+     - no error, liveness holds
+
+About 45 s of part 3 is the search and the rest is Rumur's liveness pass.
+Cover runs, each a copy with one assertion added, reached a replay answer,
+a hit with the bit at 1, ``FORWARD_OFF`` with the bit at 1, and a followed
+load answered miss after a replay, so none of the checks holds vacuously.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+The traces below are given at the interface. X is one doubleword, stores
+write byte 0 of X (size 0) and loads read bytes 0 and 1 of X (size 1), and
+C starts at 0 after reset. The commit of each store is presented in the
+cycle after the store. ``PARTIAL_OFF`` should be written before the load is
+presented and held, because APB writes are not cycle-exact. A run with the
+bit at 0 must give partial at t5 in the first three cases.
+
+Partial under the bit
+   Found with ``PARTIAL_OFF_TERM = false``, and with ``PARTIAL_OFF_LATE =
+   false`` when the bit is 0 during t2 and 1 during t4.
+
+   #. t0: store 0 and load Z (``L = 0``) are presented.
+   #. t2: Z reads the array, store 0 is valid and live and supplies byte 0.
+   #. t4: Z is in L3 with ``PARTIAL_OFF`` at 1.
+   #. t5: the answer must be replay (11), data 0, byte valids 0,
+      S = 1023, and REPLAYS counts one.
+
+Replay under ``FORWARD_OFF``
+   Found with ``AFTER_FORWARD_OFF = false``. As above, with ``FORWARD_OFF``
+   at 1 during t1. The answer at t5 must be miss with S = 1023, and
+   REPLAYS does not count.
+
+Replay ends once the store is done
+   Reached by the checked model (a cover run of the followed load).
+
+   #. t0: store 0 and load Z (``L = 0``) are presented.
+   #. t5: Z is answered replay. Z is presented again, and ``cmt_done`` for
+      store 0 is presented in the same cycle.
+   #. t6: C moves to 1 at the closing edge.
+   #. t7: Z reads the array. Store 0 is still valid, because its valid bit
+      clears at the edge that ends t7, but it is not live.
+   #. t10: the answer must be miss with S = 0, with the bit still at 1.
+
+Replay without end
+   Found with ``DONE_FREE = false``. A store supplies byte 0 of a followed
+   load, the load is replayed, and the core holds ``cmt_done`` until the
+   load is answered. Every later presentation is replayed. This is a rule
+   for the core rather than a fault of the block: ``cmt_done`` of an older
+   store must never wait for a load that is being replayed. The case above
+   covers the block's side.
+
+What part 3 leaves out
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The remainder-tag replay, so the OR of the two replay reasons in the
+  response registers is not checked.
+- Data, byte valids, S and the REPLAYS counter. The model carries the
+  status and the number of bytes supplied.
+- Loads back to back, load sizes (every load asks for both bytes), three
+  load ports and the second store port.
+- The commit filter and ``cmt_``, as described under reductions.
+- The APB write path and its clock crossing. The bits are free inputs.
+- More than one followed load at a time, and squashes or bit changes while
+  a load is followed.
