@@ -134,7 +134,7 @@ Sign-off (no bench)
   settings: 32 chains, 10,346 flops, APB chain 74), check-slack (+29.7 /
   +6.2 ps), check-route (0 markers, no open net), scan-sim (32 of 32
   chains intact), check-lef, check-pins (1,111 pins equal to 1.0's),
-  check-views (within 1.9 ps), check-handoff-sdc (0.000 ps) and trial-top
+  check-views (within 3.1 ps at SS, 1.9 ps at FF), check-handoff-sdc (0.000 ps) and trial-top
   (1,109 of 1,109 pins) passed. check-floorplan first stopped on a routed
   layout (it read wires by a method that placed layouts never reached) and
   now reads them with the wire decoder; check-views first failed because it

@@ -10,8 +10,9 @@ ASAP7 with RVT and LVT cells only (no SLVT), clocked at 1,066.7 MHz
 (937.5 ps), or at 1,133.3 MHz (882.35 ps) in its speed grade, with 21
 two-port 64x64 register files.
 
-The repository builds three products from one frozen RTL and one
-synthesized netlist, all the cell `sfc` with the same ports and pin edges:
+The repository builds four products from one frozen RTL, all the cell `sfc`
+with the same ports and pin edges. The first three share one synthesized
+netlist; the fourth is an ECO on the first's routed layout:
 
 - **`sfc`, release 1.0**: 66% starting utilization, die 195.48 x 97.74 um
   (19,106 um2), core clock 937.5 ps. `make` with no variables builds it.
@@ -26,6 +27,14 @@ synthesized netlist, all the cell `sfc` with the same ports and pin edges:
   (`signoff/sfc_1133.toml`) and hand-off set. `PRODUCT=sfc_1133` selects
   it. It drops into the core's floorplan in place of 1.0: its abstract's
   pins equal 1.0's (`make check-pins PRODUCT=sfc_1133`).
+- **`sfc_eco1`, the functional ECO**: release 1.0 with CONTROL[3]
+  PARTIAL_OFF, which answers replay where a load would be answered partial.
+  The RTL and testbench changes are patches in `eco/` that make applies to
+  copies, and a script patches 1.0's routed layout: 21 cells added, none
+  moved or removed, 66 nets rerouted. `PRODUCT=sfc_eco1` selects it, with
+  its own sign-off configuration (`signoff/sfc_eco1.toml`, 1.0's limits, a
+  `[frozen]` table and the ECO's goals) and hand-off set. Its pins equal
+  1.0's.
 
 | Release 1.0 (`sfc`) | Dense derivative (`sfc_dense`) | Speed grade (`sfc_1133`) |
 |---|---|---|
@@ -34,6 +43,13 @@ synthesized netlist, all the cell `sfc` with the same ports and pin edges:
 The placed blocks (`make picture PRODUCT=...`): the 18 load-port macros in
 nine mirrored pairs along the north edge, the three filter copies in the
 south-east corner, and the logic between them.
+
+![The ECO's cells on release 1.0's layout](runs/sfc_eco1_cells.png)
+
+The ECO's 21 cells, marked in red on 1.0's placed layout (`make picture
+PRODUCT=sfc_eco1`): the register block and write data bit 3 on the west
+edge, and one gate in each of the three load pipes' response logic and the
+buffer between them, below the band.
 
 ## Release 1.2
 
@@ -194,6 +210,28 @@ signed it off again with the same figures.
 | Views | LEF and Liberty match the routed database | LEF pins and die equal to the DEF; models within 2.9 ps of flat timing at SS and FF | r11 check-lef, check-views |
 | Hand-off | stand-alone constraints, pin access through the abstract | hand-off SDCs match the committed ones within 0.000 ps of slack; trial top reaches 1,109 of 1,109 pins, 0 markers, VDD 42/42, VSS 38/38 | r11 check-handoff-sdc, trial-top |
 
+## Targets and results, functional ECO (`sfc_eco1`)
+
+Every target of 1.0 holds for the ECO with 1.0's locked limits, and the ECO
+adds its own. Figures come from the ECO's first run, r13 (commit c7df6bd),
+and its bench run on commit 05e3319, unless the last column names another
+run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | CONTROL[3] PARTIAL_OFF: a load that would be answered partial is answered replay while the bit is 1 in its status stage | patched RTL and layout proved equal (`make equivalence`, sign-off equiv and rtl); bench runs every status with the bit at 1, the wait across the supplying stores' dones, 16 CONTROL writes with loads in every stage, both bits set, the counters and each reset alone | r13, bench |
+| Cells added | at most 80 logic cells | 21 (four flops, 17 gates and buffers) | r13 sign-off frozen |
+| Cells removed | at most 20 logic cells | 0 (115 fillers removed under the new cells and 9 put back, which sign-off does not count) | r13 sign-off frozen |
+| Nets rerouted | at most 400 | 66 | r13 sign-off frozen |
+| Frozen | 1.0's ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged, but for the four new flops on existing clock leaves | r13 sign-off frozen |
+| Clock | 937.5 ps, setup at SS with 5% OCV | +40.1 ps at sign-off, 1.0's path; the changed cones kept at least +47.5 ps in the flow (port 2's data, from +194.4 ps before the patch) | r13 sign-off, flow |
+| Hold | SS and FF, 8 ps uncertainty, both modes | +5.2 ps at sign-off, 1.0's scan hop; the new pin path `apb_pwdata[3]` +6.0 ps | r13 sign-off |
+| Die, IR drop, power | 19,110 um2, 3% | 19,106 um2; 1.60% at 162.86 mW (estimate, typical-only macro view) | r13 sign-off |
+| DRC and LVS | clean | pass | r13 sign-off |
+| Throughput | 3 loads, 2 burst stores, 1 commit per cycle with the bit at 0 | 3.000, 2.000, 1.000 | bench workload |
+| With the bit at 1 | recorded | 3.000 loads per cycle on the workload, which has no partial overlap; 1.199 loads retired (2.911 answers) per cycle when one store in 8 writes only its low word | bench partial_off_all |
+| Views and pins | LEF and Liberty match the routed database; pins equal 1.0's | models within 3.1 ps of flat timing at SS and FF; all 1,111 pins equal to 1.0's | r13 check-views, check-pins |
+
 ## Status
 
 All three products are **signed off**: release 1.0 (`sfc`, run r05, and
@@ -262,25 +300,32 @@ Open items and known weaknesses:
 ## Using the repository
 
 Every layout target takes `PRODUCT=sfc` (the default, release 1.0),
-`PRODUCT=sfc_dense` (the derivative) or `PRODUCT=sfc_1133` (the speed
-grade). All share `build/kit` and the synthesized netlist
-`build/sfc/synth.v`; each lays out in `build/PRODUCT`.
+`PRODUCT=sfc_dense` (the derivative), `PRODUCT=sfc_1133` (the speed
+grade) or `PRODUCT=sfc_eco1` (the ECO). The first three share `build/kit`
+and the synthesized netlist `build/sfc/synth.v`, and each lays out in
+`build/PRODUCT`. The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
+copies in `build/sfc_eco1/src`, synthesizes the patched RTL only for
+equivalence, and patches 1.0's routed layout (`build/sfc/6_final.odb`,
+which make brings up to date first) with `eco/patch.tcl`; its design
+description `design.sfc_eco1.json` names the copies, so its sign-off runs
+with the default build folder `build`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command of CI: testbench (also at the grade's period), coverage, mutants and the four-state reset check beside the three products' flows at full size to GDS, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with the RTL, the grade's pin check, and each product's quick bad-input cases |
+| `bash .ci/run` | The test command of CI: testbench (also at the grade's period and on the ECO's patched copies), coverage, mutants and the four-state reset check beside the three products' flows at full size to GDS and the ECO's patch stage on 1.0's routed layout, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with its RTL, the grade's and the ECO's pin checks, and the first three products' quick bad-input cases |
 | `make gds` | Kit set-up, synthesis, floorplan, placement, clock tree, routing, fill and GDS under `build/` |
-| `make signoff` | Synthesis, the three products' layouts side by side, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
+| `make signoff` | Synthesis, the first three products' layouts side by side and then the ECO's patch, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
 | `make signoff-product` | The same for the one product that `PRODUCT` names |
 | `make views` | Abstract LEF and the SS, TT and FF Liberty models of the routed layout in `build/PRODUCT/views/` (committed copies in `views/`) |
 | `make handoff` | The hand-off set from the routed layout in `build/handoff/PRODUCT/`, with `manifest.txt` |
 | `make trial-top` | Places the product's abstract in a top of its own and routes every pin to the top's edge |
 | `make check-handoff-sdc` | The stand-alone hand-off SDCs against the committed constraints, without the sign-off helper |
-| `make check-pins PRODUCT=sfc_1133` | The grade's abstract against 1.0's: outline and every pin's layer, shape and place |
+| `make check-pins PRODUCT=sfc_1133` | The grade's (or the ECO's) abstract against 1.0's: outline and every pin's layer, shape and place |
+| `make patch PRODUCT=sfc_eco1` | The ECO's patch stage on 1.0's routed layout: netlist patch, placement in the fill, routing of the changed nets; `make picture PRODUCT=sfc_eco1` marks its cells on the layout |
 | `make setup-classes`, `setup-classes-signoff`, `array-hold`, `power-makeup`, `cell-mix`, `model-ports` | Closure and integration reports: setup endpoints by class in the flow's and in sign-off's timing, hold into the tag array, the power figure by its parts, the Vt mix, the models' port tables |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
 | `make cases` | Every own check on its bad input, each passing only when the check fails (`cases-quick` leaves out equivalence) |
-| `make model` | The two protocol models (needs the rumur package, outside CI) |
+| `make model` | The two protocol models and the ECO's patched pipeline model (needs the rumur package, outside CI; about 7 minutes) |
 | `make sim TEST=forward` | One testbench run in the simulator |
 
 Every stage redoes only when the content of its inputs changes. The sign-off
@@ -294,13 +339,13 @@ equivalence tools, their versions and the step each one runs are listed in
 
 `make handoff PRODUCT=...` collects in `build/handoff/PRODUCT/` what the
 integrator receives, all from the routed database of one run, with files
-named after the product: the GDS (`sfc.gds`, `sfc_dense.gds` or `sfc_1133.gds`), the routed
+named after the product: the GDS (`sfc.gds`, `sfc_dense.gds`, `sfc_1133.gds` or `sfc_eco1.gds`), the routed
 netlist (`.v`), the netlist with supply pins for the top's LVS (`.pg.v`),
 the parasitics (`.spef`), the SDC of each mode (`.func.sdc`, `.shift.sdc`),
 the abstract LEF (`.lef`) and the Liberty models at SS, TT and FF
 (`_SS.lib`, `_TT.lib`, `_FF.lib`). Every file describes the cell `sfc`, so
-the integrator swaps one product's set for another's; the speed grade also
-keeps 1.0's pin places. The SDCs stand
+the integrator swaps one product's set for another's; the speed grade and
+the ECO also keep 1.0's pin places. The SDCs stand
 alone: `make handoff-sdc` writes them from the committed constraints with
 the reference pins of the sign-off helper resolved on the routed layout, and
 `make check-handoff-sdc` holds them to the committed constraints.
