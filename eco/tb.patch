@@ -203,7 +203,7 @@ index 2c43a74..bd9957e 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 9f0e98a..6abe34a 100644
+index 9f0e98a..16ac801 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -15,6 +15,13 @@ module sfc_tb;
@@ -301,7 +301,7 @@ index 9f0e98a..6abe34a 100644
      core = new(64'(seed), STYLE_RANDOM);
      core.restart(cyc, sweep_base);
      fill_junk = 1;
-@@ -1810,26 +1831,716 @@ module sfc_tb;
+@@ -1810,26 +1831,786 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
    endtask
  
@@ -961,6 +961,75 @@ index 9f0e98a..6abe34a 100644
 +    apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
 +  endtask
 +
++  // PIPELINE MODEL TRACES
++  // The traces of the pipeline model, each run from a core reset so that C
++  // starts at 0 and store 0 is the first store. Store 0 writes byte 0 of the
++  // doubleword and load Z, with L = 0, asks for bytes 0 and 1. CONTROL is
++  // written and read back before t0 and held, because APB writes are not
++  // cycle-exact.
++  localparam int TRACE_PARTIAL = 0;
++  localparam int TRACE_FORWARD = 1;
++  localparam int TRACE_DONE    = 2;
++  localparam int TRACE_HELD    = 3;
++  localparam int HELD_REPLAYS  = 20;
++
++  task automatic test_partial_off_model();
++    int        trace_of [7] = '{TRACE_PARTIAL, TRACE_FORWARD, TRACE_DONE, TRACE_HELD, TRACE_PARTIAL, TRACE_FORWARD, TRACE_DONE};
++    bit        bit_of [7] = '{1, 1, 1, 1, 0, 0, 0};
++    string     trace_name [4] = '{"partial under the bit", "replay under FORWARD_OFF", "replay ends once the store is done",
++                                  "replay while the done is held"};
++    string     tally_name [4] = '{"LOADS", "HITS", "PARTIALS", "REPLAYS"};
++    bit [45:0] z = make_address(TAG_A, 10'h181, 6'd61);
++    bit [63:0] z_data = 64'h0000_0000_0000_A55A;
++
++    foreach (trace_of[run]) begin
++      int        trace = trace_of[run];
++      bit [31:0] control = {28'h0, bit_of[run], 2'b00, trace == TRACE_FORWARD};
++      int        presentations = trace == TRACE_HELD ? HELD_REPLAYS + 1 : (trace == TRACE_DONE ? 2 : 1);
++      int        last_answer = 5 * presentations;
++      int        wanted [4];   // loads, hits, partials and replays
++      string     when = $sformatf("%s, CONTROL %h", trace_name[trace], control);
++
++      if (run > 0) begin
++        core_reset(4);
++        wait_ready();
++        ticks(1);
++      end
++      apb_write(REG_CONTROL, control);
++      apb_read_expect(REG_CONTROL, control, {"CONTROL before t0, ", when});
++
++      // t0 store 0 and Z, t1 commit, Z again every fifth cycle
++      wanted = '{presentations, 0, 0, 0};
++      put_store(0, z, z_data, 8'h01, 10'd0);
++      for (int t = 0; t < last_answer; t++) begin
++        string at = $sformatf("%s, Z presented in t%0d", when, t);
++        if (t == 1) put_commit(z, 10'd0);
++        if (t % 5 == 0) begin
++          if (presentations > 1 && t == last_answer - 5) begin
++            put_done(10'd0);
++            load_miss(0, z, 2'd1, 10'd0, 10'd0, {at, " with the done of store 0"});
++          end else if (control[0]) begin
++            load_miss(0, z, 2'd1, 10'd0, 10'd1023, at);
++          end else if (control[3]) begin
++            load_replay(0, z, 2'd1, 10'd0, 10'd1023, at);
++            wanted[3]++;
++          end else begin
++            load_expect(0, z, 2'd1, 10'd0, STATUS_PARTIAL, z_data, 8'h01, 10'd1023, at);
++            wanted[2]++;
++          end
++          for (int delay = 1; delay < 5; delay++) expect_silent(0, delay, {at, ", nothing before t+5"});
++        end
++        tick();
++      end
++
++      // counters with the ports idle
++      ticks(8);
++      for (int r = 0; r < 4; r++) apb_read_expect(TALLY_REGISTERS[r], 32'(wanted[r]), {tally_name[r], " after ", when});
++      apb_read_expect(REG_WINDOW, presentations > 1 ? 32'h0001_0001 : 32'h0001_0000, {"WINDOW after ", when});
++    end
++    apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
++  endtask
++
 +  // Sign-off takes twelve runs at most, so one run also holds every part
 +  // above, each from a core reset, and random traffic with the bit set.
 +  task automatic next_part();
@@ -1001,8 +1070,8 @@ index 9f0e98a..6abe34a 100644
 -      default:          fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    if (test_name == "partial_off_all") begin
-+      parts = '{"partial_off", "partial_off_wait", "partial_off_write", "partial_off_resets", "partial_off_workload",
-+                "partial_off_random"};
++      parts = '{"partial_off", "partial_off_wait", "partial_off_model", "partial_off_write", "partial_off_resets",
++                "partial_off_workload", "partial_off_random"};
 +    end else begin
 +      parts = '{test_name};
 +    end
@@ -1023,6 +1092,7 @@ index 9f0e98a..6abe34a 100644
 +        "random", "partial_off_random": test_random(parts[i] != "random");
 +        "partial_off":          test_partial_off();
 +        "partial_off_wait":     test_partial_off_wait();
++        "partial_off_model":    test_partial_off_model();
 +        "partial_off_write":    test_partial_off_write();
 +        "partial_off_resets":   test_partial_off_resets();
 +        "partial_off_workload": test_partial_off_workload();
