@@ -493,7 +493,8 @@ write byte 0 of X (size 0) and loads read bytes 0 and 1 of X (size 1), and
 C starts at 0 after reset. The commit of each store is presented in the
 cycle after the store. ``PARTIAL_OFF`` should be written before the load is
 presented and held, because APB writes are not cycle-exact. A run with the
-bit at 0 must give partial at t5 in the first three cases.
+bit at 0 must give partial at t5 in the first and third cases. In the
+second, ``FORWARD_OFF`` still gives miss.
 
 Partial under the bit
    Found with ``PARTIAL_OFF_TERM = false``, and with ``PARTIAL_OFF_LATE =
@@ -528,6 +529,12 @@ Replay without end
    for the core rather than a fault of the block: ``cmt_done`` of an older
    store must never wait for a load that is being replayed. The case above
    covers the block's side.
+
+The testbench run ``+test=partial_off_model`` follows these traces cycle by
+cycle, and sign-off runs it as a part of ``partial_off_all``. Each trace
+starts from a core reset. For the last case the done is held back over 20
+presentations of Z, one in the cycle of each replay answer, and Z is
+answered miss with S = 0 once the done is presented beside it.
 
 What part 3 leaves out
 ~~~~~~~~~~~~~~~~~~~~~~
