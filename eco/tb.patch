@@ -203,7 +203,7 @@ index 2c43a74..bd9957e 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 9f0e98a..16ac801 100644
+index 9f0e98a..2c09b9a 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -15,6 +15,13 @@ module sfc_tb;
@@ -301,7 +301,7 @@ index 9f0e98a..16ac801 100644
      core = new(64'(seed), STYLE_RANDOM);
      core.restart(cyc, sweep_base);
      fill_junk = 1;
-@@ -1810,26 +1831,786 @@ module sfc_tb;
+@@ -1810,26 +1831,835 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
    endtask
  
@@ -1030,6 +1030,54 @@ index 9f0e98a..16ac801 100644
 +    apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
 +  endtask
 +
++  // COUNTER WIDTH
++  // Each phase sends 65,538 answers of one kind, so that bit 16 of its
++  // counter and of LOADS is read as 1. Every port presents a load in every
++  // cycle to one doubleword, whose low word store 0 wrote and which is never
++  // done.
++  localparam int WIDE_CYCLES = 21_846;
++
++  task automatic test_counter_width();
++    bit [31:0] phase_control [3] = '{32'h8, 32'h8, 32'h0};
++    bit [1:0]  phase_status  [3] = '{STATUS_REPLAY, STATUS_HIT, STATUS_PARTIAL};
++    int        phase_tally   [3] = '{3, 1, 2};
++    string     tally_name    [4] = '{"LOADS", "HITS", "PARTIALS", "REPLAYS"};
++    bit [45:0] x = make_address(TAG_A, 10'h1C3, 6'd47);
++    bit [63:0] x_data = 64'h0000_0000_C0DE_5EED;
++    int        wanted [4] = '{0, 0, 0, 0};
++
++    // These phases add about 66,000 cycles to partial_off_all, which would
++    // otherwise trip the cycle watchdog.
++    cycle_limit += LOAD_PORTS * WIDE_CYCLES;
++
++    put_store(0, x, x_data, 8'h0F, 10'd0);
++    tick();
++
++    foreach (phase_status[phase]) begin
++      string when = $sformatf("%s answers, CONTROL %h", status_name(phase_status[phase]), phase_control[phase]);
++      apb_write(REG_CONTROL, phase_control[phase]);
++      apb_read_expect(REG_CONTROL, phase_control[phase], {"CONTROL before ", when});
++
++      for (int t = 0; t < WIDE_CYCLES; t++) begin
++        for (int k = 0; k < LOAD_PORTS; k++) begin
++          case (phase_status[phase])
++            STATUS_HIT:     load_hit(k, x, 2'd2, 10'd0, x_data, 10'd0, when);
++            STATUS_PARTIAL: load_expect(k, x, 2'd3, 10'd0, STATUS_PARTIAL, x_data, 8'h0F, 10'd1023, when);
++            default:        load_replay(k, x, 2'd3, 10'd0, 10'd1023, when);
++          endcase
++        end
++        tick();
++      end
++      wanted[0] += LOAD_PORTS * WIDE_CYCLES;
++      wanted[phase_tally[phase]] += LOAD_PORTS * WIDE_CYCLES;
++
++      // counters with the ports idle
++      ticks(8);
++      for (int r = 0; r < 4; r++) apb_read_expect(TALLY_REGISTERS[r], 32'(wanted[r]), {tally_name[r], " after ", when});
++    end
++    apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
++  endtask
++
 +  // Sign-off takes twelve runs at most, so one run also holds every part
 +  // above, each from a core reset, and random traffic with the bit set.
 +  task automatic next_part();
@@ -1071,13 +1119,13 @@ index 9f0e98a..16ac801 100644
 -    endcase
 +    if (test_name == "partial_off_all") begin
 +      parts = '{"partial_off", "partial_off_wait", "partial_off_model", "partial_off_write", "partial_off_resets",
-+                "partial_off_workload", "partial_off_random"};
++                "partial_off_workload", "counter_width", "partial_off_random"};
 +    end else begin
 +      parts = '{test_name};
 +    end
 +    foreach (parts[i]) begin
 +      if (i > 0) next_part();
-+      if (parts[i].substr(0, 10) == "partial_off") require_partial_off();
++      if (parts[i].substr(0, 10) == "partial_off" || parts[i] == "counter_width") require_partial_off();
 +      case (parts[i])
 +        "workload":       test_workload();
 +        "forward":        test_forward();
@@ -1096,6 +1144,7 @@ index 9f0e98a..16ac801 100644
 +        "partial_off_write":    test_partial_off_write();
 +        "partial_off_resets":   test_partial_off_resets();
 +        "partial_off_workload": test_partial_off_workload();
++        "counter_width":        test_counter_width();
 +        default:          fail($sformatf("unknown test %s", parts[i]));
 +      endcase
 +    end
