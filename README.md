@@ -219,7 +219,7 @@ run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | CONTROL[3] PARTIAL_OFF: a load that would be answered partial is answered replay while the bit is 1 in its status stage | patched RTL and layout proved equal (`make equivalence`, sign-off equiv and rtl); bench runs every status with the bit at 1, the wait across the supplying stores' dones, 16 CONTROL writes with loads in every stage, both bits set, the counters and each reset alone | r13, bench |
+| Function | CONTROL[3] PARTIAL_OFF: a load that would be answered partial is answered replay while the bit is 1 in its status stage | patched RTL and layout proved equal (`make equivalence`, sign-off equiv and rtl); bench runs every status with the bit at 1, the wait across the supplying stores' dones, 16 CONTROL writes with loads in every stage, both bits set, the counters (each of LOADS, HITS, PARTIALS and REPLAYS read exactly past 65,536) and each reset alone | r13, bench |
 | Cells added | at most 80 logic cells | 21 (four flops, 17 gates and buffers) | r13 sign-off frozen |
 | Cells removed | at most 20 logic cells | 0 (115 fillers removed under the new cells and 9 put back, which sign-off does not count) | r13 sign-off frozen |
 | Nets rerouted | at most 400 | 66 | r13 sign-off frozen |
