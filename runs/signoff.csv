@@ -53,3 +53,27 @@ sfc_dense,setup_slack_ns,0.032796
 sfc_dense,synth_cells,36954
 sfc_dense,timed_endpoints,48284
 sfc_dense,wire_length_um,449008
+sfc_eco1,bench_commits_per_cycle,1
+sfc_eco1,bench_loads_per_cycle,3
+sfc_eco1,bench_partial_off_commits_per_cycle,1
+sfc_eco1,bench_partial_off_loads_per_cycle,3
+sfc_eco1,bench_partial_off_low_word_commits_per_cycle,0.399
+sfc_eco1,bench_partial_off_low_word_loads_per_cycle,1.199
+sfc_eco1,bench_partial_off_low_word_responses_per_cycle,2.911
+sfc_eco1,bench_partial_off_store_burst_per_cycle,2
+sfc_eco1,bench_store_burst_per_cycle,2
+sfc_eco1,bench_store_miss_commits_per_cycle,0.281
+sfc_eco1,bench_store_miss_loads_per_cycle,0.843
+sfc_eco1,cell_area_um2,8096.39
+sfc_eco1,core_area_um2,18271.1
+sfc_eco1,die_area_um2,19106.2
+sfc_eco1,excepted_endpoints,108
+sfc_eco1,exceptions,10
+sfc_eco1,hold_slack_ns,0.005249
+sfc_eco1,max_delays_ns,0.9375
+sfc_eco1,period_ns,0.9375
+sfc_eco1,power_mw,162.859
+sfc_eco1,setup_slack_ns,0.040124
+sfc_eco1,synth_cells,36985
+sfc_eco1,timed_endpoints,48300
+sfc_eco1,wire_length_um,471701
