@@ -152,6 +152,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,113
      - 65.9%
+   * - :doc:`r14_record`
+     - 828944f
+     - sign-off of record with the release bars, four products
+     - +40.1 / +32.8 / +27.9 / +40.1
+     - 0.0
+     - +5.2 / +7.4 / +5.9 / +5.2
+     - 0
+     - 0
+     - 13,110 / 13,098 / 13,472 / 13,113
+     - 65.9% / 74.9% / 65.9% / 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -164,4 +174,5 @@ times release 1.0's routed layout at the grade's period before any change
 figures are 1.0's, the derivative's and the grade's, setup and hold at
 sign-off. Row r13 is the ECO ``sfc_eco1`` on 1.0's routed layout, with
 setup and hold at sign-off; its routes were only added to, so it has no
-global-route overflow of its own.
+global-route overflow of its own. In r14's row the figures are 1.0's, the
+derivative's, the grade's and the ECO's, setup and hold at sign-off.

@@ -123,6 +123,10 @@ Sign-off (no bench)
   ECO's bounds need no filler allowance (E1).
 - A first netlist gave a new cell and a new net the same name, which the
   netlist reader refused; new nets now end in ``_net``.
+- The patch stage took the wires off the 62 nets whose pins changed and
+  routed them again, with 0 router violations; sign-off counts 66 nets
+  rerouted, so the router changed the wiring of four more nets (which ones
+  was not looked up).
 - Worst setup +40.1 ps at SS is release 1.0's path, unchanged
   (``g_load[1].u_load_pipe.l2_way_seq[1]`` to ``l3_oldest[2]``). Worst hold
   +5.2 ps at FF is 1.0's scan hop (``g_store[0].u_store_port.s1_data[62]``

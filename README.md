@@ -51,6 +51,41 @@ PRODUCT=sfc_eco1`): the register block and write data bit 3 on the west
 edge, and one gate in each of the three load pipes' response logic and the
 buffer between them, below the band.
 
+## Release 1.3
+
+Release 1.3 is commit 828944f: releases 1.0, 1.1 and 1.2 unchanged beside
+the functional ECO `sfc_eco1`. Its sign-off run of record is r14: `make
+signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` from a clean
+clone of 828944f with an empty build folder built the four products
+(synthesis once, the first three layouts side by side, then the ECO's patch
+on the new 1.0 layout) and gave **SIGNOFF PASS** with the release bars for
+all four: `sfc`, `sfc_dense` and `sfc_1133` with 30 checks each (record 20
+of 20 figures), `sfc_eco1` with 31 (frozen 9 of 9, goals 7 of 7, record 26
+of 26), nothing open in `signoff/pending` and no `tb/pending`; every own
+check passed on all four (7,014 s, exit 0). `make handoff PRODUCT=...` on
+that build gave the four hand-off sets of 11 files, each passing `sha256sum
+-c` and naming 828944f and a clean tree. The ECO's figures were
+recorded first (`SIGNOFF_OPTIONS=--record` on commit 7e5e2b6, SIGNOFF PASS,
+30 checks); the other products' rows of `runs/signoff.csv` are unchanged.
+The three earlier products' routed DEF, netlist and extraction are byte for
+byte those of release 1.2's record r12, and their flow commands are
+release 1.2's (`make -n` compared, record of r14). CI on a clean clone of
+7e5e2b6 passed 88 steps, 0 failed, in 1,408 s, four products side by side.
+Commits after 828944f change documents and the run records only.
+
+Closed and open, by product:
+
+- **`sfc`**, **`sfc_dense`** and **`sfc_1133`**: as in release 1.2, signed
+  off again in r14 with the same figures; nothing new is open.
+- **`sfc_eco1`**: signed off at every 1.0 target with the ECO's goals
+  (21 cells added, 0 removed, 66 nets rerouted) and its [frozen] table;
+  setup +40.1 ps and hold +5.2 ps are 1.0's own paths. Open: the register
+  block needed four flops where the plan estimated one, because 1.0's
+  synthesis had removed write data bit 3; the pipeline model ran beside the
+  RTL patch rather than before it, and found no fault in it; no repair stage
+  was needed, so the ECO's repair by Vt swap and buffers stays a written
+  method (see the open items below).
+
 ## Release 1.2
 
 Release 1.2 is commit a6f57e5: releases 1.0 and 1.1 unchanged beside the
@@ -234,18 +269,26 @@ run.
 
 ## Status
 
-All three products are **signed off**: release 1.0 (`sfc`, run r05, and
-again in r09 and r12), the dense derivative (`sfc_dense`, runs r09 and r12)
-and the speed grade (`sfc_1133`, runs r11 and r12). Sign-off timing is flat,
+All four products are **signed off**: release 1.0 (`sfc`, run r05, and
+again in r09, r12 and r14), the dense derivative (`sfc_dense`, runs r09, r12
+and r14), the speed grade (`sfc_1133`, runs r11, r12 and r14) and the ECO
+(`sfc_eco1`, its record and r14). Sign-off timing is flat,
 because the block is one level: every path is timed through the routed
 netlist and its extraction, with no timing model in between.
 
 - The RTL is frozen at commit 5504752. A later RTL change needs a reason from a
   report, a review or a failing test, named in its commit message.
-- The flow builds the three products from a clean checkout to GDS side by
-  side at four threads each, and CI runs all three at full size through
-  detailed routing and GDS with early sign-off and the own checks on each
-  (66 steps passed, 1,016 s on a clean clone of e4a7fa9).
+- The flow builds the first three products from a clean checkout to GDS
+  side by side at four threads each and the ECO after them, and CI runs all
+  four at full size through detailed routing (or the ECO's patch stage) and
+  GDS with early sign-off and the own checks on each (88 steps passed,
+  1,408 s on a clean clone of 7e5e2b6).
+- The ECO (*Anchor-SFC specification*, section "Functional ECO") changes
+  1.0's routed layout by script and nothing else: the frozen RTL,
+  testbench, constraints and 1.0's flow scripts are untouched, and its RTL
+  and bench changes are patches in `eco/`. Its model of the change
+  (`make model`, part 3 of the pipeline model) holds every property with
+  the bit sampled where the design samples it.
 - Releases 1.0 and 1.1 are unchanged beside the grade: their flow commands
   are those of release 1.1 (`make -n` compared), and their routed DEF,
   netlist and extraction are byte for byte those of r05 and r09 (the record
@@ -269,10 +312,32 @@ netlist and its extraction, with no timing model in between.
   (`check-lef`), the timing models against flat timing at SS and FF
   (`check-views`), the stand-alone hand-off constraints against the
   committed ones (`check-handoff-sdc`), a trial top routed around the
-  abstract (`trial-top`) and, for the grade, its abstract's pins against
-  1.0's (`check-pins`).
+  abstract (`trial-top`) and, for the grade and the ECO, the abstract's
+  pins against 1.0's (`check-pins`).
 
 Open items and known weaknesses:
+
+- The ECO's register block took four flops and 17 gates where the plan
+  estimated one flop and 10 to 20 gates: 1.0's synthesis had removed write
+  data bit 3 from the pin to the core side, so its path was added with bit
+  2's cells copied (run r13).
+- The ECO's pipeline model was written and run beside the RTL patch, not
+  before it. It found no fault in the patch; its traces of deliberately
+  wrong models are bench tests (`partial_off_model`). It leaves out the
+  remainder-tag replay, data, S and the counters, loads back to back and
+  more than one followed load (*Protocol models*). The trace in which the
+  bit changes between a load's array read and its status stage can't be
+  set cycle-exactly over APB, so the bench covers it only through its 16
+  CONTROL writes in traffic.
+- The ECO's changed cones kept +47.5 ps or more, so no repair was made:
+  repair by Vt swap in place and added buffers is written in the plan but
+  not scripted, and was never exercised.
+- The ECO's bench runs twelve runs, sign-off's limit, so `partial_off_all
+  +seed=3` takes the place of `random +seed=3`; seed 3's random traffic runs
+  inside it with the bit at 1. Counter bits 18 and up are never read as 1,
+  and STORES is not taken past 65,536.
+- The ECO's design description names the patched copies under `build/`,
+  so its sign-off runs with the default build folder.
 
 - The grade's worst path, the stage-3 age pick (+27.9 ps at sign-off), is
   logic depth of the RTL: 19 cells through the pairwise modular age
