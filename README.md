@@ -70,7 +70,7 @@ recorded first (`SIGNOFF_OPTIONS=--record` on commit 7e5e2b6, SIGNOFF PASS,
 The three earlier products' routed DEF, netlist and extraction are byte for
 byte those of release 1.2's record r12, and their flow commands are
 release 1.2's (`make -n` compared, record of r14). CI on a clean clone of
-7e5e2b6 passed 88 steps, 0 failed, in 1,408 s, four products side by side.
+6ea4d99 passed 88 steps, 0 failed, in 749 s, four products side by side.
 Commits after 828944f change documents and the run records only.
 
 Closed and open, by product:
@@ -103,9 +103,9 @@ time, then gave SIGNOFF PASS for each (30 checks, record 20 of 20 figures
 compared; 1,469 s for `sfc`, 1,452 s for `sfc_dense`, 1,701 s for
 `sfc_1133` at eight jobs), with nothing open in `signoff/pending` and no
 `tb/pending`.
-Commits after a6f57e5 change documents and the run records only. `make
-handoff PRODUCT=...` builds the three hand-off sets from r12's build, each
-verified with `sha256sum -c`.
+Commits after a6f57e5 leave the three products' flow commands and layouts
+unchanged (record of r14). `make handoff PRODUCT=...` builds the three
+hand-off sets from r12's build, each verified with `sha256sum -c`.
 
 Closed and open, by product:
 
@@ -282,7 +282,8 @@ netlist and its extraction, with no timing model in between.
   side by side at four threads each and the ECO after them, and CI runs all
   four at full size through detailed routing (or the ECO's patch stage) and
   GDS with early sign-off and the own checks on each (88 steps passed,
-  1,408 s on a clean clone of 7e5e2b6).
+  749 s on a clean clone of 6ea4d99; 1,408 s on 7e5e2b6 beside a sign-off
+  run).
 - The ECO (*Anchor-SFC specification*, section "Functional ECO") changes
   1.0's routed layout by script and nothing else: the frozen RTL,
   testbench, constraints and 1.0's flow scripts are untouched, and its RTL
