@@ -9,8 +9,9 @@ TOP     := sfc
 # period of 882.35 ps with constraint files of its own. All share the kit
 # and the synthesis, and each has its own layout folder, stamps, views,
 # sign-off configuration and hand-off set. sfc_eco1 is a functional ECO on
-# 1.0's routed layout (eco/eco.mk).
-PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1
+# 1.0's routed layout (eco/eco.mk). sfc_spare is release 1.0 laid out again
+# with spare cells for metal-only fixes.
+PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1 sfc_spare
 PRODUCT  ?= sfc
 ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
 $(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
@@ -93,6 +94,14 @@ ifeq ($(PRODUCT),sfc_eco1)
 include eco/eco.mk
 else
 -include flow/flow.mk
+endif
+
+# SPARE CELLS
+# The spare-cell base's own check and map, and the trial of a metal-only
+# fix on its routed layout.
+ifeq ($(PRODUCT),sfc_spare)
+-include flow/spare.mk
+-include flow/fitness.mk
 endif
 
 # BEHAVIOURAL MODEL
@@ -202,9 +211,15 @@ SIGNOFF_OPTIONS ?=
 OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck check-lef check-views check-handoff-sdc \
 	trial-top
 
-# The speed grade and the ECO also keep release 1.0's pins.
-ifneq ($(filter sfc_1133 sfc_eco1,$(PRODUCT)),)
+# The speed grade, the ECO and the spare-cell base also keep release 1.0's
+# pins.
+ifneq ($(filter sfc_1133 sfc_eco1 sfc_spare,$(PRODUCT)),)
 OWN_CHECKS += check-pins
+endif
+
+# The spare-cell base's clusters, ties, clocks and chains.
+ifeq ($(PRODUCT),sfc_spare)
+OWN_CHECKS += check-spares
 endif
 
 own-checks: $(OWN_CHECKS)

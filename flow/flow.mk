@@ -89,6 +89,31 @@ PLACE_ENV = \
 	PLACE_DENSITY=$(PLACE_DENSITY) \
 	PLACE_SEED=1
 
+# SPARE CELLS
+# The spare-cell base adds its clusters after global placement, in a stage
+# sourced by the placement script; everything else is release 1.0's flow
+# and settings. The plan's section "Spare cells" gives the mix, the grid,
+# the extra sites beside the APB bridge and the filter group, and why.
+ifeq ($(PRODUCT),sfc_spare)
+SPARE_MIX := \
+	flop0 SDFHx1_ASAP7_75t_R flop1 SDFHx1_ASAP7_75t_R \
+	inv1 INVx1_ASAP7_75t_R inv2 INVx2_ASAP7_75t_R \
+	buf2 BUFx2_ASAP7_75t_R buf12 BUFx12f_ASAP7_75t_R hold HB2xp67_ASAP7_75t_R \
+	nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R \
+	and4 AND4x1_ASAP7_75t_R and5 AND5x1_ASAP7_75t_R \
+	ao21 AO21x2_ASAP7_75t_R oa21 OA21x2_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao33 AO33x2_ASAP7_75t_R
+SPARE_SITES := a0 clk_apb 5.0 22.0 a1 clk_apb 5.0 31.0 f0 clk_core 178.5 43.3 f1 clk_core 186.5 63.0
+PLACE_ENV += \
+	SPARE_SCRIPT=$(abspath $(FLOW_DIR)/spare.tcl) \
+	SPARE_MIX="$(SPARE_MIX)" \
+	SPARE_TIE="TIELOx1_ASAP7_75t_R L" \
+	SPARE_GRID="8 4" \
+	SPARE_SITES="$(SPARE_SITES)" \
+	SPARE_ROWS=3 \
+	SPARE_CLOCK=clk_core \
+	SPARE_SCAN_EN=scan_en
+endif
+
 # The final netlist and layout are the newest the flow makes.
 LAST_NETLIST := $(LAYOUT_DIR)/final.v
 LAST_LAYOUT  := $(LAYOUT_DIR)/final.def
@@ -97,6 +122,9 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BUILD)/kit/kit.tcl $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan.tcl)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,place.tcl scan.tcl)
+ifeq ($(PRODUCT),sfc_spare)
+PLACE_INPUTS += $(FLOW_DIR)/spare.tcl
+endif
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb

@@ -28,6 +28,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# SPARE CELLS
+# Only a product that carries spare cells names the stage's script; its
+# flops are then stitched with the rest.
+if {[info exists ::env(SPARE_SCRIPT)]} {
+    source $::env(SPARE_SCRIPT)
+    spare_insert
+}
+
 # SCAN CHAINS
 scan_stitch_chains $::env(SCAN_CHAINS) scan_in scan_out
 global_connect
@@ -49,6 +57,9 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[info exists ::env(SPARE_SCRIPT)]} {
+    spare_report
+}
 
 # REPORTS
 estimate_parasitics -placement

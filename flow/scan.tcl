@@ -214,13 +214,14 @@ proc scan_stitch_chains {chain_count in_port out_port} {
         }
     }
     # A synchronizer's first stage takes data from another clock domain or
-    # from an asynchronous reset pin. No chain may end on one.
+    # from an asynchronous reset pin. No chain may end on one, nor on a
+    # spare flop, which a metal-only fix may make into such a stage.
     dict for {domain flops} $domains {
         foreach flop $flops {
             set source [scan_data_source $flop]
             set name [string map {\\ ""} [$flop getName]]
             if {($source ne "" && [dict get $domain_of $source] ne $domain)
-                || [regexp {sync.*stage\[0\]} $name]} {
+                || [regexp {sync.*stage\[0\]} $name] || [string match spare_* $name]} {
                 dict set first_stages $flop 1
             }
         }
