@@ -38,3 +38,6 @@ $(SPARE_MAP): $(LAYOUT_STAMPS)/spare_map.sum
 	@grep -h "^spare_map:" $(LAYOUT_LOGS)/spare_map.log
 
 .PHONY: check-spares spare-map
+
+# The map goes into the hand-off with the views.
+VIEW_FILES += $(SPARE_MAP)

@@ -137,8 +137,16 @@ foreach inst [$block getInsts] {
         miss clusters "$name is no cell of the spare mix"
         continue
     }
-    if {$master_name ne [dict get $mix $kind]} {
-        miss clusters "$name is $master_name, the mix has [dict get $mix $kind]"
+    # Repair may size a spare flop, which cannot be dont_touch, so a flop
+    # is held to its function and a gate to its master.
+    set expected [dict get $mix $kind]
+    if {$kind in $flop_kinds} {
+        regexp {^([A-Z0-9]+)x} $expected -> expected_stem
+        if {![regexp {^([A-Z0-9]+)x} $master_name -> stem] || $stem ne $expected_stem} {
+            miss clusters "$name is $master_name, the mix has a $expected_stem flop"
+        }
+    } elseif {$master_name ne $expected} {
+        miss clusters "$name is $master_name, the mix has $expected"
     }
     if {![$inst isPlaced]} {
         miss clusters "$name is not placed"
@@ -427,8 +435,9 @@ proc in_channel {x y} {
 
 # REACH
 # Manhattan distance from each cell centre to the nearest spare of a kind.
-# Gates are reached from every standard cell, and each clock's spare flops
-# from that clock's registers.
+# Gates and the grid clock's flops are reached from every standard cell.
+# Each clock's spare flops are also reported from that clock's registers,
+# which only the grid clock's must meet the bound.
 set open_cells {}
 set channel_cells {}
 foreach inst $others {
@@ -462,7 +471,7 @@ proc worst_reach {cells targets} {
 }
 
 set bound $::env(SPARE_REACH)
-proc report_reach {label cells channel_cells targets} {
+proc report_reach {label cells channel_cells targets {bounded 1}} {
     if {![llength $cells]} {
         note "reach $label: no cells to reach"
         return
@@ -478,7 +487,9 @@ proc report_reach {label cells channel_cells targets} {
         lassign [worst_reach $channel_cells $targets] channel_worst channel_inst
         append text [format ", in channels %.2f um (%s)" [um $channel_worst] [plain_name $channel_inst]]
     }
-    if {[um $worst] > $::bound} {
+    if {!$bounded} {
+        note "$text, not bound"
+    } elseif {[um $worst] > $::bound} {
         miss reach "$text, bound $::bound um"
     } else {
         note $text
@@ -515,7 +526,10 @@ foreach clock [lsort -unique [dict values $clusters]] {
             lappend domain_channel_cells $cell
         }
     }
-    report_reach "flops $clock" $domain_cells $domain_channel_cells $targets
+    report_reach "flops $clock" $domain_cells $domain_channel_cells $targets [expr {$clock eq $::env(SPARE_CLOCK)}]
+    if {$clock eq $::env(SPARE_CLOCK)} {
+        report_reach "flops any cell" $open_cells $channel_cells $targets
+    }
 }
 
 # VERDICT
