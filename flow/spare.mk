@@ -41,3 +41,18 @@ $(SPARE_MAP): $(LAYOUT_STAMPS)/spare_map.sum
 
 # The map goes into the hand-off with the views.
 VIEW_FILES += $(SPARE_MAP)
+
+# PICTURE
+# Spares on the routed layout, coloured by kind: red core and magenta APB
+# flops, blue inverters and buffers, cyan hold cells, green simple gates,
+# orange complex gates, black tie cells.
+SPARE_PICTURE := $(LAYOUT_REPORT)/spare_cells.png
+
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(LAYOUT_DIR)/final.def scripts/spare_picture.py
+	@mkdir -p $(@D)
+	$(MERGE_PYTHON) scripts/spare_picture.py --def $< --lef $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) \
+	    --sites "$(SPARE_SITES)" --grid-clock clk_core --out $@
+
+.PHONY: spare-picture
