@@ -18,11 +18,11 @@ case-views-slow-arc: $(CASES_DIR)/views_slow_arc/$(VIEW_NAME)_SS.lib $(CASES_DIR
 
 CASES += case-lef-moved-pin case-views-slow-arc
 
-# PINS OF THE SPEED GRADE
-# The same moved pin, in the grade's own abstract, against 1.0's.
+# PINS OF THE SPEED GRADE AND THE SPARE-CELL BASE
+# The same moved pin, in the product's own abstract, against 1.0's.
 case-pins-moved: $(CASES_DIR)/lef_moved_pin.lef ; @$(EXPECT_FAILURE) $@ "FAIL pin sfc_ready: shapes" $(MAKE) --no-print-directory check-pins CHECK_PINS_FILE=$<
 
-ifeq ($(PRODUCT),sfc_1133)
+ifneq ($(filter sfc_1133 sfc_spare,$(PRODUCT)),)
 CASES += case-pins-moved
 endif
 
