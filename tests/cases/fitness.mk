@@ -1,0 +1,17 @@
+# BAD LAYOUTS FOR THE FITNESS COMPARISON
+# Copies of the base's final DEF, read by the recipe and never named as a
+# prerequisite, so that a case cannot start the flow or the trial.
+$(CASES_DIR)/fitness_%.def: tests/cases/fitness_fault.py
+	@mkdir -p $(@D)
+	python3 $< $* $(DESIGN)/final.def $@
+
+# FITNESS COMPARISON
+case-fitness-moved: $(CASES_DIR)/fitness_moved.def ; @$(EXPECT_FAILURE) $@ "FAIL component spare_g08_and5 changed: place" $(CASE_MAKE) fitness-compare FITNESS_DEF=$<
+case-fitness-m1-wire: $(CASES_DIR)/fitness_m1-wire.def ; @$(EXPECT_FAILURE) $@ "FAIL 1 shapes changed on M1" $(CASE_MAKE) fitness-compare FITNESS_DEF=$<
+case-fitness-truncated: $(CASES_DIR)/fitness_truncated.def ; @$(EXPECT_FAILURE) $@ "FAIL cannot read the input" $(CASE_MAKE) fitness-compare FITNESS_DEF=$<
+
+ifeq ($(PRODUCT),sfc_spare)
+CASES += case-fitness-moved case-fitness-m1-wire case-fitness-truncated
+endif
+
+.PHONY: case-fitness-moved case-fitness-m1-wire case-fitness-truncated
