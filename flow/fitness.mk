@@ -6,19 +6,21 @@ FITNESS_DIR    := $(LAYOUT_DIR)/fitness
 FITNESS_LOG    := $(FITNESS_DIR)/fitness.log
 FITNESS_STAMPS := $(LAYOUT_STAMPS)/fitness.sum
 
+FITNESS_SDC    ?= $(FUNC_SDC)
+
 FITNESS_ENV = \
 	$(LAYOUT_ENV) \
 	ECO_DIR=$(abspath eco) \
 	START_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) \
 	START_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) \
 	OUT_DIR=$(abspath $(FITNESS_DIR)) \
-	SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SDC_FILE=$(abspath $(FITNESS_SDC)) \
 	SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) \
 	SFC_SCAN_EN_FREE=1 \
 	MACRO_CLOCK_PINS="rclk wclk" \
 	CLOCK_WIRE_LAYER=M5
 
-FITNESS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) \
+FITNESS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(FITNESS_SDC) $(SHIFT_SDC) \
 	$(addprefix $(FLOW_DIR)/,fitness.mk fitness.tcl common.tcl) $(addprefix eco/,patch.tcl common.tcl timing.tcl)
 
 $(FITNESS_STAMPS): $(LAYOUT_DIR)/6_final.odb FORCE

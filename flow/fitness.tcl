@@ -336,10 +336,17 @@ proc spare_pins {names pin} {
     lmap name $names { get_pins "$name/$pin" }
 }
 
+set trial_slacks {}
 proc cone {stage label pins} {
-    puts [format "fitness: %s %-34s %4d endpoints, setup SS %7s / %7s ps, hold FF %6s / %6s ps (func / shift)" \
-        $stage $label [llength $pins] [worst_into $pins max SS] [worst_into $pins max shift_SS] \
+    set slacks [list [worst_into $pins max SS] [worst_into $pins max shift_SS] \
         [worst_into $pins min FF] [worst_into $pins min shift_FF]]
+    puts [format "fitness: %s %-34s %4d endpoints, setup SS %7s / %7s ps, hold FF %6s / %6s ps (func / shift)" \
+        $stage $label [llength $pins] {*}$slacks]
+    if {$stage eq "trial"} {
+        foreach check {"setup SS" "setup shift_SS" "hold FF" "hold shift_FF"} slack $slacks {
+            lappend ::trial_slacks "$label, $check" $slack
+        }
+    }
 }
 
 proc report_trial_cones {stage} {
@@ -374,6 +381,9 @@ proc worst_path {stage kind scene} {
     lassign $worst slack from to
     puts [format "fitness: %s worst %s %-8s %7s ps from %s to %s" $stage \
         [expr {$kind eq "max" ? "setup" : "hold"}] $scene $slack $from $to]
+    if {$stage eq "trial"} {
+        lappend ::trial_slacks "worst [expr {$kind eq "max" ? "setup" : "hold"}] $scene" $slack
+    }
 }
 
 proc report_worst {stage} {
@@ -483,7 +493,8 @@ foreach net $changed {
 puts "fitness: [llength $changed] nets routed again: [lsort [lmap net $changed { $net getName }]]"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
-puts "fitness: [detailed_route_num_drvs] router violations"
+set router_violations [detailed_route_num_drvs]
+puts "fitness: $router_violations router violations"
 set length_after [wire_length $changed]
 puts [format "fitness: wire on the %d nets %.1f um before, %.1f um after, %.1f um added" [llength $changed] \
     [expr {$length_before / $um}] [expr {$length_after / $um}] [expr {($length_after - $length_before) / $um}]]
@@ -507,3 +518,21 @@ puts "fitness: trial"
 report_trial_cones trial
 report_worst trial
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# VERDICT
+# Every changed cone and the worst path of each check must have positive
+# slack in the trial, with no router violation left.
+set failures {}
+if {$router_violations > 0} {
+    lappend failures "$router_violations router violations"
+}
+foreach {check slack} $trial_slacks {
+    if {$slack eq "-" || $slack <= 0} {
+        lappend failures "$check slack $slack ps"
+    }
+}
+if {[llength $failures]} {
+    puts "fitness: FAIL [join $failures {; }]"
+    exit 1
+}
+puts "fitness: PASS [expr {[llength $trial_slacks] / 2}] slacks positive, 0 router violations"

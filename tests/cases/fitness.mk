@@ -10,8 +10,14 @@ case-fitness-moved: $(CASES_DIR)/fitness_moved.def ; @$(EXPECT_FAILURE) $@ "FAIL
 case-fitness-m1-wire: $(CASES_DIR)/fitness_m1-wire.def ; @$(EXPECT_FAILURE) $@ "FAIL 1 shapes changed on M1" $(CASE_MAKE) fitness-compare FITNESS_DEF=$<
 case-fitness-truncated: $(CASES_DIR)/fitness_truncated.def ; @$(EXPECT_FAILURE) $@ "FAIL cannot read the input" $(CASE_MAKE) fitness-compare FITNESS_DEF=$<
 
+# FITNESS VERDICT
+# The whole trial in a folder and stamp of its own, timed with the core
+# period cut to 600 ps.
+case-fitness-slack: ; @$(EXPECT_FAILURE) $@ "fitness: FAIL" $(CASE_MAKE) $(CASES_DIR)/fitness_slack/final.def \
+	FITNESS_SDC=tests/cases/slack_setup.sdc FITNESS_DIR=$(CASES_DIR)/fitness_slack FITNESS_STAMPS=$(CASES_DIR)/fitness_slack.sum
+
 ifeq ($(PRODUCT),sfc_spare)
-CASES += case-fitness-moved case-fitness-m1-wire case-fitness-truncated
+CASES += case-fitness-moved case-fitness-m1-wire case-fitness-truncated case-fitness-slack
 endif
 
-.PHONY: case-fitness-moved case-fitness-m1-wire case-fitness-truncated
+.PHONY: case-fitness-moved case-fitness-m1-wire case-fitness-truncated case-fitness-slack
