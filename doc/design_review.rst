@@ -10,9 +10,10 @@ fixes. D1 to D6 come from the same kind of review of the changed plan, with
 commit and L1 write done split, the done rule and the live check. F1 and F2
 come from the protocol model. DD1 and DD2 come from a review of the plan's
 dense derivative, SG1 to SG4 from a review of the plan's speed grade
-against the requirements, the released limits and the grade's limits, and
-E1 to E5 from a review of the plan's functional ECO on 1.0's routed layout.
-Every fix is now part of the specification and the interface.
+against the requirements, the released limits and the grade's limits, E1
+to E5 from a review of the plan's functional ECO on 1.0's routed layout,
+and S1 to S4 from a review of the plan's spare-cell base. Every fix is now
+part of the specification and the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -393,6 +394,50 @@ against the requirements and the plan alone, before its first layout run.
        adds each reset alone in traffic with an access in the first cycle
        after it.
      - The bench's reset tests of the bit
+   * - S1
+     - PARTIAL_OFF, the change meant to prove the spare mix, added two
+       flops on ``clk_core`` and two on ``clk_apb`` (the pin capture and
+       the bridge's held copy of write data bit 3), and a hold cell on the
+       APB write data path. With every spare flop a core clock sink, an
+       APB register could only be made by moving a clock pin, by an APB
+       flop in a core chain or by an unsynchronized pin capture.
+     - Serious
+     - Two clusters beside the bridge (a0, a1) whose flops are ``clk_apb``
+       sinks in the APB chain, a hold cell in every cluster, and flops
+       mapped by clock as well as function.
+     - ``make check-spares`` (kinds and clocks per cluster, flops on
+       their cluster's clock and in a chain of its domain); the fitness
+       trial, which maps the two bridge flops onto a1's APB flops and the
+       hold cell onto a1's (run r16)
+   * - S2
+     - The fitness step proved distance, not count or timing. 17 of the
+       change's 21 cells sit in the register block, four of them flops,
+       against two flops a cluster, and a spare 25 um away adds about
+       4.3 fF on its input and output nets, tens of ps a hop at SS.
+     - Serious
+     - Map the whole change with each spare used once, wire it on a
+       scratch copy of the routed base, extract and time it at SS and FF
+       in both modes, and require positive slack; the base that is signed
+       off is the layout that the trial ran on.
+     - ``make fitness PRODUCT=sfc_spare`` and its run record (r16)
+   * - S3
+     - The plan let a fix change vias on M2 to M7, which reads as V2 to
+       V6. Cell pins are on M1, so every connection to a pin is a V1 cut,
+       and an open spare output has none.
+     - Serious
+     - A fix may change signal wires on M2 to M7 and signal vias V1 to
+       V6; M1, the supply nets and M8 and M9 stay.
+     - The plan's and the integration notes' spare sections; the fitness
+       trial, which wires through V1 and whose layout the base comparison
+       holds to the base on cells, M1, M8, M9 and the supply nets
+   * - S4
+     - A spare flop stitched as a chain's last flop drives the scan
+       output, so it could never be a synchronizer's first stage without
+       a chain change.
+     - Minor
+     - The stitching never ends a chain on a spare flop.
+     - ``make check-spares`` (no chain ends on a spare flop) and its case
+       ``case-spares-chain-end``
 
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run

@@ -8,13 +8,14 @@ built on ASAP7 with RVT and LVT cells only and has two clocks, ``clk_core`` at
 register files (``fakeregfile_64x64``) and 10,342 scan flops on 32 chains.
 The port behaviour is specified in *Anchor-SFC interface*.
 
-The block comes as three products of the same netlist and cell: release
-1.0, the dense derivative ``sfc_dense``, which has a smaller die, and the
-speed grade ``sfc_1133``, which is 1.0's outline and pins closed at a core
-clock of 882.35 ps. The sections up to `Scan`_ describe release 1.0, `Dense
-derivative sfc_dense`_ gives what differs in the derivative and `Speed grade
-sfc_1133`_ what differs in the grade. `Power make-up`_ gives each product's
-power figure by its parts.
+The block comes as five products of one cell: release 1.0, the dense
+derivative ``sfc_dense``, which has a smaller die, the speed grade
+``sfc_1133``, which is 1.0's outline and pins closed at a core clock of
+882.35 ps, the functional ECO ``sfc_eco1``, and the spare-cell base
+``sfc_spare``, which is 1.0 laid out again with spare cells for metal-only
+fixes. The sections up to `Scan`_ describe release 1.0, and the later
+sections give what differs in each of the others. `Power make-up`_ gives
+the power figures of the first three by their parts.
 
 Every figure of release 1.0 comes from the layout of run r04 unless another
 source is named. The sign-off run of record, r05, rebuilt that layout byte
@@ -868,6 +869,116 @@ and FF (1.0: 175.3, 131.6 and 106.0). ``clk_apb``'s tree paths are up to
 396.4, from a chain that now ends one flop later). The abstract is 1.0's,
 pin for pin. Power and IR drop are 1.0's within the run-to-run noise of
 sign-off's figures (run r13).
+
+Spare-cell base sfc_spare
+-------------------------
+
+``sfc_spare`` is release 1.0's netlist, constraints, outline and pins laid
+out again with 612 spare cells, so that a fix made after its base layers
+are on masks needs new signal metal only. It is the same cell ``sfc``:
+``make check-pins PRODUCT=sfc_spare`` found all 1,111 pins (1,189 shapes)
+of its abstract equal to ``views/sfc.lef``, and the abstract's outline,
+supply straps and obstructions are 1.0's. It drops into the core's
+floorplan in place of 1.0. The sections on 1.0 above hold for it, with the
+differences below. ``make handoff PRODUCT=sfc_spare`` writes 1.0's set of
+files, named ``sfc_spare.*``, and the spare map
+``sfc_spare.spares.csv``.
+
+What the base holds
+~~~~~~~~~~~~~~~~~~~
+
+36 clusters of 16 spares and a tie-low cell each: 32 on an 8 x 4 grid over
+the logic below the macro band (pitch 21.24 x 16.89 um), two beside the
+filter group (f0, f1) and two beside the APB bridge (a0, a1). Every cluster
+holds the same kinds, all RVT.
+
+.. table:: One cluster
+
+   ==================================  ==================================================
+   Kind (map column ``kind``)          Master
+   ==================================  ==================================================
+   ``flop0``, ``flop1``                SDFHx1 (scan flop, no reset pin)
+   ``inv1``, ``inv2``                  INVx1, INVx2
+   ``buf2``, ``buf12``                 BUFx2, BUFx12f
+   ``hold``                            HB2xp67
+   ``nand2``, ``nor2``, ``or2``        NAND2x1, NOR2x1, OR2x2
+   ``and4``, ``and5``                  AND4x1, AND5x1
+   ``ao21``, ``oa21``                  AO21x2, OA21x2
+   ``oai22``, ``ao33``                 OAI22x1, AO33x2
+   ``tie``                             TIELOx1, drives every spare input of its cluster
+   ==================================  ==================================================
+
+The flops of a0 and a1 are ``clk_apb`` sinks in the APB chain; every other
+spare flop is a ``clk_core`` sink in a core chain. The layout's repair may
+have sized a spare flop, as it may any flop (in this layout four of a0's
+and a1's flops are SDFHx4 and one of g20's is SDFHx2); the map gives each
+spare's master as placed. The spare map has one line per spare cell with
+the columns ``instance``, ``master``, ``kind``, ``clock``, ``cluster``,
+``x`` and ``y`` (the cell's centre in um).
+
+A spare of every kind lies within 20.0 um (Manhattan) of every standard
+cell outside the band's and the filter group's channels, and a ``clk_core``
+spare flop within 19.2 um of every ``clk_core`` register. Cells in the
+channels are up to 39.5 um from a spare. The ``clk_apb`` spares serve the
+bridge's pin side and the register block; the one APB register in the
+logic area, ``u_apb_bridge.write``, is 57.1 um from them (``make
+check-spares``, run r15).
+
+How a fix uses a spare
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix changes signal wires on M2 to M7 and signal vias V1 to
+V6. It must not change any cell's master, place or orientation, M1, the
+supply nets and their wires and vias (the grid on M1, M2, M5, M8 and M9),
+the pins or the outline.
+
+- A spare gate is used by cutting the tie at each input that the fix
+  needs and connecting the pin to its net, and by connecting the output.
+  An open output has no cut yet, so its first connection is a new V1.
+- A spare flop is already a sink of its cluster's clock on the nearest
+  leaf and sits inside a scan chain, never at a chain's end. A fix cuts
+  the tie at D and connects D and QN; QN keeps driving the next flop's SI.
+  A register that must reset takes its reset through a spare gate at D,
+  as the design's own registers do.
+- The spares and tie nets are dont_touch in the database, so a tool must
+  lift the flag for the edit. Only the nets whose pins changed are routed
+  again, the tie nets that lost pins included.
+
+Trial of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fitness PRODUCT=sfc_spare`` made the PARTIAL_OFF change of
+``sfc_eco1`` (21 cells: four flops, two on each clock, and 17 gates and
+buffers) on a scratch copy of the routed base, with spares and signal metal
+only (run r16). Every cell found a spare of its exact function in clusters
+g08, a0 and a1 (the register block and the bridge) and g25, g27 and g30
+(the load pipes); 56 nets were routed again with 497.2 um of added wire and
+no router violation. The trial's layout has the base's cells, pins, die,
+supply nets and M1, M8 and M9 (``make fitness-compare``).
+
+.. table:: Slack in ps of the changed cones, base and trial, setup at SS and hold at FF, functional mode (run r16)
+
+   ================================  ==============  ==============  ==============  ==============
+   Cone (endpoints)                  Setup, base     Setup, trial    Hold, base      Hold, trial
+   ================================  ==============  ==============  ==============  ==============
+   Port 0 data and byte valids (72)  +303.6          +152.3          +15.1           +15.1
+   Port 1 data and byte valids (72)  +275.4          +149.3          +26.9           +26.9
+   Port 2 data and byte valids (72)  +323.6          +97.6           +26.4           +26.4
+   Port 0 status (2)                 +509.3          +382.4          +31.0           +43.0
+   Port 1 status (2)                 +493.3          +408.8          +47.3           +50.7
+   Port 2 status (2)                 +443.0          +333.8          +51.0           +57.5
+   CONTROL (1, then 2)               +456.6          +425.1          +57.9           +58.4
+   read_data[3] (1)                  +314.0          +257.9          +38.0           +56.7
+   Write data bit 3 (3)              no path         +484.8          no path         +9.2
+   ================================  ==============  ==============  ==============  ==============
+
+The block's worst setup (+21.9 ps) and hold (+5.1 ps) in the flow's own
+timing are the base's in the trial too. The pipes lose more setup than in
+the ECO (port 2's data 226 ps against 147 ps), because PARTIAL_OFF runs
+98 um from the register block to the buffer spare and each answer gate
+sits 7 to 14 um from its zeroing gate. A fix on the load pipes' response
+path with less slack than the table's would need spares nearer than the
+grid gives.
 
 Power make-up
 -------------

@@ -672,6 +672,121 @@ as released.
   placement, clock tree and the M8 and M9 straps of 1.0's routed layout,
   with the four new flops as its only exceptions.
 
+Spare cells
+~~~~~~~~~~~
+
+``sfc_spare`` is release 1.0 laid out again with spare gates and flops, so
+that a fix after the base layers are on masks can be made in signal metal
+alone. It keeps 1.0's synthesized netlist (RTL frozen at 5504752), its
+constraint files, outline, pins, flow and settings. One stage is added for
+this product only: right after global placement, before the scan chains are
+stitched and before any repair, the clusters are put at their places and the
+legalizer settles them with the rest. The spares are not in the RTL, so
+equivalence still compares 1.0's synthesis with the RTL, and every spare lies
+outside every cone that the RTL defines.
+
+- **Mix.** A cluster holds 16 spares and its own tie-low cell. Each kind is
+  the RVT master that 1.0's netlist or the PARTIAL_OFF change uses.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 18 30 52
+
+     * - Kind
+       - Master
+       - Why
+     * - flop0, flop1
+       - SDFHx1_ASAP7_75t_R
+       - The design's own scan flop (9,365 of its 10,342 flops); a new
+         register bit, or a synchronizer stage
+     * - inv1, inv2
+       - INVx1, INVx2
+       - The most used gate after the flops; the change used three
+     * - buf2
+       - BUFx2
+       - Port and short-run buffer (the change's port buffer)
+     * - buf12
+       - BUFx12f
+       - Drives the 180 um run from the register block to the east slice
+         (the change's buffer to the three load pipes, about 31 fF of wire)
+     * - hold
+       - HB2xp67
+       - Hold cell of a new path from a pin (APB write data, S1)
+     * - nand2, nor2, or2
+       - NAND2x1, NOR2x1, OR2x2
+       - Two-input gates; OR2 for a term ORed in at a register's input
+     * - and4, and5
+       - AND4x1, AND5x1
+       - Register decode (the change's CONTROL read of bit 3)
+     * - ao21, oa21
+       - AO21x2, OA21x2
+       - AND-OR and OR-AND, the replay term of each load pipe
+     * - oai22, ao33
+       - OAI22x1, AO33x2
+       - Load gates of held and control registers, copied from their
+         neighbours
+     * - tie
+       - TIELOx1
+       - Holds every spare input of its cluster low
+
+- **Grid.** The logic area below the band and west of the filter group runs
+  from (2.16, 1.08) to (172.10, 68.64) um, 169.94 x 67.56 um. Clusters stand
+  at the centres of an 8 x 4 grid over it, a pitch of 21.24 x 16.89 um, so
+  that the farthest point of the area lies half a pitch each way from a
+  centre, 10.62 + 8.45 = 19.07 um (Manhattan). A cluster spans three rows
+  (0.81 um) and about 3 um, which puts any kind within 1.6 um of its
+  centre, and the legalizer moves a spare by 1.4 um at most, so every
+  standard cell has a spare of every kind within about 22 um, against
+  25 um (``make check-spares`` measured 20.0 um, run r15). Seven columns (24.28 um) would give 12.14 + 8.45 + 3.0 = 23.6 um
+  before legalization and three rows 10.62 + 11.26 + 3.0 = 24.9 um, too
+  close to the bound. The top row stands 8.4 um below the band, where the
+  load pipes' response logic sits, and reaches the band's channel cells
+  from their south end. Two clusters serve the logic beside the filter
+  group that the grid's east column does not reach: f0 at (178.5, 43.3),
+  west of filter copy 0 and above copy 2, and f1 at (186.5, 63.0), above
+  the group.
+- **APB clusters.** a0 at (5.0, 22.0) and a1 at (5.0, 31.0) stand beside
+  the bridge's pin captures and the register block, where PARTIAL_OFF put
+  17 of its 21 cells. Their flops are ``clk_apb`` sinks (S1). The grid
+  cluster g08 at (12.78, 26.41) lies in the register block too, so the
+  registers that PARTIAL_OFF changed (x 4 to 12 um, y 23 to 32 um) have
+  three clusters around them, with six flops (four on ``clk_apb``), three
+  AND5 and six inverters.
+- **Count and area.** 36 clusters of 17 cells, 612 cells (576 spares and 36
+  tie cells) of 81.36 um², 0.45% of the core's 18,271 um². 1.0's core and
+  outline stay (die 195.48 x 97.74 um, 19,106 um²). The spares are counted
+  apart from the design's cells and never toward the size estimate.
+- **Connections.** Every input of a spare gate is tied to its cluster's
+  tie-low cell and every gate output is left open, so that a fix cuts one
+  tie and connects the pin. Spare gates and tie nets are dont_touch, so no
+  repair buffers or resizes them. Spare flops are not, because a dont_touch
+  flop stops the clock tree builder, so repair may size one like any other
+  flop (five in the first layout, on long scan hops). Each spare flop has D tied low, its
+  clock on the free-running ``clk_core`` port, or ``clk_apb`` in a0 and
+  a1, and scan enable on ``scan_en``, so that the tree builder makes it a
+  sink of the nearest leaf.
+- **Scan.** The stitching takes the spare flops with the rest, by clock
+  domain and strip, so the 68 core spares join the 31 core chains (333 and
+  334 flops, against 1.0's 331 and 332) and the four APB spares the APB
+  chain (76 flops, against 72). A chain never ends on a spare flop (S4):
+  the stitching treats a spare like a synchronizer's first stage and moves
+  it from the end. Chains stay 32, and the scan ports do not change.
+- **Base.** A metal-only fix may not change any cell's master, place or
+  orientation, M1, the supply nets with their wires and vias (the grid on
+  M1, M2, M5, M8 and M9), the pins or the outline. It may change signal
+  wires on M2 to M7 and signal vias V1 to V6. An open spare output has no
+  cut yet, so its first connection is a new V1 (S3).
+- **Fitness.** The PARTIAL_OFF change (21 cells: four flops, two on each
+  clock, and 17 gates and buffers) is mapped onto the routed base's free
+  spares, each spare once, each flop to a spare on its clock and each gate
+  to a spare of its function, wired on a scratch copy with signal wires
+  and vias only, extracted and timed at SS and FF in both modes. Setup and
+  hold must be positive, and the trial's layout must show no change to
+  cells, M1, M8, M9 or the supply nets against the base (S2). The base
+  that is signed off is the layout that the trial ran on.
+- **Targets.** 1.0's locked limits, unchanged: 937.5 ps, the same budgets,
+  die 19,106 um² (goal 19,110), IR drop 3%.
+
 Layers
 ~~~~~~
 
