@@ -761,7 +761,7 @@ outside every cone that the RTL defines.
   tie and connects the pin. Spare gates and tie nets are dont_touch, so no
   repair buffers or resizes them. Spare flops are not, because a dont_touch
   flop stops the clock tree builder, so repair may size one like any other
-  flop (five in the first layout, on long scan hops). Each spare flop has D tied low, its
+  flop (five in the first layout, four of them in a0 and a1). Each spare flop has D tied low, its
   clock on the free-running ``clk_core`` port, or ``clk_apb`` in a0 and
   a1, and scan enable on ``scan_en``, so that the tree builder makes it a
   sink of the nearest leaf.
