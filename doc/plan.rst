@@ -760,11 +760,11 @@ outside every cone that the RTL defines.
   tie-low cell and every gate output is left open, so that a fix cuts one
   tie and connects the pin. Spare gates and tie nets are dont_touch, so no
   repair buffers or resizes them. Spare flops are not, because a dont_touch
-  flop stops the clock tree builder, so repair may size one like any other
-  flop (five in the first layout, four of them in a0 and a1). Each spare flop has D tied low, its
-  clock on the free-running ``clk_core`` port, or ``clk_apb`` in a0 and
-  a1, and scan enable on ``scan_en``, so that the tree builder makes it a
-  sink of the nearest leaf.
+  flop stops the clock tree builder, so repair may size one like any
+  other flop (five in the first layout, four of them in a0 and a1). Each
+  spare flop has D tied low, its clock on the free-running ``clk_core``
+  port, or ``clk_apb`` in a0 and a1, and scan enable on ``scan_en``, so
+  that the tree builder makes it a sink of the nearest leaf.
 - **Scan.** The stitching takes the spare flops with the rest, by clock
   domain and strip, so the 68 core spares join the 31 core chains (333 and
   334 flops, against 1.0's 331 and 332) and the four APB spares the APB
