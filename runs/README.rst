@@ -162,6 +162,26 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,110 / 13,098 / 13,472 / 13,113
      - 65.9% / 74.9% / 65.9% / 65.9%
+   * - :doc:`r15_spare_base`
+     - 8bc37a2
+     - spare-cell base, GDS, sign-off without the record
+     - +32.0
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 13,262
+     - 65.9%
+   * - :doc:`r16_fitness_trial`
+     - ad6c65d
+     - metal-only trial on the base, flow timing
+     - +21.9
+     - 0.0
+     - +5.1
+     - n/a
+     - 0
+     - 13,262
+     - 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -175,4 +195,7 @@ figures are 1.0's, the derivative's and the grade's, setup and hold at
 sign-off. Row r13 is the ECO ``sfc_eco1`` on 1.0's routed layout, with
 setup and hold at sign-off; its routes were only added to, so it has no
 global-route overflow of its own. In r14's row the figures are 1.0's, the
-derivative's, the grade's and the ECO's, setup and hold at sign-off.
+derivative's, the grade's and the ECO's, setup and hold at sign-off. Row
+r15 is the spare-cell base ``sfc_spare``, with setup and hold at sign-off;
+r16 is the trial of a metal-only fix on it, with the flow's own timing of
+the trial's extraction, and only its changed nets were routed.
