@@ -754,7 +754,9 @@ outside every cone that the RTL defines.
   AND5 and six inverters.
 - **Count and area.** 36 clusters of 17 cells, 612 cells (576 spares and 36
   tie cells) of 81.36 um², 0.45% of the core's 18,271 um². 1.0's core and
-  outline stay (die 195.48 x 97.74 um, 19,106 um²). The spares are counted
+  outline stay (die 195.48 x 97.74 um, 19,106 um²), so the starting
+  utilization is 1.0's 65.9% without the spares and 66.3% with them
+  ((7,117 + 81 + 4,916) / 18,271 um²). The spares are counted
   apart from the design's cells and never toward the size estimate.
 - **Connections.** Every input of a spare gate is tied to its cluster's
   tie-low cell and every gate output is left open, so that a fix cuts one
