@@ -163,6 +163,10 @@ gave the same hold figures and setup above 5.8 ns.
   instead of under 1 um. Port 2's data starts from more slack here
   (+323.6 ps against 1.0's +194.4 ps), so it ends higher than in the ECO.
 - Write data bit 3's new hold path keeps +9.2 ps, through the hold spare.
+- No kind ran out and no slack was short, so the mix and the clusters
+  stayed as laid out in r15. The base that is signed off is the layout
+  that the trial ran on, and the trial left it unchanged (its files are
+  written in ``fitness/`` only).
 - The verdict line counts the cones and the worst path of each check in
   both modes. ``case-fitness-slack`` runs the same trial with the core
   clock at 600 ps and fails it (``fitness: FAIL port 0 data and byte
