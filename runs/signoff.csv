@@ -77,3 +77,21 @@ sfc_eco1,setup_slack_ns,0.040124
 sfc_eco1,synth_cells,36985
 sfc_eco1,timed_endpoints,48300
 sfc_eco1,wire_length_um,471701
+sfc_spare,bench_commits_per_cycle,1
+sfc_spare,bench_loads_per_cycle,3
+sfc_spare,bench_store_burst_per_cycle,2
+sfc_spare,bench_store_miss_commits_per_cycle,0.281
+sfc_spare,bench_store_miss_loads_per_cycle,0.843
+sfc_spare,cell_area_um2,8245.49
+sfc_spare,core_area_um2,18271.1
+sfc_spare,die_area_um2,19106.2
+sfc_spare,excepted_endpoints,106
+sfc_spare,exceptions,10
+sfc_spare,hold_slack_ns,0.004671
+sfc_spare,max_delays_ns,0.9375
+sfc_spare,period_ns,0.9375
+sfc_spare,power_mw,163.12
+sfc_spare,setup_slack_ns,0.032038
+sfc_spare,synth_cells,36954
+sfc_spare,timed_endpoints,48428
+sfc_spare,wire_length_um,474393
