@@ -39,8 +39,10 @@ $(SPARE_MAP): $(LAYOUT_STAMPS)/spare_map.sum
 
 .PHONY: check-spares spare-map
 
-# The map goes into the hand-off with the views.
+# The map goes into the hand-off with the views. The views' rules were
+# read before this file, so their prerequisites are named here again.
 VIEW_FILES += $(SPARE_MAP)
+views handoff: $(SPARE_MAP)
 
 # PICTURE
 # Spares on the routed layout, coloured by kind: red core and magenta APB
