@@ -10,9 +10,9 @@ ASAP7 with RVT and LVT cells only (no SLVT), clocked at 1,066.7 MHz
 (937.5 ps), or at 1,133.3 MHz (882.35 ps) in its speed grade, with 21
 two-port 64x64 register files.
 
-The repository builds four products from one frozen RTL, all the cell `sfc`
-with the same ports and pin edges. The first three share one synthesized
-netlist; the fourth is an ECO on the first's routed layout:
+The repository builds five products from one frozen RTL, all the cell `sfc`
+with the same ports and pin edges. The first three and the fifth share one
+synthesized netlist; the fourth is an ECO on the first's routed layout:
 
 - **`sfc`, release 1.0**: 66% starting utilization, die 195.48 x 97.74 um
   (19,106 um2), core clock 937.5 ps. `make` with no variables builds it.
@@ -35,6 +35,14 @@ netlist; the fourth is an ECO on the first's routed layout:
   its own sign-off configuration (`signoff/sfc_eco1.toml`, 1.0's limits, a
   `[frozen]` table and the ECO's goals) and hand-off set. Its pins equal
   1.0's.
+- **`sfc_spare`, the spare-cell base**: release 1.0's netlist,
+  constraints, outline, pins, flow and settings, laid out again with 612
+  spare cells (36 clusters of 16 spares and a tie-low cell) added after
+  global placement, so that a fix made once the base layers are on masks
+  needs new signal metal only. `PRODUCT=sfc_spare` selects it, with its own
+  sign-off configuration (`signoff/sfc_spare.toml`, 1.0's limits), hand-off
+  set with a spare map, own spare check (`make check-spares`) and the
+  trial of a metal-only fix (`make fitness`). Its pins equal 1.0's.
 
 | Release 1.0 (`sfc`) | Dense derivative (`sfc_dense`) | Speed grade (`sfc_1133`) |
 |---|---|---|
@@ -50,6 +58,16 @@ The ECO's 21 cells, marked in red on 1.0's placed layout (`make picture
 PRODUCT=sfc_eco1`): the register block and write data bit 3 on the west
 edge, and one gate in each of the three load pipes' response logic and the
 buffer between them, below the band.
+
+![The spare cells of sfc_spare on its routed layout](runs/sfc_spare_spares.png)
+
+The spare-cell base's 36 clusters on its routed layout (`make
+spare-picture PRODUCT=sfc_spare`, cells enlarged): red `clk_core` flops,
+magenta `clk_apb` flops (clusters a0 and a1 beside the APB bridge, on the
+west edge), blue inverters and buffers, cyan hold cells, green two- to
+five-input gates, orange AND-OR and OR-AND gates, black tie cells. The
+8 x 4 grid covers the logic below the band; f0 and f1 serve the logic
+beside the filter group in the south-east.
 
 ## Release 1.3
 
@@ -267,23 +285,52 @@ run.
 | With the bit at 1 | recorded | 3.000 loads per cycle on the workload, which has no partial overlap; 1.199 loads retired (2.911 answers) per cycle when one store in 8 writes only its low word | bench partial_off_all |
 | Views and pins | LEF and Liberty match the routed database; pins equal 1.0's | models within 3.1 ps of flat timing at SS and FF; all 1,111 pins equal to 1.0's | r13 check-views, check-pins |
 
+## Targets and results, spare-cell base (`sfc_spare`)
+
+Every target of 1.0 holds for the base with 1.0's locked limits. Figures
+come from the base's first layout and sign-off, r15 (commit 8bc37a2), and
+the trial of a metal-only fix, r16 (commit ad6c65d).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | 1.0's netlist; spares outside every RTL cone | equivalence with 1.0's synthesis and the RTL (sign-off equiv and rtl, `make equivalence`) | r15 |
+| Spares | about 16 a cluster, 28 to 36 clusters, 450 to 600 cells, under 0.5% of the core | 16 and a tie-low cell in each of 36 clusters, 612 cells (576 spares, 36 ties), 81.7 um2, 0.45% of the core's 18,271 um2 | r15 check-spares |
+| Reach | a spare of every kind within 25 um of every standard cell outside the macro channels | 20.0 um at worst (OAI22 19.98 um); `clk_core` flops 19.2 um from their registers; channel cells up to 39.5 um; `clk_apb` flops 57.1 um from `u_apb_bridge.write`, the one APB register in the logic area | r15 check-spares |
+| Connections | inputs tied, outputs open, flops on their cluster's clock in a chain of its domain, never last | pass; 68 `clk_core` and 4 `clk_apb` spare flops; chains 333 to 334 (core) and 76 (APB), 32 chains, scan ports unchanged | r15 check-spares, scan-sim |
+| Utilization | 1.0's outline and 66% start | die 195.48 x 97.74 um; at the start 65.9% without the spares and 66.3% with them, routed 71.59% and 72.03% | r15 |
+| Clock | 937.5 ps, setup at SS with 5% OCV | +32.0 ps at sign-off (1.0's stage-3 age pick class; 1.0: +40.1 ps) | r15 sign-off |
+| Hold | SS and FF, 8 ps uncertainty, both modes | +4.7 ps at sign-off, `scan_in[31]` into the APB chain's first flop (1.0: +5.2 ps) | r15 sign-off |
+| Die, IR drop, power | 19,110 um2, 3% | 19,106 um2; 1.60% at 163.12 mW (estimate, typical-only macro view) | r15 sign-off |
+| DRC and LVS | clean | pass | r15 sign-off |
+| Fitness | the PARTIAL_OFF change on spares with signal metal only, positive setup and hold at SS and FF in both modes, cells, M1, M8, M9 and supply nets unchanged | 21 cells on spares of six clusters, 56 nets rerouted, 497 um of wire added, every cone positive (port 2's data +97.6 ps, bit 3's new hold path +9.2 ps), block worst +21.9 / +5.1 ps as the base; comparison with the base passes | r16 |
+| Views and pins | LEF and Liberty match the routed database; pins equal 1.0's | models within 2.9 ps of flat timing at SS and FF; all 1,111 pins equal to 1.0's | r15 check-views, check-pins |
+
 ## Status
 
-All four products are **signed off**: release 1.0 (`sfc`, run r05, and
+All five products are **signed off**: release 1.0 (`sfc`, run r05, and
 again in r09, r12 and r14), the dense derivative (`sfc_dense`, runs r09, r12
-and r14), the speed grade (`sfc_1133`, runs r11, r12 and r14) and the ECO
-(`sfc_eco1`, its record and r14). Sign-off timing is flat,
+and r14), the speed grade (`sfc_1133`, runs r11, r12 and r14), the ECO
+(`sfc_eco1`, its record and r14) and the spare-cell base (`sfc_spare`, its
+record r17). Sign-off timing is flat,
 because the block is one level: every path is timed through the routed
 netlist and its extraction, with no timing model in between.
 
 - The RTL is frozen at commit 5504752. A later RTL change needs a reason from a
   report, a review or a failing test, named in its commit message.
-- The flow builds the first three products from a clean checkout to GDS
-  side by side at four threads each and the ECO after them, and CI runs all
-  four at full size through detailed routing (or the ECO's patch stage) and
-  GDS with early sign-off and the own checks on each (88 steps passed,
-  749 s on a clean clone of 6ea4d99; 1,408 s on 7e5e2b6 beside a sign-off
-  run).
+- The flow builds release 1.0, the derivative, the grade and the
+  spare-cell base from a clean checkout to GDS side by side at four threads
+  each and the ECO after them, and CI runs all five at full size through
+  detailed routing (or the ECO's patch stage) and GDS with early sign-off
+  and the own checks on each. On a clean clone of fc0019d, beside the
+  base's record run, 110 of its 111 steps passed in 1,180 s; the failed
+  step, the base's hand-off, missed its spare map, and the next commit
+  makes the map a prerequisite of the hand-off.
+- The spare-cell base (*Anchor-SFC specification*, section "Spare cells")
+  closed at its first layout with 1.0's flow and settings and one added
+  stage (r15). The trial of a metal-only fix (r16) made the whole
+  PARTIAL_OFF change on its spares with positive slack in every changed
+  cone and no change to cells, M1, M8, M9 or the supply nets, so neither
+  the mix nor the clusters were changed.
 - The ECO (*Anchor-SFC specification*, section "Functional ECO") changes
   1.0's routed layout by script and nothing else: the frozen RTL,
   testbench, constraints and 1.0's flow scripts are untouched, and its RTL
@@ -313,10 +360,37 @@ netlist and its extraction, with no timing model in between.
   (`check-lef`), the timing models against flat timing at SS and FF
   (`check-views`), the stand-alone hand-off constraints against the
   committed ones (`check-handoff-sdc`), a trial top routed around the
-  abstract (`trial-top`) and, for the grade and the ECO, the abstract's
-  pins against 1.0's (`check-pins`).
+  abstract (`trial-top`), for the grade, the ECO and the spare-cell base
+  the abstract's pins against 1.0's (`check-pins`), and for the base its
+  spares (`check-spares`) and the trial's slack verdict and comparison
+  with the base (`fitness`, `fitness-compare`).
 
 Open items and known weaknesses:
+
+- The spare-cell base's `clk_apb` spare flops sit in a0 and a1 beside the
+  bridge's pins and the register block. The one APB register in the logic
+  area, `u_apb_bridge.write` at (50.0, 42.0) um, is 57.1 um from them, so
+  a fix there would need a long wire or a flop from another clock's
+  cluster; the check reports that reach and does not bound it (r15).
+- Spare flops cannot be dont_touch (the tree builder stops on them), so
+  repair sized five of them (four SDFHx4 in a0 and a1, one SDFHx2); the
+  map gives each spare's master as placed.
+- Cells in the band's and the filter group's channels are up to 39.5 um
+  from a spare, reached from the clusters along the band's south edge.
+- The base holds 612 cells, just over the plan's "some 450 to 600",
+  because the 8 x 4 grid and the four extra sites each carry 17.
+- In the trial the load pipes lost more setup than in the ECO (port 2's
+  data 226 ps against 147 ps), from the 98 um run to the buffer spare and
+  answer gates 7 to 14 um from their zeroing gates; a fix on that path
+  with less slack would need spares nearer than the grid gives (r16).
+- The trial is timed and compared with the base but not signed off: it
+  has no GDS, DRC or antenna check, and its equivalence with the ECO's RTL
+  was proven by hand on a netlist with the spare flops renamed (r16). The
+  router also rewired one scan-enable net beside a1 whose pins did not
+  change, which the base's rules allow.
+- The spare stage runs inside the placement stage, between global
+  placement and the scan stitching, so it has no database of its own to
+  restart from; placement with it takes about 15 s.
 
 - The ECO's register block took four flops and 17 gates where the plan
   estimated one flop and 10 to 20 gates: 1.0's synthesis had removed write
@@ -367,9 +441,9 @@ Open items and known weaknesses:
 
 Every layout target takes `PRODUCT=sfc` (the default, release 1.0),
 `PRODUCT=sfc_dense` (the derivative), `PRODUCT=sfc_1133` (the speed
-grade) or `PRODUCT=sfc_eco1` (the ECO). The first three share `build/kit`
-and the synthesized netlist `build/sfc/synth.v`, and each lays out in
-`build/PRODUCT`. The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
+grade), `PRODUCT=sfc_eco1` (the ECO) or `PRODUCT=sfc_spare` (the
+spare-cell base). All but the ECO share `build/kit` and the synthesized
+netlist `build/sfc/synth.v`, and each lays out in `build/PRODUCT`. The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
 copies in `build/sfc_eco1/src`, synthesizes the patched RTL only for
 equivalence, and patches 1.0's routed layout (`build/sfc/6_final.odb`,
 which make brings up to date first) with `eco/patch.tcl`; its design
@@ -387,6 +461,8 @@ with the default build folder `build`.
 | `make trial-top` | Places the product's abstract in a top of its own and routes every pin to the top's edge |
 | `make check-handoff-sdc` | The stand-alone hand-off SDCs against the committed constraints, without the sign-off helper |
 | `make check-pins PRODUCT=sfc_1133` | The grade's (or the ECO's) abstract against 1.0's: outline and every pin's layer, shape and place |
+| `make check-spares PRODUCT=sfc_spare` | The spare check on the routed base: clusters and kinds, reach, ties and open outputs, the spare flops' clocks and chains |
+| `make fitness PRODUCT=sfc_spare` | The trial of a metal-only fix: the PARTIAL_OFF change on the routed base's spares with signal metal only, timed, and compared with the base (`fitness-compare`); `make spare-map` and `make spare-picture` write the hand-off map and the picture |
 | `make patch PRODUCT=sfc_eco1` | The ECO's patch stage on 1.0's routed layout: netlist patch, placement in the fill, routing of the changed nets; `make picture PRODUCT=sfc_eco1` marks its cells on the layout |
 | `make setup-classes`, `setup-classes-signoff`, `array-hold`, `power-makeup`, `cell-mix`, `model-ports` | Closure and integration reports: setup endpoints by class in the flow's and in sign-off's timing, hold into the tag array, the power figure by its parts, the Vt mix, the models' port tables |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
@@ -405,13 +481,15 @@ equivalence tools, their versions and the step each one runs are listed in
 
 `make handoff PRODUCT=...` collects in `build/handoff/PRODUCT/` what the
 integrator receives, all from the routed database of one run, with files
-named after the product: the GDS (`sfc.gds`, `sfc_dense.gds`, `sfc_1133.gds` or `sfc_eco1.gds`), the routed
+named after the product: the GDS (`sfc.gds`, `sfc_dense.gds`, `sfc_1133.gds`, `sfc_eco1.gds` or `sfc_spare.gds`), the routed
 netlist (`.v`), the netlist with supply pins for the top's LVS (`.pg.v`),
 the parasitics (`.spef`), the SDC of each mode (`.func.sdc`, `.shift.sdc`),
 the abstract LEF (`.lef`) and the Liberty models at SS, TT and FF
-(`_SS.lib`, `_TT.lib`, `_FF.lib`). Every file describes the cell `sfc`, so
-the integrator swaps one product's set for another's; the speed grade and
-the ECO also keep 1.0's pin places. The SDCs stand
+(`_SS.lib`, `_TT.lib`, `_FF.lib`). The spare-cell base adds its spare map
+(`sfc_spare.spares.csv`: instance, master, kind, clock, cluster and the
+cell's centre in um). Every file describes the cell `sfc`, so the
+integrator swaps one product's set for another's; the speed grade, the ECO
+and the spare-cell base also keep 1.0's pin places. The SDCs stand
 alone: `make handoff-sdc` writes them from the committed constraints with
 the reference pins of the sign-off helper resolved on the routed layout, and
 `make check-handoff-sdc` holds them to the committed constraints.
