@@ -980,6 +980,36 @@ sits 7 to 14 um from its zeroing gate. A fix on the load pipes' response
 path with less slack than the table's would need spares nearer than the
 grid gives.
 
+What differs in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base is a layout of its own, so its models differ from 1.0's although
+its pins do not. A top that was timed with 1.0's views must be timed again
+with the base's. ``make model-ports`` on the committed models gives these
+changes:
+
+.. table:: Changes of 10 ps or more at SS in the base's port models against 1.0's, ps
+
+   ==================================================  ===================  ===================
+   Figure                                              ``sfc_spare``        ``sfc``
+   ==================================================  ===================  ===================
+   ``scan_in[31]``, setup requirement                  -100.1               -49.5
+   ``scan_in[31]``, hold requirement                   177.9                136.2
+   ``scan_en`` on ``clk_apb``, setup requirement       -41.1                -51.9
+   ``scan_en`` on ``clk_apb``, hold requirement        173.4                191.4
+   ``scan_en`` on ``clk_core``, hold requirement       132.1                142.5
+   Stores (``st*``), setup requirement                 9.2                  54.5
+   Stores (``st*``), hold requirement                  146.5                159.2
+   Loads (``ld*``), setup requirement                  6.0                  20.1
+   Flags (``rex*``), clock to output                   364.2 to 438.1       365.9 to 454.5
+   ``sfc_ready``, clock to output                      410.4 to 440.1       418.9 to 466.6
+   ==================================================  ===================  ===================
+
+At TT and FF the same figures move the same way by less, except
+``scan_en``'s setup requirement on ``clk_core`` at FF (78.2 ps against
+65.4). The largest is ``scan_in[31]``, the APB chain's input, which needs
+41.7 ps more hold at the pin at SS than in 1.0.
+
 Power make-up
 -------------
 
