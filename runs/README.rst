@@ -182,6 +182,26 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,262
      - 65.9%
+   * - :doc:`r17_spare_record`
+     - fc0019d
+     - record of the spare-cell base
+     - +32.0
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 13,262
+     - 65.9%
+   * - :doc:`r18_record`
+     - dc55425
+     - sign-off of record with the release bars, five products
+     - +40.1 / +32.8 / +27.9 / +40.1 / +32.0
+     - 0.0
+     - +5.2 / +7.4 / +5.9 / +5.2 / +4.7
+     - 0
+     - 0
+     - 13,110 / 13,098 / 13,472 / 13,113 / 13,262
+     - 65.9% / 74.9% / 65.9% / 65.9% / 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -198,4 +218,6 @@ global-route overflow of its own. In r14's row the figures are 1.0's, the
 derivative's, the grade's and the ECO's, setup and hold at sign-off. Row
 r15 is the spare-cell base ``sfc_spare``, with setup and hold at sign-off;
 r16 is the trial of a metal-only fix on it, with the flow's own timing of
-the trial's extraction, and only its changed nets were routed.
+the trial's extraction, and only its changed nets were routed. r17 is the
+base's record, and r18's row gives 1.0's, the derivative's, the grade's,
+the ECO's and the base's figures, setup and hold at sign-off.

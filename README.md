@@ -69,6 +69,43 @@ five-input gates, orange AND-OR and OR-AND gates, black tie cells. The
 8 x 4 grid covers the logic below the band; f0 and f1 serve the logic
 beside the filter group in the south-east.
 
+## Release 1.4
+
+Release 1.4 is commit dc55425: releases 1.0 to 1.3 unchanged beside the
+spare-cell base `sfc_spare`. Its sign-off run of record is r18: `make
+signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` from a clean
+clone of dc55425 with an empty build folder built the five products
+(synthesis once, four layouts side by side, then the ECO's patch on the new
+1.0 layout) and gave **SIGNOFF PASS** with the release bars for all five:
+`sfc`, `sfc_dense`, `sfc_1133` and `sfc_spare` with 30 checks each (record
+20 of 20 figures), `sfc_eco1` with 31 (frozen 9 of 9, goals 7 of 7, record
+26 of 26), nothing open in `signoff/pending` and no `tb/pending`; every own
+check passed on all five, check-spares included (6,907 s). `make handoff
+PRODUCT=...` on that build gave the five hand-off sets (11 files, 12 for the
+base with its spare map), each passing `sha256sum -c` and naming dc55425
+and a clean tree. The base's figures were recorded first (r17,
+`SIGNOFF_OPTIONS=--record` on fc0019d, SIGNOFF PASS); the other products'
+rows of `runs/signoff.csv` are unchanged. The four earlier products' routed
+DEF, netlist and extraction are byte for byte those of release 1.3's build,
+and their flow commands are release 1.3's (`make -n` compared, record of
+r18). CI on a clean clone of dc55425 passed 111 steps, 0 failed, in
+1,170 s, beside the release run. Commits after dc55425 change documents
+and the run records only.
+
+Closed and open, by product:
+
+- **`sfc`**, **`sfc_dense`**, **`sfc_1133`** and **`sfc_eco1`**: as in
+  release 1.3, signed off again in r18 with the same figures; nothing new
+  is open.
+- **`sfc_spare`**: signed off at every 1.0 target (setup +32.0 ps, hold
+  +4.7 ps, IR 1.60% at 163.12 mW, die 19,106 um2) with 612 spare cells in
+  36 clusters, a spare of every kind within 20.0 um of every standard cell
+  outside the channels, and the trial of the PARTIAL_OFF change on its
+  spares passing with signal metal only (r16). Open: the APB spare flops'
+  reach to `u_apb_bridge.write` (57.1 um), five spare flops sized by
+  repair, channel cells up to 39.5 um from a spare, and the trial's own
+  limits (see the open items below).
+
 ## Release 1.3
 
 Release 1.3 is commit 828944f: releases 1.0, 1.1 and 1.2 unchanged beside
@@ -289,7 +326,9 @@ run.
 
 Every target of 1.0 holds for the base with 1.0's locked limits. Figures
 come from the base's first layout and sign-off, r15 (commit 8bc37a2), and
-the trial of a metal-only fix, r16 (commit ad6c65d).
+the trial of a metal-only fix, r16 (commit ad6c65d); the record r17 and
+the release run r18 (commit dc55425) rebuilt the same layout and gave the
+same sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -310,8 +349,9 @@ the trial of a metal-only fix, r16 (commit ad6c65d).
 All five products are **signed off**: release 1.0 (`sfc`, run r05, and
 again in r09, r12 and r14), the dense derivative (`sfc_dense`, runs r09, r12
 and r14), the speed grade (`sfc_1133`, runs r11, r12 and r14), the ECO
-(`sfc_eco1`, its record and r14) and the spare-cell base (`sfc_spare`, its
-record r17). Sign-off timing is flat,
+(`sfc_eco1`, its record, r14 and r18) and the spare-cell base
+(`sfc_spare`, its record r17 and r18). Release 1.0, the derivative and the
+grade were signed off again in r18. Sign-off timing is flat,
 because the block is one level: every path is timed through the routed
 netlist and its extraction, with no timing model in between.
 
@@ -321,10 +361,9 @@ netlist and its extraction, with no timing model in between.
   spare-cell base from a clean checkout to GDS side by side at four threads
   each and the ECO after them, and CI runs all five at full size through
   detailed routing (or the ECO's patch stage) and GDS with early sign-off
-  and the own checks on each. On a clean clone of fc0019d, beside the
-  base's record run, 110 of its 111 steps passed in 1,180 s; the failed
-  step, the base's hand-off, missed its spare map, and the next commit
-  makes the map a prerequisite of the hand-off.
+  and the own checks on each (111 steps passed, 1,170 s on a clean clone
+  of dc55425 beside the release run; on fc0019d the base's hand-off had
+  missed its spare map, which 64234ec made a prerequisite).
 - The spare-cell base (*Anchor-SFC specification*, section "Spare cells")
   closed at its first layout with 1.0's flow and settings and one added
   stage (r15). The trial of a metal-only fix (r16) made the whole
@@ -337,6 +376,10 @@ netlist and its extraction, with no timing model in between.
   and bench changes are patches in `eco/`. Its model of the change
   (`make model`, part 3 of the pipeline model) holds every property with
   the bit sampled where the design samples it.
+- Releases 1.0 to 1.3 are unchanged beside the spare-cell base: their
+  flow commands are those of release 1.3 (`make -n` compared), and their
+  routed DEF, netlist and extraction are byte for byte those of release
+  1.3's build (record of r18).
 - Releases 1.0 and 1.1 are unchanged beside the grade: their flow commands
   are those of release 1.1 (`make -n` compared), and their routed DEF,
   netlist and extraction are byte for byte those of r05 and r09 (the record
