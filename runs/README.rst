@@ -202,6 +202,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,110 / 13,098 / 13,472 / 13,113 / 13,262
      - 65.9% / 74.9% / 65.9% / 65.9% / 65.9%
+   * - :doc:`r19_ci_disk`
+     - ffa11fa
+     - CI, five layouts to GDS
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -220,4 +230,6 @@ r15 is the spare-cell base ``sfc_spare``, with setup and hold at sign-off;
 r16 is the trial of a metal-only fix on it, with the flow's own timing of
 the trial's extraction, and only its changed nets were routed. r17 is the
 base's record, and r18's row gives 1.0's, the derivative's, the grade's,
-the ECO's and the base's figures, setup and hold at sign-off.
+the ECO's and the base's figures, setup and hold at sign-off. r19 is a CI
+run on a clean clone whose five routed layouts are ``cmp``-equal to r18's,
+so its figures are r18's.

@@ -361,10 +361,10 @@ netlist and its extraction, with no timing model in between.
   spare-cell base from a clean checkout to GDS side by side at four threads
   each and the ECO after them, and CI runs all five at full size through
   detailed routing (or the ECO's patch stage) and GDS with early sign-off
-  and the own checks on each (111 steps passed, 871 s on a clean clone of
-  22850e9 with the machine otherwise idle, and 1,170 s on dc55425 beside
-  the release run; on fc0019d the base's hand-off had missed its spare
-  map, which 64234ec made a prerequisite).
+  and the own checks on each (111 steps passed in about 870 s on a clean
+  clone of ffa11fa with the machine otherwise idle, its five layouts
+  `cmp`-equal to release 1.4's, run r19; the CI run on e082f7e had failed
+  on a full disk, see r19).
 - The spare-cell base (*Anchor-SFC specification*, section "Spare cells")
   closed at its first layout with 1.0's flow and settings and one added
   stage (r15). The trial of a metal-only fix (r16) made the whole
