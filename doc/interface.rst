@@ -419,7 +419,8 @@ as long as the aliasing store stays live.
 Partial forwarding off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``CONTROL.PARTIAL_OFF`` exists in ``sfc_eco1`` only (see `Register map`_).
+``CONTROL.PARTIAL_OFF`` exists in ``sfc_eco1`` and ``sfc_mo1`` only (see
+`Register map`_).
 While it is 1, a load whose status would be partial is answered replay
 instead: data 0, byte valids 0, S = C - 1, status 11. Hit, miss and replay
 answers do not change. The core then presents the load again, and it waits
@@ -548,6 +549,10 @@ d. R\ :sub:`after` is before L + 1, so an older store had not committed by
 flagged. A squash of cycle r does not change the checks of cycle r. The
 three checks of one cycle are independent of each other.
 
+In ``sfc_mo1`` a fifth rule is added (see `Flag all`_):
+
+e. ``CONTROL.FLAG_ALL`` is 1 in cycle r+2 and (L - S) mod 1024 >= 1.
+
 Without squashes, no entry in the macro holds a number after L at the time
 of the check, so rule (a) then flags exactly the entries in (S, L]. Rule (b)
 keeps the window (S, L] because a younger store may lawfully commit in the
@@ -558,6 +563,34 @@ cache while a store to its doubleword was in flight, once those stores
 commit. This is expected, and such a load reads the L1 cache when it runs
 again. An entry not written for 65,536 commits aliases into the current
 window and can give a false flag, never a missed one.
+
+Flag all
+~~~~~~~~
+
+``CONTROL.FLAG_ALL`` exists in ``sfc_mo1`` only (see `Register map`_). While
+it is 1, every retire check whose load had a store in flight, that is
+L differs from S, is answered with ``rexK_flag`` = 1. The core then runs
+every such load again from the L1 cache, at a cost in throughput, whatever
+the hash and pointer rules found. It is meant as a safety valve for a system
+in which those rules are found to miss a hazard.
+
+- The bit is sampled in the check's flag stage, cycle r+2 for a check
+  presented in r. The answer follows the value that FLAG_ALL holds during
+  r+2, whatever it held earlier or later in the check's life. A CONTROL write
+  that takes effect at the edge ending r+1 or earlier is seen by the check,
+  and one that takes effect at the edge ending r+2 or later is not.
+- ``rexK_valid`` and its cycle r+3 do not change, and rules (a) to (d) still
+  apply. A check that they flag stays flagged with the bit at 0 or 1.
+- A load with S = L is never flagged by rule (e). It is the oldest load in
+  flight with every older store done, so it always retires and the core
+  makes progress. Flagging it would run it again without end, and the done
+  rule, which waits for older loads' flags to clear, would then hold every
+  younger store as well.
+- FLAGS counts the flags of rule (e) as any other. LOADS, HITS, PARTIALS,
+  REPLAYS, STORES and every load answer are unchanged, and so are
+  FORWARD_OFF and PARTIAL_OFF, which act on load answers only.
+- The core reset clears FLAG_ALL from the edge that clears the core state.
+  The APB reset leaves it as it is.
 
 Throughput under L1 store misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,8 +712,9 @@ Register map
 
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Every
 register is in the core domain and reset by the core reset only. The table
-is that of ``sfc_eco1``. In ``sfc``, ``sfc_dense`` and ``sfc_1133``,
-CONTROL[3] reads 0 and ignores writes.
+is that of ``sfc_mo1``. In ``sfc_eco1``, CONTROL[4] reads 0 and ignores
+writes. In ``sfc``, ``sfc_dense``, ``sfc_1133`` and ``sfc_spare``,
+CONTROL[3] and CONTROL[4] read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +732,9 @@ CONTROL[3] reads 0 and ignores writes.
      - [0] FORWARD_OFF, every load is answered miss. [1] COUNT_OFF, the
        counters hold. [2] CLEAR_COUNTERS, writing 1 sets every counter to
        0, reads 0. [3] PARTIAL_OFF, a load that would be answered partial
-       is answered replay (see `Partial forwarding off`_).
+       is answered replay (see `Partial forwarding off`_). [4] FLAG_ALL,
+       every retire check with L different from S is flagged (see
+       `Flag all`_).
    * - 0x004
      - STATUS
      - W1C
@@ -932,7 +968,8 @@ Registers and resets
        cycle in which ``apb_pready`` is high. A load whose cycle t+4 (t+1
        for FORWARD_OFF, which is sampled at the request's decode) falls in
        that interval may be answered under either value. A load presented
-       after that cycle uses the new one.
+       after that cycle uses the new one. The same holds for a retire
+       check whose cycle r+2 falls in the interval and FLAG_ALL.
    * - CLEAR_COUNTERS or COUNT_OFF and events in one core cycle
      - The order is free. The events of that cycle may or may not be counted.
    * - Error and its W1C clear in one core cycle
@@ -942,9 +979,10 @@ Registers and resets
    * - Core reset alone, in traffic
      - See `Resets and sfc_ready`_. The APB side runs on. A transfer that
        starts during the reset waits with ``apb_pready`` low and ends with
-       ``apb_pslverr`` = 1 after it. FORWARD_OFF, COUNT_OFF and PARTIAL_OFF
-       are 0 from the edge that clears the core state, so a load presented in
-       the first cycle with ``sfc_ready`` high may be answered partial.
+       ``apb_pslverr`` = 1 after it. FORWARD_OFF, COUNT_OFF, PARTIAL_OFF and
+       FLAG_ALL are 0 from the edge that clears the core state, so a load
+       presented in the first cycle with ``sfc_ready`` high may be answered
+       partial.
    * - APB transfer overlapping a core reset
      - One outcome, decided in the core domain. The transfer ends normally
        when its answer left the core domain before the reset, and otherwise
