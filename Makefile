@@ -10,8 +10,9 @@ TOP     := sfc
 # and the synthesis, and each has its own layout folder, stamps, views,
 # sign-off configuration and hand-off set. sfc_eco1 is a functional ECO on
 # 1.0's routed layout (eco/eco.mk). sfc_spare is release 1.0 laid out again
-# with spare cells for metal-only fixes.
-PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1 sfc_spare
+# with spare cells for metal-only fixes. sfc_mo1 is a metal-only ECO on
+# sfc_spare's routed layout (metal/metal.mk).
+PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1 sfc_spare sfc_mo1
 PRODUCT  ?= sfc
 ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
 $(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
@@ -23,8 +24,8 @@ DESIGN    := $(BUILD)/$(PRODUCT)
 STAMPS    := $(BUILD)/stamps
 LOGS      := $(DESIGN)/logs
 
-# The ECO's four-state check reads its patched RTL.
-ifeq ($(PRODUCT),sfc_eco1)
+# The ECOs' four-state check reads their patched RTL.
+ifneq ($(filter sfc_eco1 sfc_mo1,$(PRODUCT)),)
 XCHECK_LIST := $(DESIGN)/xcheck.f
 endif
 
@@ -92,6 +93,8 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
 # The ECO patches 1.0's routed layout by script instead.
 ifeq ($(PRODUCT),sfc_eco1)
 include eco/eco.mk
+else ifeq ($(PRODUCT),sfc_mo1)
+include metal/metal.mk
 else
 -include flow/flow.mk
 endif
