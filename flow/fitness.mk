@@ -21,7 +21,7 @@ FITNESS_ENV = \
 	CLOCK_WIRE_LAYER=M5
 
 FITNESS_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(FITNESS_SDC) $(SHIFT_SDC) \
-	$(addprefix $(FLOW_DIR)/,fitness.mk fitness.tcl common.tcl) $(addprefix eco/,patch.tcl common.tcl timing.tcl)
+	$(addprefix $(FLOW_DIR)/,fitness.mk fitness.tcl spare_change.tcl common.tcl) $(addprefix eco/,patch.tcl common.tcl timing.tcl)
 
 $(FITNESS_STAMPS): $(LAYOUT_DIR)/6_final.odb FORCE
 	$(call content_stamp,$(FITNESS_INPUTS))
