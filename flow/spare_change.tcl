@@ -248,6 +248,7 @@ proc map_cell {name} {
     set candidates {}
     dict for {spare info} $::spares {
         if {![dict get $info free] || [dict get $info function] ne $function || $spare in $::reserved} continue
+        if {[dict exists $cell strong] && [dict get $info drive] < $drive} continue
         if {[dict get $cell clock] ne "" && [dict get $info clock] ne [dict get $cell clock]} continue
         set cost 0
         foreach anchor $anchors {

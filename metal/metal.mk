@@ -60,3 +60,105 @@ $(LAYOUT_DIR)/xcheck.f: $(ECO_SRC)/applied
 	@printf '%s\n' $(ECO_RTL) $(XCHECK_FILES) > $@
 
 .PHONY: eco-sources eco-synth
+
+# LAYOUT SETTINGS
+# The base's layers and clock wire; the start is its routed database and
+# extraction.
+LAYOUT_ENV = \
+	KIT_TCL=$(abspath $(BUILD)/kit/kit.tcl) \
+	FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	ECO_DIR=$(abspath $(ECO_DIR)) \
+	METAL_DIR=$(abspath $(METAL_DIR)) \
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+	REPORTS_DIR=$(abspath $(LAYOUT_REPORT)) \
+	THREADS=$(THREADS) \
+	DESIGN=$(TOP) \
+	SIGNAL_LAYERS=M2-M7 \
+	CLOCK_LAYERS=M4-M7 \
+	CLOCK_WIRE_LAYER=M5 \
+	MACRO_CLOCK_PINS="rclk wclk" \
+	SFC_SCAN_EN_FREE=1 \
+	SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC))
+
+# Spares that the mapping may not take. The hold cell of cluster a1 lies
+# 4.9 um from the bridge's address capture, on the way of the base's worst
+# hold path from scan_in[31], and is kept for a later fix of that path.
+RESERVED_SPARES ?= spare_a1_hold
+
+WIRE_ENV = \
+	START_DB=$(abspath $(START_DIR)/6_final.odb) \
+	START_SPEF=$(abspath $(START_DIR)/6_final.spef) \
+	RESERVED_SPARES="$(RESERVED_SPARES)"
+
+# START
+# The spare-cell base's routed database, brought up to date by its own
+# stamps.
+metal-start:
+	$(MAKE) --no-print-directory PRODUCT=sfc_spare BUILD=$(BUILD) THREADS=$(THREADS) finish
+
+$(START_DIR)/6_final.odb $(START_DIR)/6_final.spef: metal-start
+
+WIRE_INPUTS = $(START_DIR)/6_final.odb $(START_DIR)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) $(METAL_DIR)/metal.mk \
+	$(addprefix $(METAL_DIR)/,wire.tcl timing.tcl) $(addprefix $(ECO_DIR)/,patch.tcl common.tcl timing.tcl) \
+	$(addprefix $(FLOW_DIR)/,common.tcl spare_change.tcl)
+FINISH_INPUTS = $(LAYOUT_DIR)/2_wire.odb $(FUNC_SDC) $(SHIFT_SDC) $(METAL_DIR)/metal.mk \
+	$(addprefix $(METAL_DIR)/,finish.tcl timing.tcl) $(addprefix $(ECO_DIR)/,common.tcl timing.tcl) $(FLOW_DIR)/common.tcl
+
+# MAPPING ALONE
+# The mapping and the base's slack of the changed cones, without wiring.
+map: metal-start
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) $(WIRE_ENV) MAP_ONLY=1 $(LAYOUT) $(METAL_DIR)/wire.tcl > $(LAYOUT_LOGS)/1_map.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/1_map.log; exit 1)
+	@grep -h "^metal: " $(LAYOUT_LOGS)/1_map.log
+
+# MAPPING, WIRING AND ROUTING
+$(LAYOUT_STAMPS)/wire.sum: metal-start FORCE
+	$(call content_stamp,$(WIRE_INPUTS))
+
+$(LAYOUT_DIR)/2_wire.odb $(LAYOUT_DIR)/mapping.csv &: $(LAYOUT_STAMPS)/wire.sum
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) $(WIRE_ENV) $(STAGE_TIME) $(LAYOUT_LOGS)/2_wire.time \
+	    $(LAYOUT) $(METAL_DIR)/wire.tcl > $(LAYOUT_LOGS)/2_wire.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/2_wire.log; exit 1)
+	@grep -h "^metal: " $(LAYOUT_LOGS)/2_wire.log | grep -v "routed again:\|^metal: map "
+	@cat $(LAYOUT_LOGS)/2_wire.time
+
+# FINAL FILES
+$(LAYOUT_STAMPS)/finish.sum: $(LAYOUT_DIR)/2_wire.odb FORCE
+	$(call content_stamp,$(FINISH_INPUTS))
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/6_final.spef &: $(LAYOUT_STAMPS)/finish.sum
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORT)
+	$(LAYOUT_ENV) MAPPING=$(abspath $(LAYOUT_DIR)/mapping.csv) $(STAGE_TIME) $(LAYOUT_LOGS)/6_final.time \
+	    $(LAYOUT) $(METAL_DIR)/finish.tcl > $(LAYOUT_LOGS)/6_final.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/6_final.log; exit 1)
+	@grep -h "^finish: \|^metal: \|^Design area" $(LAYOUT_LOGS)/6_final.log
+	@cat $(LAYOUT_LOGS)/6_final.time
+
+wire: $(LAYOUT_DIR)/2_wire.odb
+finish: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+.DEFAULT_GOAL := gds
+
+# GDS
+GDS_ALLOW_EMPTY := ^fakeregfile_64x64$$
+MERGE_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+kit_value        = $(shell sed -n 's/^$(1) := //p' $(BUILD)/kit/kit.mk)
+
+$(LAYOUT_STAMPS)/gds.sum: $(LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/final.def scripts/merge_gds.py $(BUILD)/kit/kit.mk)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
+	$(STAGE_TIME) $(LAYOUT_LOGS)/final_gds.time \
+	    $(MERGE_PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/final.def --tech $(call kit_value,KIT_LYT) \
+	    --lef $(call kit_value,KIT_TECH_LEF) $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) \
+	    --gds $(call kit_value,KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.part \
+	    > $(LAYOUT_LOGS)/final_gds.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/final_gds.log; exit 1)
+	@mv $@.part $@
+	@grep -h "^merge_gds" $(LAYOUT_LOGS)/final_gds.log
+	@cat $(LAYOUT_LOGS)/final_gds.time
+
+.PHONY: metal-start map wire finish gds
