@@ -216,13 +216,17 @@ OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck
 
 # The speed grade, the ECO and the spare-cell base also keep release 1.0's
 # pins.
-ifneq ($(filter sfc_1133 sfc_eco1 sfc_spare,$(PRODUCT)),)
+ifneq ($(filter sfc_1133 sfc_eco1 sfc_spare sfc_mo1,$(PRODUCT)),)
 OWN_CHECKS += check-pins
 endif
 
-# The spare-cell base's clusters, ties, clocks and chains.
-ifeq ($(PRODUCT),sfc_spare)
+# The spare-cell base's clusters, ties, clocks and chains, on the base and
+# on the metal-only fix, which is also held to the base's layout and masks.
+ifneq ($(filter sfc_spare sfc_mo1,$(PRODUCT)),)
 OWN_CHECKS += check-spares
+endif
+ifeq ($(PRODUCT),sfc_mo1)
+OWN_CHECKS += compare-base mask-list
 endif
 
 own-checks: $(OWN_CHECKS)
@@ -240,9 +244,10 @@ signoff-product: $(SIGNOFF_INPUTS)
 SIGNOFF_PRODUCTS ?= $(PRODUCTS)
 PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
-# The ECO starts from 1.0's routed layout, so it is laid out after the
-# others.
-LAYOUT_PRODUCTS = $(filter-out sfc_eco1,$(SIGNOFF_PRODUCTS))
+# The ECOs start from the routed layouts of 1.0 and of the spare-cell base,
+# so they are laid out after the others.
+ECO_PRODUCTS    = sfc_eco1 sfc_mo1
+LAYOUT_PRODUCTS = $(filter-out $(ECO_PRODUCTS),$(SIGNOFF_PRODUCTS))
 
 signoff:
 	$(PRODUCT_MAKE) synth
@@ -253,10 +258,10 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for product in $(LAYOUT_PRODUCTS); do tail -n 3 $(BUILD)/flow_$$product.log; done; \
 	test $$status -eq 0 || exit 1; \
-	if test -n "$(filter sfc_eco1,$(SIGNOFF_PRODUCTS))"; then \
-	    $(PRODUCT_MAKE) PRODUCT=sfc_eco1 signoff-inputs > $(BUILD)/flow_sfc_eco1.log 2>&1 || status=1; \
-	    tail -n 3 $(BUILD)/flow_sfc_eco1.log; \
-	fi; \
+	for product in $(filter $(ECO_PRODUCTS),$(SIGNOFF_PRODUCTS)); do \
+	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-inputs > $(BUILD)/flow_$$product.log 2>&1 || status=1; \
+	    tail -n 3 $(BUILD)/flow_$$product.log; \
+	done; \
 	test $$status -eq 0 || exit 1; \
 	for product in $(SIGNOFF_PRODUCTS); do \
 	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-product SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" || status=1; \

@@ -162,3 +162,75 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	@cat $(LAYOUT_LOGS)/final_gds.time
 
 .PHONY: metal-start map wire finish gds
+
+# CHECKS ON THE PATCHED DESIGN
+# Equivalence, the Vt check and the four-state check read the patched RTL
+# and its synthesis.
+EQUIVALENCE_STAGES := $(ECO_SYNTH)/stages
+EQUIVALENCE_RTL    := $(ECO_RTL)
+LAST_NETLIST       := $(LAYOUT_DIR)/final.v
+LAST_LAYOUT        := $(LAYOUT_DIR)/final.def
+CHECK_SLVT_INPUTS  := $(LAYOUT_DIR)/synth.v $(LAST_NETLIST) $(LAST_LAYOUT)
+SIGNOFF_INPUTS      = $(LAYOUT_DIR)/synth.v $(ECO_SRC)/applied $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
+
+# THE BASE'S OWN CHECKS ON THE FIX
+# The spare and floorplan checks run with the base's settings, in a make
+# of the base whose stamps and logs are the fix's own.
+BASE_MAKE = $(MAKE) --no-print-directory PRODUCT=sfc_spare BUILD=$(BUILD) THREADS=$(THREADS) \
+	LAYOUT_STAMPS=$(LAYOUT_STAMPS)/base LAYOUT_LOGS=$(LAYOUT_LOGS)
+
+check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/mapping.csv
+	@$(BASE_MAKE) check-spares CHECK_SPARES_DEF=$(LAYOUT_DIR)/final.def \
+	    CHECK_SPARES_LOG=$(LAYOUT_LOGS)/check_spares.log USED_SPARES=$(abspath $(LAYOUT_DIR)/mapping.csv)
+
+check-floorplan: $(LAYOUT_DIR)/final.def
+	@$(BASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$(LAYOUT_DIR)/final.def
+
+# COMPARISON WITH THE BASE
+# Cells, pins, supply nets and the die must be the base's, and signal
+# metal may change on M2 to M7 and its vias V1 to V6 only.
+COMPARE_DEF      ?= $(LAYOUT_DIR)/final.def
+COMPARE_BASE_DEF ?= $(START_DIR)/final.def
+
+compare-base: $(COMPARE_DEF)
+	python3 scripts/compare_base.py $(COMPARE_BASE_DEF) $(COMPARE_DEF) --lef $(call kit_value,KIT_TECH_LEF) \
+	    --metal M2 M3 M4 M5 M6 M7 --cut V1 V2 V3 V4 V5 V6
+
+.PHONY: check-spares check-floorplan compare-base
+
+# HAND-OFF VIEWS
+-include $(FLOW_DIR)/views.mk
+-include $(FLOW_DIR)/trial.mk
+
+# Write data bits 3 and 4 are read in the fix, so its model times them.
+VIEW_UNREAD_INPUTS := apb_paddr[0] apb_paddr[1] $(foreach bit,$(shell seq 5 31),apb_pwdata[$(bit)])
+
+# SPARE MAP
+# The base's map on the fix's layout, with a column naming the cell of the
+# fix that each used spare now is.
+SPARE_MAP := $(VIEWS_DIR)/$(VIEW_NAME).spares.csv
+
+spare-map: $(SPARE_MAP)
+
+$(SPARE_MAP): $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/mapping.csv
+	@$(BASE_MAKE) $(abspath $(SPARE_MAP)) SPARE_MAP=$(abspath $(SPARE_MAP)) SPARE_MAP_LAYOUT=$(LAYOUT_DIR)/final.def \
+	    SPARE_MAP_PRODUCT=$(PRODUCT) USED_MAP=$(LAYOUT_DIR)/mapping.csv
+
+VIEW_FILES += $(SPARE_MAP)
+views handoff: $(SPARE_MAP)
+
+# EQUIVALENCE NAME MAP
+# The project's own equivalence run takes a copy of the netlist in which
+# each used spare flop carries the name of the patched RTL's register that
+# it holds, from the spare map.
+SPARE_NAMES := $(LAYOUT_DIR)/equivalence_names.txt
+
+$(LAYOUT_DIR)/equivalence.v: $(LAYOUT_DIR)/final.v $(SPARE_MAP) $(LAYOUT_DIR)/synth.v scripts/spare_names.py
+	python3 scripts/spare_names.py --spares $(SPARE_MAP) --reference $(LAYOUT_DIR)/synth.v --netlist $< \
+	    --map $(SPARE_NAMES) --out $@.part
+	@mv $@.part $@
+
+equivalence: $(LAYOUT_DIR)/equivalence.v
+equivalence: LAST_NETLIST := $(LAYOUT_DIR)/equivalence.v
+
+.PHONY: spare-map

@@ -197,6 +197,28 @@ note [format "utilization %.2f%% with spares, %.2f%% without (cells %.1f um2, of
 # TIES AND OPEN OUTPUTS
 # A tie net may carry its cluster's spare inputs only, and a gate output
 # may hang on a net of its own at most.
+# USED SPARES
+# A metal-only fix names the spares it wired in its map (first column).
+# Those must be wired, and every other spare must stay tied and open.
+set used {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    if {[catch {open $::env(USED_SPARES)} input]} {
+        puts "check_spares: FAIL cannot read $::env(USED_SPARES)"
+        exit 1
+    }
+    foreach line [split [read $input] \n] {
+        if {$line eq "" || [string match "#*" $line] || [string match "spare,*" $line]} continue
+        lappend used [lindex [split $line ,] 0]
+    }
+    close $input
+    if {![llength $used]} {
+        puts "check_spares: FAIL $::env(USED_SPARES) names no spare"
+        exit 1
+    }
+    note "used: [llength $used] spares in [file tail $::env(USED_SPARES)]"
+}
+set found_used {}
+
 set enable_port $::env(SPARE_SCAN_EN)
 set spare_flops {}
 dict for {cluster cells} $spares {
@@ -225,9 +247,17 @@ dict for {cluster cells} $spares {
     dict for {kind inst} $cells {
         if {$kind eq "tie"} continue
         set name [plain_name $inst]
+        set in_use [expr {$name in $used}]
+        if {$in_use} {
+            lappend found_used $name
+        }
         if {$kind in $flop_kinds} {
-            lappend spare_flops [list $inst $cluster]
-            if {$tie_net eq "" || [[$inst findITerm D] getNet] ne $tie_net} {
+            lappend spare_flops [list $inst $cluster $in_use]
+            if {$in_use} {
+                if {$tie_net ne "" && [[$inst findITerm D] getNet] eq $tie_net} {
+                    miss used "$name is in the map, but its D is still on spare_${cluster}_tie_lo"
+                }
+            } elseif {$tie_net eq "" || [[$inst findITerm D] getNet] ne $tie_net} {
                 miss flops "$name D is not on spare_${cluster}_tie_lo"
             }
             set root [scan_clock_root [$inst findITerm CLK]]
@@ -244,6 +274,15 @@ dict for {cluster cells} $spares {
             set mterm [$pin getMTerm]
             if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
             set pin_name [$mterm getName]
+            if {$in_use} {
+                if {[$pin isInputSignal] && $tie_net ne "" && [$pin getNet] eq $tie_net} {
+                    miss used "$name is in the map, but its input $pin_name is still on spare_${cluster}_tie_lo"
+                } elseif {[$pin isOutputSignal] && ([is_open $pin]
+                        || [llength [[$pin getNet] getITerms]] + [llength [[$pin getNet] getBTerms]] < 2)} {
+                    miss used "$name is in the map, but its output $pin_name drives nothing"
+                }
+                continue
+            }
             if {[$pin isInputSignal]} {
                 if {$tie_net eq "" || [$pin getNet] ne $tie_net} {
                     miss ties "$name input $pin_name is not on spare_${cluster}_tie_lo"
@@ -256,6 +295,12 @@ dict for {cluster cells} $spares {
                 }
             }
         }
+    }
+}
+
+foreach name $used {
+    if {$name ni $found_used} {
+        miss used "$name is in the map, but is no spare of the layout"
     }
 }
 
@@ -476,7 +521,10 @@ proc report_reach {label cells channel_cells targets {bounded 1}} {
         note "reach $label: no cells to reach"
         return
     }
-    if {![llength $targets]} {
+    if {![llength $targets] && !$bounded} {
+        note "reach $label: no spare left"
+        return
+    } elseif {![llength $targets]} {
         miss reach "reach $label: no spare to reach them with"
         return
     }
@@ -496,21 +544,23 @@ proc report_reach {label cells channel_cells targets {bounded 1}} {
     }
 }
 
+# After a fix the reach is that of the spares left, and is reported only.
+set bounded [expr {![llength $used]}]
 foreach kind $gate_kinds {
     set targets {}
     dict for {cluster cells} $spares {
-        if {[dict exists $cells $kind]} {
+        if {[dict exists $cells $kind] && [plain_name [dict get $cells $kind]] ni $used} {
             lappend targets {*}[centre [dict get $cells $kind]]
         }
     }
-    report_reach $kind $open_cells $channel_cells $targets
+    report_reach $kind $open_cells $channel_cells $targets $bounded
 }
 
 foreach clock [lsort -unique [dict values $clusters]] {
     set targets {}
     foreach entry $spare_flops {
-        lassign $entry flop cluster
-        if {[dict get $clusters $cluster] eq $clock} {
+        lassign $entry flop cluster in_use
+        if {[dict get $clusters $cluster] eq $clock && !$in_use} {
             lappend targets {*}[centre $flop]
         }
     }
@@ -526,9 +576,9 @@ foreach clock [lsort -unique [dict values $clusters]] {
             lappend domain_channel_cells $cell
         }
     }
-    report_reach "flops $clock" $domain_cells $domain_channel_cells $targets [expr {$clock eq $::env(SPARE_CLOCK)}]
+    report_reach "flops $clock" $domain_cells $domain_channel_cells $targets [expr {$bounded && $clock eq $::env(SPARE_CLOCK)}]
     if {$clock eq $::env(SPARE_CLOCK)} {
-        report_reach "flops any cell" $open_cells $channel_cells $targets
+        report_reach "flops any cell" $open_cells $channel_cells $targets $bounded
     }
 }
 

@@ -25,6 +25,21 @@ foreach {kind master} $::env(SPARE_MIX) {
     lappend kinds $kind $master
 }
 
+# USED SPARES
+# After a metal-only fix, a last column names what each spare now does,
+# from the fix's own map.
+set now {}
+if {[info exists ::env(USED_MAP)] && $::env(USED_MAP) ne ""} {
+    set input [open $::env(USED_MAP)]
+    foreach line [split [read $input] \n] {
+        if {$line eq "" || [string match "#*" $line] || [string match "spare,*" $line]} continue
+        set fields [split $line ,]
+        dict set now [lindex $fields 0] [lindex $fields end]
+    }
+    close $input
+}
+set left $now
+
 # MAP
 # Flops give the clock their pin is traced to; the other cells give their
 # cluster's clock.
@@ -44,8 +59,13 @@ dict for {cluster clock} $clusters {
         } else {
             set clock [dict get $clusters $cluster]
         }
-        lappend lines [format "%s,%s,%s,%s,%s,%.3f,%.3f" $name [[$inst getMaster] getName] $kind $clock $cluster \
+        set line [format "%s,%s,%s,%s,%s,%.3f,%.3f" $name [[$inst getMaster] getName] $kind $clock $cluster \
             [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        if {[dict size $now]} {
+            append line ,[expr {[dict exists $now $name] ? [dict get $now $name] : ""}]
+            dict unset left $name
+        }
+        lappend lines $line
     }
 }
 if {[llength $missing]} {
@@ -53,9 +73,19 @@ if {[llength $missing]} {
     exit 1
 }
 
+if {[dict size $left]} {
+    puts "spare_map: [dict size $left] used spares of the fix's map are not in the layout: [dict keys $left]"
+    exit 1
+}
+
 set output [open $::env(OUT_FILE) w]
-puts $output "# $::env(MAP_HEADER) x and y are cell centres in um."
-puts $output "instance,master,kind,clock,cluster,x,y"
+if {[info exists ::env(USED_MAP)] && $::env(USED_MAP) ne ""} {
+    puts $output "# $::env(MAP_HEADER) x and y are cell centres in um, now is the cell of the fix that a used spare is."
+    puts $output "instance,master,kind,clock,cluster,x,y,now"
+} else {
+    puts $output "# $::env(MAP_HEADER) x and y are cell centres in um."
+    puts $output "instance,master,kind,clock,cluster,x,y"
+}
 puts $output [join $lines \n]
 close $output
 puts "spare_map: [llength $lines] spares in [dict size $clusters] clusters"

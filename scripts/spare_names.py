@@ -27,10 +27,10 @@ def main():
     except OSError as error:
         fail(f"cannot read {args.spares}: {error}")
     for row in csv.DictReader(rows):
-        if "now" not in row or "spare" not in row or "master" not in row:
-            fail(f"{args.spares} has no spare, master and now columns")
+        if "now" not in row or "instance" not in row or "master" not in row:
+            fail(f"{args.spares} has no instance, master and now columns")
         if row["now"] and row["master"].startswith("SDF"):
-            used[row["spare"]] = row["now"]
+            used[row["instance"]] = row["now"]
     if not used:
         fail(f"{args.spares} names no used spare flop")
 
