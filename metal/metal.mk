@@ -60,3 +60,6 @@ $(LAYOUT_DIR)/xcheck.f: $(ECO_SRC)/applied
 	@printf '%s\n' $(ECO_RTL) $(XCHECK_FILES) > $@
 
 .PHONY: eco-sources eco-synth
+
+# MASK LIST
+include $(METAL_DIR)/masks.mk
