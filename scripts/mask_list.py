@@ -165,7 +165,7 @@ def main():
 
     # VERDICT
     changed = [row[0] for row in rows if row[2] == "changed"]
-    print(f"mask_list: read {loaded - start:.1f} s, XOR {compared - loaded:.1f} s at {args.threads} threads")
+    print(f"mask_list: read {loaded - start:.1f} s, XOR and texts {compared - loaded:.1f} s at {args.threads} threads")
     for line in failures:
         print(f"mask_list: FAIL {line}")
     if failures:
