@@ -234,3 +234,11 @@ equivalence: $(LAYOUT_DIR)/equivalence.v
 equivalence: LAST_NETLIST := $(LAYOUT_DIR)/equivalence.v
 
 .PHONY: spare-map
+
+# MASK LIST
+# The layer-by-layer XOR of the base's GDS and the fix's goes into the
+# hand-off with the spare map.
+include $(METAL_DIR)/masks.mk
+
+VIEW_FILES += $(MASK_LIST)
+views handoff: $(MASK_LIST)
