@@ -12,8 +12,9 @@ come from the protocol model. DD1 and DD2 come from a review of the plan's
 dense derivative, SG1 to SG4 from a review of the plan's speed grade
 against the requirements, the released limits and the grade's limits, E1
 to E5 from a review of the plan's functional ECO on 1.0's routed layout,
-and S1 to S4 from a review of the plan's spare-cell base. Every fix is now
-part of the specification and the interface.
+S1 to S4 from a review of the plan's spare-cell base, and M1 to M6 from a
+review of the plan's metal-only ECO on that base. Every fix is now part of
+the specification and the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -438,6 +439,61 @@ against the requirements and the plan alone, before its first layout run.
      - The stitching never ends a chain on a spare flop.
      - ``make check-spares`` (no chain ends on a spare flop) and its case
        ``case-spares-chain-end``
+   * - M1
+     - FLAG_ALL as first planned flagged every retire check. The oldest
+       load with every older store done has S = L, and flagged on every
+       run it is squashed and run again without end, while the done rule
+       then holds every younger store.
+     - Serious
+     - FLAG_ALL flags only checks whose L differs from S, from the base's
+       own span register.
+     - The message model with FLAG_ALL as a free input keeps its progress
+       property, and fails it in a copy that flags every check
+       (``make model``); the bench's FLAG_ALL progress run, which checks
+       that loads retire and stores are done with the bit at 1
+   * - M2
+     - The plan mapped the changed registers' fan-in cones. A flag
+       register's cone is the whole check, over 100 gates a port and many
+       of them XNOR, against 28 gates in f0 and f1 and no XOR in the mix.
+     - Serious
+     - The difference is mapped at the smallest point on the base's nets
+       (one gate ahead of each flag register, one term at
+       ``read_data[4]``, bit 4's write path), and the patched synthesis
+       is used for equivalence only.
+     - The mapping's run record with the cells used by kind (run r20)
+   * - M3
+     - Bits 3 and 4 are held on ``clk_apb`` in spares named after their
+       clusters, so the bridge's qualified crossing entry, which names
+       ``u_apb_bridge.write_data``, would not match them. Renaming a
+       spare counts as a cell removed and one added.
+     - Serious
+     - The product's configuration names those spares under the qualified
+       scheme, with a reason.
+     - Sign-off's crossing check on ``sfc_mo1``
+   * - M4
+     - The project's own equivalence run had no name map: the trial
+       matched its spare flops to the RTL's registers by hand.
+     - Minor
+     - A name map generated from the spare map renames the used flops in
+       a copy of the netlist.
+     - ``make equivalence PRODUCT=sfc_mo1`` in CI
+   * - M5
+     - The plan had antenna violations fixed by routing, but the kit's
+       technology LEF has no antenna rules and sign-off finds nothing to
+       check.
+     - Minor
+     - The documents say so, and no diode is added, because a diode is a
+       base change.
+     - The plan's and the integration notes' metal-only sections
+   * - M6
+     - The base's worst hold path at FF runs from ``scan_in[31]`` to the
+       bridge's address capture, beside clusters a0 and a1, whose hold
+       cells bits 3 and 4 may both take.
+     - Minor
+     - That path is timed first after every wiring round, and a1's hold
+       cell is kept out of the mapping.
+     - The fix's slack table and the first timing lines of the wiring and
+       finishing stages (run r20)
 
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run

@@ -789,6 +789,84 @@ outside every cone that the RTL defines.
 - **Targets.** 1.0's locked limits, unchanged: 937.5 ps, the same budgets,
   die 19,106 um² (goal 19,110), IR drop 3%.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``sfc_mo1`` is the fix that the spare-cell base exists for. It is made on
+``sfc_spare``'s routed layout in signal metal alone, so that only the
+changed metal and via masks are made again. It carries every change since
+the base was laid out:
+
+- CONTROL[3] PARTIAL_OFF, exactly as ``sfc_eco1`` defines it.
+- CONTROL[4] FLAG_ALL (see the interface's section "Flag all"). While it is
+  1, every retire check with L different from S is flagged. A load with
+  S = L is never flagged, so the oldest load always retires (M1).
+
+The RTL, testbench and models stay frozen. The ECO's patches and one more
+patch each for FLAG_ALL are applied by make to copies, and the patched
+RTL's synthesis is the reference for equivalence only.
+
+- **What is mapped.** The difference, at the smallest point on the base's
+  own nets (M2). PARTIAL_OFF is mapped as the fitness trial mapped it, with
+  the netlist patch's own object search. FLAG_ALL is one AO21 ahead of each
+  flag register, whose next value becomes the base's (the rules' term ANDed
+  with the check's valid and reset) OR the span and FLAG_ALL ANDed with the
+  same valid term. The span register has an inverted output only, and so
+  has the CONTROL[4] register, so a NOR2 of the two gives the AND. Bit 4
+  is read by one AND4 on bit 3's CONTROL select, ORed in at
+  ``read_data[4]``, and written through bit 3's path copied once more: the
+  bridge's pin capture and held data on ``clk_apb``, the core side's held
+  data and the CONTROL bit on ``clk_core``, with their load gates,
+  inverters, port buffer and hold cell. Every object is found by query and
+  checked (the valid gate must be the one NOR2 on ``check_valid``'s output,
+  with the same reset net for the three ports, and must feed the flag's
+  gate).
+- **Mapping.** A cell goes to the free spare of its function with the
+  least summed distance to the cells it connects to that have a place,
+  flops by clock. The two long-run buffers (PARTIAL_OFF to the three load
+  pipes, FLAG_ALL to the filter group) are placed by their source alone and
+  must be BUFx12f, so each stands at its register and drives the whole run.
+  The answer gates of the pipes and the flag gates come first, because they
+  sit ahead of the registers with the least setup slack.
+- **Spares used.** 41 of 576, all eight registers included: four of the
+  four ``clk_apb`` flops and four of the 68 ``clk_core`` flops, six AO21,
+  four INVx1, four OAI22, three NOR2, three AND5, two each of AO33, OR2,
+  AND4, BUFx2, BUFx12f and HB2xp67, and one INVx2. No ``clk_apb`` flop is
+  left, so a later fix that needs a register on that clock needs a new
+  base.
+- **Layers.** Signal wires on M2 to M7 and signal vias V1 to V6 change.
+  Cells (fill included), M1, V7, M8, V8, M9, the supply nets, the pins and
+  the outline do not. A spare's first connection is a new V1 cut whose M1
+  enclosure lies inside the cell's pin, so the M1 mask does not change.
+- **Timing.** The flag path ends at the rex flag registers beside the
+  filter group in the south-east, and CONTROL lives in the register block
+  on the west edge, so FLAG_ALL's net runs about 180 um from one BUFx12f at
+  the register, with its NOR2 and AO21 from the clusters next to each flag
+  register (g23, g15 and f0). The signal is static during traffic, because
+  it changes only on an APB write, but it is timed as a full-cycle path.
+  The flag path's D input takes one AO21 more, against 51.7, 60.4 and
+  171.0 ps of setup slack at SS in the base. Repair is only by the choice
+  of spares, spare buffers and hold cells, and routing.
+- **Hold beside the APB clusters (M6).** The base's worst hold path at FF
+  (+5.1 ps in the flow, +4.7 ps at sign-off) runs from ``scan_in[31]`` to
+  the bridge's address capture, next to clusters a0 and a1. It is timed
+  first after every wiring round, and a1's hold cell, 4.9 um from that
+  capture, is kept out of the mapping for a later fix of that path. Bit 4's
+  hold cell comes from g08 instead.
+- **Antennas (M5).** The kit's technology LEF has no antenna rules, so the
+  router has none to meet and sign-off has none to check. No diode is
+  added, because a diode is a base change.
+- **Proof that the base is unchanged.** Sign-off's ``[frozen]`` table
+  against the base's routed DEF keeps ports, pins, pin order, outline,
+  placement, base layers and the clock tree, and freezes M1, V7, M8, V8 and
+  M9. The goals hold cells added, removed, resized and moved at 0, and nets
+  rerouted at 200, twice the estimate of about 100 (41 output nets, of
+  which the eight flops keep their own, and about 60 base nets that gain
+  or lose a pin). The project's comparison of the two DEFs and a
+  layer-by-layer XOR of the two GDS files run beside it, and the XOR gives
+  the mask list.
+- **Targets.** 1.0's locked limits, unchanged.
+
 Layers
 ~~~~~~
 

@@ -179,9 +179,12 @@ SIGNOFF_INPUTS      = $(LAYOUT_DIR)/synth.v $(ECO_SRC)/applied $(LAYOUT_DIR)/fin
 BASE_MAKE = $(MAKE) --no-print-directory PRODUCT=sfc_spare BUILD=$(BUILD) THREADS=$(THREADS) \
 	LAYOUT_STAMPS=$(LAYOUT_STAMPS)/base LAYOUT_LOGS=$(LAYOUT_LOGS)
 
+USED_MAP_FILE    ?= $(LAYOUT_DIR)/mapping.csv
+CHECK_SPARES_LOG ?= $(LAYOUT_LOGS)/check_spares.log
+
 check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/mapping.csv
 	@$(BASE_MAKE) check-spares CHECK_SPARES_DEF=$(LAYOUT_DIR)/final.def \
-	    CHECK_SPARES_LOG=$(LAYOUT_LOGS)/check_spares.log USED_SPARES=$(abspath $(LAYOUT_DIR)/mapping.csv)
+	    CHECK_SPARES_LOG=$(abspath $(CHECK_SPARES_LOG)) USED_SPARES=$(abspath $(USED_MAP_FILE))
 
 check-floorplan: $(LAYOUT_DIR)/final.def
 	@$(BASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$(LAYOUT_DIR)/final.def
@@ -238,6 +241,7 @@ equivalence: LAST_NETLIST := $(LAYOUT_DIR)/equivalence.v
 # MASK LIST
 # The layer-by-layer XOR of the base's GDS and the fix's goes into the
 # hand-off with the spare map.
+MASK_LIST := $(VIEWS_DIR)/$(VIEW_NAME).masks.csv
 include $(METAL_DIR)/masks.mk
 
 VIEW_FILES += $(MASK_LIST)

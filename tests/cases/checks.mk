@@ -92,10 +92,13 @@ case-kit-slvt: $(KIT_CASE_LIB) ; @$(EXPECT_FAILURE) $@ "which is not RVT" $(CASE
 # Cases run one after the other, because several share a check's log. The
 # cases that read no layout run with release 1.0 only, so that the
 # products' lists can run side by side.
+# The ECOs have no floorplan or placement of their own.
+ifeq ($(filter sfc_eco1 sfc_mo1,$(PRODUCT)),)
 CASES += case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-floorplan-scan-enable \
 	case-slack-setup case-slack-hold \
 	case-route-markers case-route-open case-route-supply case-route-macro \
 	case-scan-sim-chain case-scan-sim-enable
+endif
 ifeq ($(PRODUCT),sfc)
 CASES += case-slvt-netlist case-slvt-def case-slvt-empty case-xcheck-core-reset case-kit-slvt
 endif
