@@ -246,3 +246,15 @@ include $(METAL_DIR)/masks.mk
 
 VIEW_FILES += $(MASK_LIST)
 views handoff: $(MASK_LIST)
+
+# PICTURE
+# The used spares (red flops, orange gates) and their new wires (blue) on
+# the routed layout, the spares left in grey.
+picture: $(LAYOUT_REPORT)/used_spares.png
+
+$(LAYOUT_REPORT)/used_spares.png: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/mapping.csv $(METAL_DIR)/picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(MERGE_PYTHON) $(METAL_DIR)/picture.py --def $< \
+	    --lef $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF) --map $(LAYOUT_DIR)/mapping.csv --out $@
+
+.PHONY: picture
