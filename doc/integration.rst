@@ -1010,6 +1010,127 @@ At TT and FF the same figures move the same way by less, except
 65.4). The largest is ``scan_in[31]``, the APB chain's input, which needs
 41.7 ps more hold at the pin at SS than in 1.0.
 
+Metal-only ECO sfc_mo1
+----------------------
+
+``sfc_mo1`` is the spare-cell base with two control bits made in signal
+metal alone: CONTROL[3] PARTIAL_OFF as in ``sfc_eco1``, and CONTROL[4]
+FLAG_ALL. Every cell of the base, fill included, keeps its master, place
+and orientation, and M1, V7, M8, V8, M9, the supply nets, the pins and the
+outline are the base's. Only the masks of M2 to M7 and V1 to V6 are made
+again. It is the same cell ``sfc``: ``make check-pins PRODUCT=sfc_mo1``
+found all 1,111 pins (1,189 shapes) of its abstract equal to
+``views/sfc.lef``. The sections on the base above hold for it, with the
+differences below. ``make handoff PRODUCT=sfc_mo1`` writes the base's set
+of files named ``sfc_mo1.*``, the spare map ``sfc_mo1.spares.csv`` with a
+column ``now`` that names the cell of the fix each used spare has become,
+and the mask list ``sfc_mo1.masks.csv``.
+
+Register map change
+~~~~~~~~~~~~~~~~~~~
+
+CONTROL (0x000) has bit 3, PARTIAL_OFF, as ``sfc_eco1`` has it, and gains
+bit 4, FLAG_ALL, read-write, reset to 0 by the core reset and kept through
+an APB reset. While FLAG_ALL is 1, every retire check whose load had a
+store in flight (L different from S) is answered with ``rexK_flag`` = 1,
+in the same cycle r+3 as any flag, and counted in FLAGS. A load with
+S = L is never flagged by it, so the oldest load retires and the core
+makes progress. The bit is sampled in the check's cycle r+2. The interface
+document gives the rule in full (section Flag all). In every other
+product CONTROL[4] reads 0 and ignores writes, so software can test for
+the fix by writing the bit and reading it back.
+
+FLAG_ALL is a safety valve. If the filter's hash or pointer rules were
+ever found to miss a hazard in a system, software sets it, and the core
+then runs again from the L1 cache every load that forwarding could have
+touched, at a cost in throughput. Set and clear it with a read-modify-write
+of CONTROL that keeps bits 0, 1 and 3 and writes 0 to bit 2, for example
+``(CONTROL & 0xB) | 0x10``.
+
+Masks and spares
+~~~~~~~~~~~~~~~~
+
+.. table:: The fix against the base's routed layout (run r20)
+
+   =====================================  ===============================================
+   Figure                                 Value
+   =====================================  ===============================================
+   Cells added, removed, resized, moved   0, 0, 0, 0 (fill included)
+   Spares used                            41 of 576: 8 flops (all 4 on ``clk_apb``, 4 of
+                                          68 on ``clk_core``), 33 gates and buffers
+   Nets routed again                      92 (33 new, 59 with other pins)
+   Wire added                             1,202 um on M2 to M7
+   Masks changed                          M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6
+   Masks unchanged                        every other layer of the GDS, M1 included
+   Clock tree, scan                       the base's: used flops keep leaf and chain place
+   =====================================  ===============================================
+
+The mask list gives each GDS layer with ``changed`` or ``unchanged`` and
+its count of differing shapes. A new connection to a spare pin is a VIA12
+whose M1 enclosure lies inside the pin, so M1 does not change.
+
+.. table:: Spares left for a later fix, by kind (36 of each in the base)
+
+   ==========================================  ====  ==========================================  ====
+   Kind                                        Left  Kind                                        Left
+   ==========================================  ====  ==========================================  ====
+   ``clk_apb`` flops (a0, a1)                  0     ``clk_core`` flops                          64
+   ``inv1``                                    32    ``inv2``                                    35
+   ``buf2``                                    34    ``buf12``                                   34
+   ``hold``                                    34    ``nand2``                                   36
+   ``nor2``                                    33    ``or2``                                     34
+   ``and4``                                    34    ``and5``                                    33
+   ``ao21``                                    30    ``oa21``                                    36
+   ``oai22``                                   32    ``ao33``                                    34
+   ==========================================  ====  ==========================================  ====
+
+No ``clk_apb`` flop is left, so a later fix that needs a register on the
+APB clock needs a new base. a1's hold cell is kept free next to the
+bridge's address capture, whose hold path from ``scan_in[31]`` is the
+block's tightest. After the fix, ``make check-spares`` reaches every
+standard cell outside the channels from a free spare of each kind within
+39.3 um (AO21 and NOR2 beside the filter group, where three of each were
+used, OAI22 and AND5 beside the bridge), and nine of the fourteen gate
+kinds still within 20 um (run r20).
+
+Changed cones
+~~~~~~~~~~~~~
+
+.. table:: Setup at SS of the changed cones in the flow's timing, ps (base, trial r16, ``sfc_eco1`` r13 on 1.0, fix r20)
+
+   ================================  ========  ========  ==========  ========
+   Cone                              Base      Trial     sfc_eco1    Fix
+   ================================  ========  ========  ==========  ========
+   Port 0 data and byte valids       +303.6    +152.3    +195.1      +150.7
+   Port 1 data and byte valids       +275.4    +149.3    +183.8      +146.9
+   Port 2 data and byte valids       +323.6    +97.6     +47.5       +98.2
+   Port 0 / 1 / 2 status             +509.3 /  +382.4 /  +426.2 /    +380.5 /
+                                     +493.3 /  +408.8 /  +395.3 /    +406.3 /
+                                     +443.0    +333.8    +312.8      +334.5
+   Flags 0 / 1 / 2                   +51.7 /   as base   as 1.0      +9.3 /
+                                     +60.4 /                         +14.9 /
+                                     +171.0                          +120.8
+   CONTROL                           +456.6    +425.1    +451.1      +401.5
+   read_data[3] / [4]                +314.0 /  +257.9 /  +274.0 /    +258.9 /
+                                     +322.1    as base   as 1.0      +259.1
+   Write data bit 3 / bit 4          none      +484.8 /  +504.0 /    +417.9 /
+                                               none      none        +432.3
+   ================================  ========  ========  ==========  ========
+
+Hold at FF of the changed cones is +15.1 ps or more in the fix; the new
+write data paths have +9.0 ps (bit 3) and +21.7 ps (bit 4).
+
+What differs in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_pwdata[4]`` is now read, so the models time it like bits 0 to 3. Its
+path runs from a1's port buffer through g08's hold cell back to its pin
+capture in a1, so the APB inputs' worst setup requirement at the pin rises
+from -79.7 to -60.6 ps at SS (-68.3 to -56.1 at TT, -59.5 to -50.1 at FF).
+It stays negative, so the pins may still change after the clock edge.
+Every other figure
+of ``make model-ports`` is within 1 ps of the base's.
+
 Power make-up
 -------------
 
