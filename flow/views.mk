@@ -163,9 +163,9 @@ model-ports: $(foreach corner,$(VIEW_CORNERS),$(MODEL_PORTS_DIR)/$(VIEW_NAME)_$(
 
 # TIMING MODEL CHECK
 # A wrapper top with the block as its abstract and model is timed against
-# flat timing of the routed block at the slow and fast corners. Ports that
-# cannot be compared are listed here with the reason.
-CHECK_VIEWS_CORNERS ?= SS FF
+# flat timing of the routed block at every corner that has a model. Ports
+# that cannot be compared are listed here with the reason.
+CHECK_VIEWS_CORNERS ?= $(VIEW_CORNERS)
 CHECK_VIEWS_DIR     ?= $(VIEWS_DIR)
 CHECK_VIEWS_ROUTED  ?= $(LAYOUT_DIR)
 CHECK_VIEWS_OUT     ?= $(LAYOUT_DIR)/check_views
