@@ -271,11 +271,30 @@ each model at the same conditions and agreed to within 2.8 ps at SS and
 - The 31 APB inputs that no register reads (``apb_paddr[1:0]``,
   ``apb_pwdata[31:3]``) have no arcs.
 
-The comparison run of the views (``make check-views``, run r04) timed a top
-with the block as abstract and model against flat timing of the routed block,
-at SS and FF. All 1,076 compared ports a corner were within 3.1 ps. The worst
-was the hold slack of ``rsp0_valid`` at SS, 338.1 ps flat against 335.1 ps in
-the model.
+The comparison run of the views (``make check-views``) times a top with the
+block as abstract and model against flat timing of the routed block at SS,
+TT and FF. It fails when a port's slack or clock to output in the model is
+more than 5 ps or 1% away from the flat figure. In run r04 it compared SS
+and FF only, and all 1,076 compared ports a corner were within 3.1 ps. The
+worst was the hold slack of ``rsp0_valid`` at SS, 338.1 ps flat against
+335.1 ps in the model.
+
+TT was added to the check after release 1.4. We ran it at all three
+corners on the release 1.4 layouts of the five products, and it passed on
+each. On ``clk_core`` the worst port was the hold slack of ``rsp0_valid``
+at every corner, and on ``clk_apb`` no port differed by more than 1.0 ps.
+
+.. table:: Largest slack difference between model and flat timing on the release 1.4 layouts, in ps
+
+   =================  ====  ====  ====
+   Product            SS    TT    FF
+   =================  ====  ====  ====
+   ``sfc``            3.1   2.1   1.9
+   ``sfc_dense``      2.9   2.2   1.8
+   ``sfc_1133``       2.9   2.2   1.8
+   ``sfc_eco1``       3.1   2.1   1.9
+   ``sfc_spare``      2.9   2.3   1.9
+   =================  ====  ====  ====
 
 
 Timing at the top

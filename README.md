@@ -401,7 +401,7 @@ netlist and its extraction, with no timing model in between.
   (`check-route`), slack on the extracted layout (`check-slack`), the scan
   shift through all 32 chains (`scan-sim`), the four-state reset check of the
   control outputs (`xcheck`), the abstract LEF against the routed DEF
-  (`check-lef`), the timing models against flat timing at SS and FF
+  (`check-lef`), the timing models against flat timing at SS, TT and FF
   (`check-views`), the stand-alone hand-off constraints against the
   committed ones (`check-handoff-sdc`), a trial top routed around the
   abstract (`trial-top`), for the grade, the ECO and the spare-cell base
