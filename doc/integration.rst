@@ -351,6 +351,53 @@ setup slack at SS and hold slack at FF must agree within 0.1 ps. Use these
 copies to re-time the block flat. A top timed with the models does not need
 them.
 
+Sign-off takes its own reference pins. It reads the committed SDCs in one
+session for each mode and corner, on an extraction of its own, so it may
+take another register at each corner. The hand-off pins come from the
+flow's extraction, the one in the hand-off SPEF, with all three corners
+loaded. We compared the two on the release 1.4 layouts, in sign-off's
+timing of the functional mode (the ``sink`` and ``reference`` rows of
+``timing/func/CORNER/sta.tsv``). For ``sfc_1133``, ``sfc_eco1`` and
+``sfc_spare`` that timing came from their last sign-off runs, and for
+``sfc`` and ``sfc_dense`` from a run of sign-off's clock check alone
+(``--only clocks``) on the same layouts. The shift mode takes the same
+pins.
+
+- At every corner the hand-off pin's clock arrival is within 0.43 ps of
+  sign-off's pin on every product, so the pins need no change.
+- The pins differ mostly because of the extraction. Sign-off's has about
+  9% less net capacitance and 2% more resistance than the flow's (1.0,
+  clock nets alike). With sign-off's extraction read in the flow's timer,
+  the mean arrivals agree with sign-off's within 0.06 ps, and the helper
+  takes a register within 0.19 ps of sign-off's pin on every product.
+- One pin for three corners costs little. In sign-off's timing the best
+  single register is within 0.17 ps of the mean at SS, TT and FF on every
+  product.
+
+A flat timing of the hand-off set reads other arrivals, because the whole
+tree arrives later on the flow's extraction than on sign-off's, by up to
+1.66 ps (``clk_apb`` at SS). Every register moves with it, so no choice of
+pin makes up for it. We keep the pins nearest the mean on the extraction
+that is handed off.
+
+.. table:: Clock arrival at the hand-off reference pin against sign-off's pin, largest at SS, TT and FF, in ps
+
+   =================  ============  ===================  ======================
+   Product            Clock         Both in sign-off's   Hand-off pin in the
+                                    timing               flow's timing
+   =================  ============  ===================  ======================
+   ``sfc``            ``clk_core``  +0.30                +0.81
+   ``sfc``            ``clk_apb``   +0.04                +1.63
+   ``sfc_dense``      ``clk_core``  +0.18                +1.46
+   ``sfc_dense``      ``clk_apb``   -0.03                +1.29
+   ``sfc_1133``       ``clk_core``  -0.21                +1.07
+   ``sfc_1133``       ``clk_apb``   -0.03                +1.22
+   ``sfc_eco1``       ``clk_core``  +0.29                +0.80
+   ``sfc_eco1``       ``clk_apb``   +0.05                +1.66
+   ``sfc_spare``      ``clk_core``  -0.43                +0.75
+   ``sfc_spare``      ``clk_apb``   +0.15                +0.99
+   =================  ============  ===================  ======================
+
 
 Resets and sfc_ready
 --------------------

@@ -477,9 +477,12 @@ Open items and known weaknesses:
   and the grade's, because the pin placer ran on its layout; a top that
   swaps it for one of the others routes its wiring to the block again.
 - The hand-off constraints hold the reference pins that the sign-off helper
-  chooses with all three corners loaded; sign-off itself chooses one pin a
-  corner, so flat timing of a hand-off copy can read port slacks up to about
-  2.5 ps apart from sign-off's (measured on the r05 layout).
+  chooses on the flow's extraction with all three corners loaded; sign-off
+  chooses one pin a corner on its own extraction. In sign-off's timing the
+  two pins arrive within 0.43 ps of each other on every product, but the
+  flow's extraction, which the hand-off SPEF holds, puts the whole tree up
+  to 1.66 ps later than sign-off's (*Anchor-SFC integration notes*,
+  section "Timing at the top").
 
 ## Using the repository
 
