@@ -271,11 +271,30 @@ each model at the same conditions and agreed to within 2.8 ps at SS and
 - The 31 APB inputs that no register reads (``apb_paddr[1:0]``,
   ``apb_pwdata[31:3]``) have no arcs.
 
-The comparison run of the views (``make check-views``, run r04) timed a top
-with the block as abstract and model against flat timing of the routed block,
-at SS and FF. All 1,076 compared ports a corner were within 3.1 ps. The worst
-was the hold slack of ``rsp0_valid`` at SS, 338.1 ps flat against 335.1 ps in
-the model.
+The comparison run of the views (``make check-views``) times a top with the
+block as abstract and model against flat timing of the routed block at SS,
+TT and FF. It fails when a port's slack or clock to output in the model is
+more than 5 ps or 1% away from the flat figure. In run r04 it compared SS
+and FF only, and all 1,076 compared ports a corner were within 3.1 ps. The
+worst was the hold slack of ``rsp0_valid`` at SS, 338.1 ps flat against
+335.1 ps in the model.
+
+TT was added to the check after release 1.4. We ran it at all three
+corners on the release 1.4 layouts of the five products, and it passed on
+each. On ``clk_core`` the worst port was the hold slack of ``rsp0_valid``
+at every corner, and on ``clk_apb`` no port differed by more than 1.0 ps.
+
+.. table:: Largest slack difference between model and flat timing on the release 1.4 layouts, in ps
+
+   =================  ====  ====  ====
+   Product            SS    TT    FF
+   =================  ====  ====  ====
+   ``sfc``            3.1   2.1   1.9
+   ``sfc_dense``      2.9   2.2   1.8
+   ``sfc_1133``       2.9   2.2   1.8
+   ``sfc_eco1``       3.1   2.1   1.9
+   ``sfc_spare``      2.9   2.3   1.9
+   =================  ====  ====  ====
 
 
 Timing at the top
@@ -331,6 +350,53 @@ constraints, port delays and reference pins must be alike, and every port's
 setup slack at SS and hold slack at FF must agree within 0.1 ps. Use these
 copies to re-time the block flat. A top timed with the models does not need
 them.
+
+Sign-off takes its own reference pins. It reads the committed SDCs in one
+session for each mode and corner, on an extraction of its own, so it may
+take another register at each corner. The hand-off pins come from the
+flow's extraction, the one in the hand-off SPEF, with all three corners
+loaded. We compared the two on the release 1.4 layouts, in sign-off's
+timing of the functional mode (the ``sink`` and ``reference`` rows of
+``timing/func/CORNER/sta.tsv``). For ``sfc_1133``, ``sfc_eco1`` and
+``sfc_spare`` that timing came from their last sign-off runs, and for
+``sfc`` and ``sfc_dense`` from a run of sign-off's clock check alone
+(``--only clocks``) on the same layouts. The shift mode takes the same
+pins.
+
+- At every corner the hand-off pin's clock arrival is within 0.43 ps of
+  sign-off's pin on every product, so the pins need no change.
+- The pins differ mostly because of the extraction. Sign-off's has about
+  9% less net capacitance and 2% more resistance than the flow's (1.0,
+  clock nets alike). With sign-off's extraction read in the flow's timer,
+  the mean arrivals agree with sign-off's within 0.06 ps, and the helper
+  takes a register within 0.19 ps of sign-off's pin on every product.
+- One pin for three corners costs little. In sign-off's timing the best
+  single register is within 0.17 ps of the mean at SS, TT and FF on every
+  product.
+
+A flat timing of the hand-off set reads other arrivals, because the whole
+tree arrives later on the flow's extraction than on sign-off's, by up to
+1.66 ps (``clk_apb`` at SS). Every register moves with it, so no choice of
+pin makes up for it. We keep the pins nearest the mean on the extraction
+that is handed off.
+
+.. table:: Clock arrival at the hand-off reference pin against sign-off's pin, largest at SS, TT and FF, in ps
+
+   =================  ============  ===================  ======================
+   Product            Clock         Both in sign-off's   Hand-off pin in the
+                                    timing               flow's timing
+   =================  ============  ===================  ======================
+   ``sfc``            ``clk_core``  +0.30                +0.81
+   ``sfc``            ``clk_apb``   +0.04                +1.63
+   ``sfc_dense``      ``clk_core``  +0.18                +1.46
+   ``sfc_dense``      ``clk_apb``   -0.03                +1.29
+   ``sfc_1133``       ``clk_core``  -0.21                +1.07
+   ``sfc_1133``       ``clk_apb``   -0.03                +1.22
+   ``sfc_eco1``       ``clk_core``  +0.29                +0.80
+   ``sfc_eco1``       ``clk_apb``   +0.05                +1.66
+   ``sfc_spare``      ``clk_core``  -0.43                +0.75
+   ``sfc_spare``      ``clk_apb``   +0.15                +0.99
+   =================  ============  ===================  ======================
 
 
 Resets and sfc_ready

@@ -401,7 +401,7 @@ netlist and its extraction, with no timing model in between.
   (`check-route`), slack on the extracted layout (`check-slack`), the scan
   shift through all 32 chains (`scan-sim`), the four-state reset check of the
   control outputs (`xcheck`), the abstract LEF against the routed DEF
-  (`check-lef`), the timing models against flat timing at SS and FF
+  (`check-lef`), the timing models against flat timing at SS, TT and FF
   (`check-views`), the stand-alone hand-off constraints against the
   committed ones (`check-handoff-sdc`), a trial top routed around the
   abstract (`trial-top`), for the grade, the ECO and the spare-cell base
@@ -477,9 +477,12 @@ Open items and known weaknesses:
   and the grade's, because the pin placer ran on its layout; a top that
   swaps it for one of the others routes its wiring to the block again.
 - The hand-off constraints hold the reference pins that the sign-off helper
-  chooses with all three corners loaded; sign-off itself chooses one pin a
-  corner, so flat timing of a hand-off copy can read port slacks up to about
-  2.5 ps apart from sign-off's (measured on the r05 layout).
+  chooses on the flow's extraction with all three corners loaded; sign-off
+  chooses one pin a corner on its own extraction. In sign-off's timing the
+  two pins arrive within 0.43 ps of each other on every product, but the
+  flow's extraction, which the hand-off SPEF holds, puts the whole tree up
+  to 1.66 ps later than sign-off's (*Anchor-SFC integration notes*,
+  section "Timing at the top").
 
 ## Using the repository
 
