@@ -97,7 +97,7 @@ $(MODEL_WRONG)/pipeline_extra_stage.m: $(MODEL_BUILD)/sfc_pipeline_flag_all.m
 # Each case passes only when its verifier stops on the named check. The
 # copies run on one thread, which finds the shortest trace and the same
 # failing check on every run.
-$(MODEL_WRONG)/%.c: MODEL_THREADS = 1
+$(MODEL_WRONG)/%.c: RUMUR_FLAGS = --deadlock-detection stuck --threads 1
 
 MODEL_EXPECT = bash scripts/expect_failure.sh
 
