@@ -549,3 +549,225 @@ What part 3 leaves out
 - The APB write path and its clock crossing. The bits are free inputs.
 - More than one followed load at a time, and squashes or bit changes while
   a load is followed.
+
+Flag all
+--------
+
+``CONTROL.FLAG_ALL`` (bit 4, ``sfc_mo1`` only) adds rule (e) to the retire
+check: a check whose cycle r+2 sees the bit at 1 is flagged when L differs
+from S. A load with S = L is never flagged by it, so the oldest load, with
+every older store done, always retires. Both models take the change as a
+patch applied after the release sources, and the release runs are kept as
+they were:
+
+- ``eco/flag_all_messages.m.patch`` on the message model
+  (``sfc_messages_flag_all``),
+- ``eco/flag_all_pipeline.m.patch`` on the pipeline model after the
+  PARTIAL_OFF patch, run as part 2 (``sfc_pipeline_flag_all``), since
+  ``sfc_mo1`` holds both changes.
+
+Message model
+~~~~~~~~~~~~~
+
+The bit is a parameter of the retire rule, the one message that reads it,
+so every retire chooses 0 or 1. The checks therefore see the bit held at 0,
+held at 1 and toggled between any two retires. A first version kept the bit
+as a state variable with a rule of its own that toggles it. It gave the same
+flag sequences with twice the states (8,822,336 states, 277 s with the
+steady core below entered from any state), so it was not kept.
+
+Rumur's liveness holds when a state satisfying the property can be reached
+from every reachable state. In the release model a core reset, or a squash
+of the whole window, empties the window from any state, so ``core drains``
+holds whatever the filter flags. With a free bit the core could also clear
+it before every retire. The patch therefore lets the core go steady from an
+empty window, with the bit held at 0 or at 1. Until the window is empty
+again, the steady core neither squashes nor resets and the bit does not
+change. The flagged load's own squash still runs. ``core drains`` now
+requires that every load retires clear and every store is done with the
+bit held at 1.
+
+To keep the run below five minutes, a load's S is undefined once its flag
+is computed, and a cleared load keeps only its kind and stage. Neither is
+read again.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The release model stops at the check in r+1. The patch adds the flag
+stage R2 (cycle r+2), which reads the bit as a rule parameter and ORs rule
+(e) into the flag of rules (a) and (b), and the output register R3, which
+gives ``rexK_valid`` and ``rexK_flag`` in r+3. The core keeps its own copy of
+each check for three cycles, with the expected flag of rules (a) and (b),
+whether L differs from S and the bit as it was in r+2, and compares it with
+the output in r+3. The bit is a parameter in every cycle of part 2. It is
+stored only in the core's copy, so the cycles in which no check is in R2 add
+rule firings and no states.
+
+Rules (c) and (d) are not modelled, because the core side obeys the order
+rule. One check is in R1 to R3 at a time: a run with checks back to back
+reached 1,667,224 states in 1,473 s. The three stages hold no state shared
+between checks, and back-to-back checks in the filter check itself are
+still run by part 2 of the release model.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Model
+     - Meaning
+   * - ``load with S = L flagged``
+     - messages
+     - The release assertion, now over the flag with rule (e).
+   * - liveness ``core drains``
+     - messages
+     - From every state the window can empty. In a steady core with the bit
+       at 1 this needs every load to retire clear and every store to be
+       done.
+   * - ``check with S = L flagged by FLAG_ALL``
+     - pipeline, r+3
+     - A check with S = L is flagged only when rules (a) and (b) flag it.
+   * - ``check with L != S not flagged under FLAG_ALL``
+     - pipeline, r+3
+     - A check with L different from S and the bit at 1 in r+2 is flagged.
+   * - ``flag differs from rules (a), (b) and (e)``
+     - pipeline, r+3
+     - The flag equals rules (a), (b) and (e) with the bit of r+2, so a
+       check is not flagged by the bit of another cycle.
+   * - ``rexK_valid not in r+3``
+     - pipeline, r+3
+     - ``rexK_valid`` is high in r+3 for every check of r and in no other
+       cycle.
+
+The release invariants and assertions of both models are kept. In the
+pipeline, ``filter flag differs from the commit order`` still checks rules
+(a) and (b) in r+1.
+
+Wrong copies
+~~~~~~~~~~~~
+
+``make model-cases`` builds each wrong copy from a checked copy by changing
+one constant, runs it on one thread and passes only when the verifier stops
+on the named check. The figures are from these single-thread runs, apart
+from the liveness copy. Its figures come from a run of the same copy at four
+threads, which searched the whole state space before the liveness pass
+failed (223 s). It was not run on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Check that fails
+     - States
+     - Trace (steps)
+   * - ``messages-oldest``
+     - ``FLAG_ALL_SOURCE_CHECK = false``, rule (e) flags S = L as well
+     - ``load with S = L flagged``
+     - 110
+     - 3
+   * - ``messages-oldest-live``
+     - as above, with that assertion taken out
+     - liveness ``core drains``
+     - 5,229,856
+     - 35
+   * - ``pipeline-oldest``
+     - ``FLAG_ALL_SOURCE_CHECK = false``
+     - ``check with S = L flagged by FLAG_ALL``
+     - 1,471
+     - 4
+   * - ``pipeline-no-term``
+     - ``FLAG_ALL_TERM = false``, rule (e) left out
+     - ``check with L != S not flagged under FLAG_ALL``
+     - 1,471
+     - 4
+   * - ``pipeline-early``
+     - ``FLAG_ALL_STAGE = 1``, bit read in r+1
+     - ``check with L != S not flagged under FLAG_ALL``
+     - 1,983
+     - 4
+   * - ``pipeline-late``
+     - ``FLAG_ALL_STAGE = 3``, bit read in r+3
+     - ``flag differs from rules (a), (b) and (e)``
+     - 1,471
+     - 4
+   * - ``pipeline-extra-stage``
+     - ``EXTRA_FLAG_STAGE = true``, one more register before the pins
+     - ``rexK_valid not in r+3``
+     - 1,471
+     - 4
+
+The first message copy fails in three steps from reset: a load executed
+with no store in flight has S = L = 7, and its retire with the bit at 1 is
+flagged. The liveness copy shows that the core stops. In its trace, taken
+at four threads, the core goes steady with the bit at 1 after two stores
+are done, then fetches stores 2 and 3, load Z (L = 3) and store 4. Z takes
+store 3's data (S = L = 3) and is flagged, its squash drops store 4, and
+stores 2 and 3 are done. Z then runs again at the head of the window with
+S = C - 1 = 3 = L and is flagged on every run. Nothing younger can retire
+before it, and the done rule holds every younger store, so the window never
+empties.
+
+Results
+~~~~~~~
+
+The figures come from ``make model`` with four threads on a clean build
+folder, the machine shared with other jobs. The whole target took 10
+minutes 3 seconds, compilation included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - messages
+     - 2,803,248
+     - 18,878,016
+     - 75
+     - no error, liveness holds
+   * - pipeline, part 1
+     - 740,892
+     - 41,176,344
+     - 131
+     - no error
+   * - pipeline, part 2
+     - 85,792
+     - 5,035,176
+     - 15
+     - no error
+   * - pipeline, part 3
+     - 264,041
+     - 3,969,598
+     - 130
+     - no error, liveness holds
+   * - messages, FLAG_ALL
+     - 5,319,248
+     - 25,431,392
+     - 126
+     - no error, liveness holds
+   * - pipeline, part 2, FLAG_ALL
+     - 219,752
+     - 7,045,680
+     - 107
+     - no error
+
+The release runs gave the state counts of the results above. About 33 s of
+the FLAG_ALL message run is the search and the rest is the liveness pass.
+
+What the FLAG_ALL runs leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Rules (c) and (d), and checks back to back in the flag stages of the
+  pipeline.
+- The core reset's clear of the bit and the CONTROL write window over APB.
+  The bit is a free input, which covers any value after a reset.
+- The FLAGS counter and the three ports of the block.
+- A steady core that starts with instructions in its window. It starts
+  from every empty window that the free core reaches, with the table and
+  the filter as earlier squashes and dones left them.

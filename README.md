@@ -511,7 +511,7 @@ with the default build folder `build`.
 | `make setup-classes`, `setup-classes-signoff`, `array-hold`, `power-makeup`, `cell-mix`, `model-ports` | Closure and integration reports: setup endpoints by class in the flow's and in sign-off's timing, hold into the tag array, the power figure by its parts, the Vt mix, the models' port tables |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
 | `make cases` | Every own check on its bad input, each passing only when the check fails (`cases-quick` leaves out equivalence) |
-| `make model` | The two protocol models and the ECO's patched pipeline model (needs the rumur package, outside CI; about 7 minutes) |
+| `make model` | The two protocol models, the ECO's patched pipeline model and both models with FLAG_ALL (needs the rumur package, outside CI; about 10 minutes); `make model-cases` runs their wrong copies, each expected to fail |
 | `make sim TEST=forward` | One testbench run in the simulator |
 
 Every stage redoes only when the content of its inputs changes. The sign-off
