@@ -10,9 +10,10 @@ ASAP7 with RVT and LVT cells only (no SLVT), clocked at 1,066.7 MHz
 (937.5 ps), or at 1,133.3 MHz (882.35 ps) in its speed grade, with 21
 two-port 64x64 register files.
 
-The repository builds five products from one frozen RTL, all the cell `sfc`
+The repository builds six products from one frozen RTL, all the cell `sfc`
 with the same ports and pin edges. The first three and the fifth share one
-synthesized netlist; the fourth is an ECO on the first's routed layout:
+synthesized netlist; the fourth is an ECO on the first's routed layout and
+the sixth a metal-only ECO on the fifth's:
 
 - **`sfc`, release 1.0**: 66% starting utilization, die 195.48 x 97.74 um
   (19,106 um2), core clock 937.5 ps. `make` with no variables builds it.
@@ -43,6 +44,17 @@ synthesized netlist; the fourth is an ECO on the first's routed layout:
   sign-off configuration (`signoff/sfc_spare.toml`, 1.0's limits), hand-off
   set with a spare map, own spare check (`make check-spares`) and the
   trial of a metal-only fix (`make fitness`). Its pins equal 1.0's.
+- **`sfc_mo1`, the metal-only ECO**: the spare-cell base with CONTROL[3]
+  PARTIAL_OFF (as in `sfc_eco1`) and a new CONTROL[4] FLAG_ALL, which flags
+  every retire check whose load had a store in flight, made on the base's
+  routed layout in signal metal alone: 41 spares wired, no cell added,
+  removed, resized or moved, 92 nets rerouted, and only the masks of M2 to
+  M7 and V1 to V6 changed. The RTL, testbench and model changes are
+  patches in `eco/`; `metal/` holds its make include and scripts.
+  `PRODUCT=sfc_mo1` selects it, with its own sign-off configuration
+  (`signoff/sfc_mo1.toml`, 1.0's limits, a `[frozen]` table against the
+  base and zero-cell goals) and hand-off set with the spare map and the
+  mask list. Its pins equal 1.0's.
 
 | Release 1.0 (`sfc`) | Dense derivative (`sfc_dense`) | Speed grade (`sfc_1133`) |
 |---|---|---|
@@ -68,6 +80,16 @@ west edge), blue inverters and buffers, cyan hold cells, green two- to
 five-input gates, orange AND-OR and OR-AND gates, black tie cells. The
 8 x 4 grid covers the logic below the band; f0 and f1 serve the logic
 beside the filter group in the south-east.
+
+![The used spares and their new wires on sfc_mo1's layout](runs/sfc_mo1_spares.png)
+
+The metal-only ECO on the base's routed layout (`make picture
+PRODUCT=sfc_mo1`, cells enlarged): the 41 used spares (red flops, orange
+gates), their new wires in blue, and the spares left in grey. PARTIAL_OFF
+runs from the register block on the west edge to the three load pipes'
+answer gates below the band, FLAG_ALL across the middle to the flag gates
+beside the filter group, and the write data paths of bits 3 and 4 stay in
+the register block and the bridge.
 
 ## Release 1.4
 
