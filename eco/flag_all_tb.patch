@@ -165,10 +165,10 @@ index bd9957e..f470c16 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 2c09b9a..d8bcae8 100644
+index 2c09b9a..34300b7 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
-@@ -144,10 +144,13 @@ module sfc_tb;
+@@ -144,13 +144,16 @@ module sfc_tb;
    int           checks = 0;
    int           cycle_limit = 100000;
    int           either_answers = 0;
@@ -181,7 +181,22 @@ index 2c09b9a..d8bcae8 100644
 +  bit           check_probing = 0;
    core_inputs_t next_in;
  
-   localparam int ERROR_LIMIT = 12;
+-  localparam int ERROR_LIMIT = 12;
++  int           error_limit = 12;   // +error_limit=N lets a failing run go on to its later checks
+ 
+   // EXPECTATIONS
+   localparam int EXPECT_RESPONSE = 0;
+@@ -188,8 +191,8 @@ module sfc_tb;
+ 
+   function automatic void fail(string text);
+     errors++;
+-    if (errors <= ERROR_LIMIT) $display("ERROR cycle %0d: %s", cyc, text);
+-    if (errors >= ERROR_LIMIT) finish_bench();
++    if (errors <= error_limit) $display("ERROR cycle %0d: %s", cyc, text);
++    if (errors >= error_limit) finish_bench();
+   endfunction
+ 
+   function automatic void pass_check();
 @@ -209,7 +212,21 @@ module sfc_tb;
          if (model.take_choice(k, seen.rsp[k])) either_answers++;
          else fail($sformatf("rsp%0d is %s, model %s", k, describe(seen.rsp[k]), describe(want.rsp[k])));
@@ -942,7 +957,13 @@ index 2c09b9a..d8bcae8 100644
      windows.delete();
      core_reset(4);
      wait_ready();
-@@ -2632,12 +3213,17 @@ module sfc_tb;
+@@ -2627,17 +3208,23 @@ module sfc_tb;
+     string parts [$];
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+     if (!$value$plusargs("seed=%d", seed)) seed = 1;
++    void'($value$plusargs("error_limit=%d", error_limit));
+     start_bench();
+     core = new(64'(seed), STYLE_RANDOM);
      if (test_name == "partial_off_all") begin
        parts = '{"partial_off", "partial_off_wait", "partial_off_model", "partial_off_write", "partial_off_resets",
                  "partial_off_workload", "counter_width", "partial_off_random"};
@@ -960,7 +981,7 @@ index 2c09b9a..d8bcae8 100644
        case (parts[i])
          "workload":       test_workload();
          "forward":        test_forward();
-@@ -2657,6 +3243,11 @@ module sfc_tb;
+@@ -2657,6 +3244,11 @@ module sfc_tb;
          "partial_off_resets":   test_partial_off_resets();
          "partial_off_workload": test_partial_off_workload();
          "counter_width":        test_counter_width();
