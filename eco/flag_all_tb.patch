@@ -165,7 +165,7 @@ index bd9957e..f470c16 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 2c09b9a..34300b7 100644
+index 2c09b9a..b863200 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -144,13 +144,16 @@ module sfc_tb;
@@ -504,7 +504,7 @@ index 2c09b9a..34300b7 100644
      for (int step = 0; step < 8; step++) begin
        string when = $sformatf("with CONTROL written %h", written[step]);
        apb_write(REG_CONTROL, written[step]);
-@@ -2604,16 +2749,452 @@ module sfc_tb;
+@@ -2604,16 +2749,458 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
    endtask
  
@@ -558,6 +558,7 @@ index 2c09b9a..34300b7 100644
 +    bit [31:0] readback [12] = '{32'h0, 32'h10, 32'h1B, 32'h8, 32'h18, 32'h11, 32'h19, 32'h10, 32'h8, 32'h1, 32'h9, 32'h0};
 +    int        flags_wanted = 0;
 +    int        stores_wanted = 10;
++    bit [9:0]  younger = 10'd10;   // numbers of stores written beside the scene
 +
 +    // stores 0 to 2 done, so that C - 1 is 2
 +    for (int n = 0; n < 3; n++) done_address[n] = make_address(TAG_A, 10'h1E0, 6'(1 + n));
@@ -654,6 +655,11 @@ index 2c09b9a..34300b7 100644
 +        flags_wanted  = 0;
 +        stores_wanted = 0;
 +      end
++
++      // A store younger than every load, in a set of its own, counts in STORES only.
++      put_store(step % STORE_PORTS, make_address(TAG_B, 10'h1E7, 6'(40 + step)), 64'(step), 8'hFF, younger);
++      younger++;
++      stores_wanted++;
 +      for (int i = 0; i < SCENE_CHECKS; i++) begin
 +        bit flag = scene_check_ruled[i] || (bits[2] && scene_check_seq[i] != scene_check_source[i]);
 +        load_under(bits[1:0], i % LOAD_PORTS, scene_address[i], scene_size[i], scene_status[i], scene_data[i], scene_bytes[i],
@@ -957,7 +963,7 @@ index 2c09b9a..34300b7 100644
      windows.delete();
      core_reset(4);
      wait_ready();
-@@ -2627,17 +3208,23 @@ module sfc_tb;
+@@ -2627,17 +3214,23 @@ module sfc_tb;
      string parts [$];
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -981,7 +987,7 @@ index 2c09b9a..34300b7 100644
        case (parts[i])
          "workload":       test_workload();
          "forward":        test_forward();
-@@ -2657,6 +3244,11 @@ module sfc_tb;
+@@ -2657,6 +3250,11 @@ module sfc_tb;
          "partial_off_resets":   test_partial_off_resets();
          "partial_off_workload": test_partial_off_workload();
          "counter_width":        test_counter_width();
