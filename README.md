@@ -510,20 +510,26 @@ Open items and known weaknesses:
 
 Every layout target takes `PRODUCT=sfc` (the default, release 1.0),
 `PRODUCT=sfc_dense` (the derivative), `PRODUCT=sfc_1133` (the speed
-grade), `PRODUCT=sfc_eco1` (the ECO) or `PRODUCT=sfc_spare` (the
-spare-cell base). All but the ECO share `build/kit` and the synthesized
-netlist `build/sfc/synth.v`, and each lays out in `build/PRODUCT`. The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
+grade), `PRODUCT=sfc_eco1` (the ECO), `PRODUCT=sfc_spare` (the
+spare-cell base) or `PRODUCT=sfc_mo1` (the metal-only ECO). All but the
+ECOs share `build/kit` and the synthesized netlist `build/sfc/synth.v`,
+and each lays out in `build/PRODUCT`. The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
 copies in `build/sfc_eco1/src`, synthesizes the patched RTL only for
 equivalence, and patches 1.0's routed layout (`build/sfc/6_final.odb`,
 which make brings up to date first) with `eco/patch.tcl`; its design
 description `design.sfc_eco1.json` names the copies, so its sign-off runs
-with the default build folder `build`.
+with the default build folder `build`. The metal-only ECO applies
+`eco/rtl.patch`, `eco/flag_all_rtl.patch`, `eco/tb.patch` and
+`eco/flag_all_tb.patch` to copies in `build/sfc_mo1/src` (named by
+`design.sfc_mo1.json`) and wires the base's routed layout
+(`build/sfc_spare/6_final.odb`, which make brings up to date first) with
+`metal/wire.tcl`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command of CI: testbench (also at the grade's period and on the ECO's patched copies), coverage, mutants and the four-state reset check beside the three products' flows at full size to GDS and the ECO's patch stage on 1.0's routed layout, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with its RTL, the grade's and the ECO's pin checks, and the first three products' quick bad-input cases |
+| `bash .ci/run` | The test command of CI: testbench (also at the grade's period and on the ECOs' patched copies), coverage, mutants and the four-state reset check beside the four products' flows at full size to GDS, the ECO's patch stage on 1.0's routed layout and the metal-only ECO's wiring on the base's, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with its RTL, the pin checks against 1.0's, the spare checks, the mask list, and every product's quick bad-input cases but the first ECO's |
 | `make gds` | Kit set-up, synthesis, floorplan, placement, clock tree, routing, fill and GDS under `build/` |
-| `make signoff` | Synthesis, the first three products' layouts side by side and then the ECO's patch, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
+| `make signoff` | Synthesis, the four base products' layouts side by side and then the two ECOs, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
 | `make signoff-product` | The same for the one product that `PRODUCT` names |
 | `make views` | Abstract LEF and the SS, TT and FF Liberty models of the routed layout in `build/PRODUCT/views/` (committed copies in `views/`) |
 | `make handoff` | The hand-off set from the routed layout in `build/handoff/PRODUCT/`, with `manifest.txt` |
@@ -532,6 +538,7 @@ with the default build folder `build`.
 | `make check-pins PRODUCT=sfc_1133` | The grade's (or the ECO's) abstract against 1.0's: outline and every pin's layer, shape and place |
 | `make check-spares PRODUCT=sfc_spare` | The spare check on the routed base: clusters and kinds, reach, ties and open outputs, the spare flops' clocks and chains |
 | `make fitness PRODUCT=sfc_spare` | The trial of a metal-only fix: the PARTIAL_OFF change on the routed base's spares with signal metal only, timed, and compared with the base (`fitness-compare`); `make spare-map` and `make spare-picture` write the hand-off map and the picture |
+| `make wire PRODUCT=sfc_mo1` | The metal-only ECO's mapping onto the base's free spares, wiring and routing of the changed nets (`make map` prints the mapping and the base's slack alone); `make compare-base`, `mask-list`, `check-spares`, `spare-map` and `picture` hold the fix to the base, write its mask list and spare map, and draw it |
 | `make patch PRODUCT=sfc_eco1` | The ECO's patch stage on 1.0's routed layout: netlist patch, placement in the fill, routing of the changed nets; `make picture PRODUCT=sfc_eco1` marks its cells on the layout |
 | `make setup-classes`, `setup-classes-signoff`, `array-hold`, `power-makeup`, `cell-mix`, `model-ports` | Closure and integration reports: setup endpoints by class in the flow's and in sign-off's timing, hold into the tag array, the power figure by its parts, the Vt mix, the models' port tables |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
@@ -550,15 +557,19 @@ equivalence tools, their versions and the step each one runs are listed in
 
 `make handoff PRODUCT=...` collects in `build/handoff/PRODUCT/` what the
 integrator receives, all from the routed database of one run, with files
-named after the product: the GDS (`sfc.gds`, `sfc_dense.gds`, `sfc_1133.gds`, `sfc_eco1.gds` or `sfc_spare.gds`), the routed
+named after the product: the GDS (`sfc.gds`, `sfc_dense.gds`, `sfc_1133.gds`, `sfc_eco1.gds`, `sfc_spare.gds` or `sfc_mo1.gds`), the routed
 netlist (`.v`), the netlist with supply pins for the top's LVS (`.pg.v`),
 the parasitics (`.spef`), the SDC of each mode (`.func.sdc`, `.shift.sdc`),
 the abstract LEF (`.lef`) and the Liberty models at SS, TT and FF
 (`_SS.lib`, `_TT.lib`, `_FF.lib`). The spare-cell base adds its spare map
 (`sfc_spare.spares.csv`: instance, master, kind, clock, cluster and the
-cell's centre in um). Every file describes the cell `sfc`, so the
-integrator swaps one product's set for another's; the speed grade, the ECO
-and the spare-cell base also keep 1.0's pin places. The SDCs stand
+cell's centre in um). The metal-only ECO adds the same map with a column
+`now` naming the cell of the fix that each used spare is
+(`sfc_mo1.spares.csv`), and its mask list (`sfc_mo1.masks.csv`: each GDS
+layer, changed or unchanged, and its count of differing shapes against the
+base). Every file describes the cell `sfc`, so the integrator swaps one
+product's set for another's; the speed grade, the ECOs and the spare-cell
+base also keep 1.0's pin places. The SDCs stand
 alone: `make handoff-sdc` writes them from the committed constraints with
 the reference pins of the sign-off helper resolved on the routed layout, and
 `make check-handoff-sdc` holds them to the committed constraints.
