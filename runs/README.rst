@@ -212,6 +212,16 @@ macros. Each run's record has the paths and reports behind its row.
      - as r18
      - as r18
      - as r18
+   * - :doc:`r20_metal_eco`
+     - 1a567af
+     - metal-only ECO on the base, routed; sign-off timing
+     - +20.7
+     - 0.0
+     - +4.7
+     - n/a
+     - 0
+     - 13,262
+     - 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -232,4 +242,6 @@ the trial's extraction, and only its changed nets were routed. r17 is the
 base's record, and r18's row gives 1.0's, the derivative's, the grade's,
 the ECO's and the base's figures, setup and hold at sign-off. r19 is a CI
 run on a clean clone whose five routed layouts are ``cmp``-equal to r18's,
-so its figures are r18's.
+so its figures are r18's. r20 is the metal-only ECO ``sfc_mo1`` on the
+base's routed layout, with setup and hold from its first sign-off timing
+run; only its changed nets were routed, and its cells are the base's.
