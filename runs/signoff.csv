@@ -77,6 +77,34 @@ sfc_eco1,setup_slack_ns,0.040124
 sfc_eco1,synth_cells,36985
 sfc_eco1,timed_endpoints,48300
 sfc_eco1,wire_length_um,471701
+sfc_mo1,bench_commits_per_cycle,1
+sfc_mo1,bench_flag_all_commits_per_cycle,0.062
+sfc_mo1,bench_flag_all_loads_retired_per_cycle,0.187
+sfc_mo1,bench_flag_all_off_commits_per_cycle,1
+sfc_mo1,bench_flag_all_off_loads_retired_per_cycle,3
+sfc_mo1,bench_loads_per_cycle,3
+sfc_mo1,bench_partial_off_commits_per_cycle,1
+sfc_mo1,bench_partial_off_loads_per_cycle,3
+sfc_mo1,bench_partial_off_low_word_commits_per_cycle,0.399
+sfc_mo1,bench_partial_off_low_word_loads_per_cycle,1.199
+sfc_mo1,bench_partial_off_low_word_responses_per_cycle,2.911
+sfc_mo1,bench_partial_off_store_burst_per_cycle,2
+sfc_mo1,bench_store_burst_per_cycle,2
+sfc_mo1,bench_store_miss_commits_per_cycle,0.281
+sfc_mo1,bench_store_miss_loads_per_cycle,0.843
+sfc_mo1,cell_area_um2,8245.49
+sfc_mo1,core_area_um2,18271.1
+sfc_mo1,die_area_um2,19106.2
+sfc_mo1,excepted_endpoints,110
+sfc_mo1,exceptions,10
+sfc_mo1,hold_slack_ns,0.004699
+sfc_mo1,max_delays_ns,0.9375
+sfc_mo1,period_ns,0.9375
+sfc_mo1,power_mw,163.123
+sfc_mo1,setup_slack_ns,0.020675
+sfc_mo1,synth_cells,36767
+sfc_mo1,timed_endpoints,48444
+sfc_mo1,wire_length_um,475595
 sfc_spare,bench_commits_per_cycle,1
 sfc_spare,bench_loads_per_cycle,3
 sfc_spare,bench_store_burst_per_cycle,2
