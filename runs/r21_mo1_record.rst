@@ -42,7 +42,7 @@ cells added, removed, resized and moved, and 92 nets rerouted against 200.
      - 163.12 mW, 1.60%
    * - Port skew, clock slew
      - 10.8 ps, 22.6 ps
-     - as the base
+     - clock slew 22.6 ps (r15)
    * - Bench, coverage, mutants
      - 12 of 12 runs, 438 of 438 lines and 151 of 151 branches, 30 of 30
        and 20 of 20
