@@ -366,6 +366,29 @@ same sign-off figures.
 | Fitness | the PARTIAL_OFF change on spares with signal metal only, positive setup and hold at SS and FF in both modes, cells, M1, M8, M9 and supply nets unchanged | 21 cells on spares of six clusters, 56 nets rerouted, 497 um of wire added, every cone positive (port 2's data +97.6 ps, bit 3's new hold path +9.2 ps), block worst +21.9 / +5.1 ps as the base; comparison with the base passes | r16 |
 | Views and pins | LEF and Liberty match the routed database; pins equal 1.0's | models within 2.9 ps of flat timing at SS and FF; all 1,111 pins equal to 1.0's | r15 check-views, check-pins |
 
+## Targets and results, metal-only ECO (`sfc_mo1`)
+
+Every target of 1.0 holds for the fix with 1.0's locked limits, and the fix
+adds its own. Layout figures come from its first layout, r20 (commit
+1a567af, rebuilt the same by every later commit), sign-off figures from its
+record, r21 (commit 70dca7d), unless the last column names another run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | CONTROL[3] PARTIAL_OFF as in `sfc_eco1`; CONTROL[4] FLAG_ALL flags every retire check with L different from S, sampled in r+2, never S = L | routed netlist proved equal to the patched RTL (sign-off equiv and rtl; `make equivalence` on the copy renamed by the spare map's name map, exit 0); bench with the bit at 0, at 1 and toggling at each edge of a check's life, with both other bits, across each reset, FLAGS read exactly, and a progress run with the bit at 1; message model keeps its progress property with FLAG_ALL free and fails it when every check is flagged | r21, `make model` |
+| Cells | none added, removed, resized or moved, fill included | 0, 0, 0, 0; 41 spares wired | r21 goals, frozen |
+| Nets rerouted | at most 200, twice the plan's estimate | 92 (33 new, 59 with other pins), 1,202 um of wire on M2 to M7 | r21 goals, r20 |
+| Frozen | the base's ports, pins, pin order, outline, placement, base layers, clock tree, M1, V7, M8, V8, M9 | unchanged; M1's 83 new VIA12s excepted with their reason, and the M1 mask unchanged | r21 frozen, mask list |
+| Masks | only M2 to M7 and V1 to V6 may change | 12 of 41 GDS layers changed: M2 to M7 and V1 to V6 | r20 `make mask-list` |
+| Clock | 937.5 ps, setup at SS with 5% OCV | +20.7 ps at sign-off, `check_slot[1]` to `rex_flag[0]` through FLAG_ALL's gate (the base: +32.0 ps); the changed cones +98.2 ps or more but the flags (+9.3, +14.9, +120.8 ps in the flow) | r21, r20 |
+| Hold | SS and FF, 8 ps uncertainty, both modes | +4.7 ps at sign-off, the base's `scan_in[31]` path, timed first after the wiring (+5.1 ps in the flow before and after); new write data paths +9.0 and +21.7 ps | r21, r20 |
+| Die, IR drop, power | 19,110 um2, 3% | 19,106 um2; 1.60% at 163.12 mW (estimate, typical-only macro view) | r21 |
+| DRC and LVS | clean | pass | r21 |
+| Throughput | 3 loads, 2 burst stores, 1 commit per cycle with both bits at 0 | 3.000, 2.000, 1.000 | r21 bench |
+| With FLAG_ALL at 1 | recorded | 0.187 loads retired and 0.062 commits per cycle on a mix with stores in flight (3.000 and 1.000 at 0); PARTIAL_OFF's figures as in `sfc_eco1` | r21 bench |
+| Spares left | recorded | 535: 0 `clk_apb` flops, 64 `clk_core` flops, 471 gates and buffers; a1's hold cell kept beside the tightest hold path | r20 check-spares |
+| Views and pins | LEF and Liberty match the routed database; pins equal 1.0's | models within 2.9 ps of flat timing at SS, TT and FF; all 1,111 pins equal to 1.0's | r21 check-views, check-pins |
+
 ## Status
 
 All five products are **signed off**: release 1.0 (`sfc`, run r05, and
@@ -387,6 +410,15 @@ netlist and its extraction, with no timing model in between.
   clone of ffa11fa with the machine otherwise idle, its five layouts
   `cmp`-equal to release 1.4's, run r19; the CI run on e082f7e had failed
   on a full disk, see r19).
+- The metal-only ECO (*Anchor-SFC specification*, section "Metal-only
+  ECO") closed at its first layout (r20): the mapping put every cell of
+  both changes on a free spare of its exact function, the changed nets
+  routed with no router violation, and no repair was needed. Its record
+  (r21) gave SIGNOFF PASS with every base layer frozen and zero cells
+  added, removed, resized or moved. The RTL, testbench and models stay
+  frozen; the FLAG_ALL patches (`eco/flag_all_*.patch`) come on top of the
+  ECO's own. The message model got FLAG_ALL and passed before the RTL patch
+  was committed; the RTL patch had been written at the start of the job.
 - The spare-cell base (*Anchor-SFC specification*, section "Spare cells")
   closed at its first layout with 1.0's flow and settings and one added
   stage (r15). The trial of a metal-only fix (r16) made the whole
@@ -427,11 +459,57 @@ netlist and its extraction, with no timing model in between.
   (`check-views`), the stand-alone hand-off constraints against the
   committed ones (`check-handoff-sdc`), a trial top routed around the
   abstract (`trial-top`), for the grade, the ECO and the spare-cell base
-  the abstract's pins against 1.0's (`check-pins`), and for the base its
+  the abstract's pins against 1.0's (`check-pins`), for the base its
   spares (`check-spares`) and the trial's slack verdict and comparison
-  with the base (`fitness`, `fitness-compare`).
+  with the base (`fitness`, `fitness-compare`), and for the metal-only ECO
+  the spare check with its map, the comparison with the base
+  (`compare-base`), the mask list (`mask-list`) and the equivalence name
+  map.
 
 Open items and known weaknesses:
+
+- Sign-off books a VIA12 as an object on M1, so the metal-only ECO's 83
+  new V1 cuts are M1 changes to its `[frozen]` check. They are listed
+  under `except` with that reason, which the plan did not expect. The M1
+  mask is unchanged (the GDS XOR of `make mask-list`), and `make
+  compare-base` finds no M1 wire changed, but sign-off itself no longer
+  checks M1 on those nets (r20).
+- The fix took all four `clk_apb` spare flops, so a later fix that needs
+  a register on the APB clock needs a new base. After the fix the free
+  AO21 and NOR2 spares are up to 39.3 um from cells beside the filter
+  group, and OAI22 and AND5 up to 36.5 and 28.0 um from cells beside the
+  bridge (r20 check-spares, reported, not bound).
+- FLAG_ALL's gates stand 13.7 to 19.1 um from the flag registers (no AO21
+  spare is nearer), so the flags became the block's worst setup paths:
+  +20.7 ps at sign-off against the base's +32.0 ps (r21).
+- The mask list cannot tell signal from supply metal on M2 and M5, which
+  share a GDS layer; `make compare-base` holds the supply nets to the
+  base's instead.
+- The released message model's liveness "core drains" cannot fail,
+  because its core-reset rule is always enabled and empties the window
+  from any state. The FLAG_ALL copy gives it force with a steady core
+  (no reset, squash or bit change until the window is empty), which a
+  wrong copy fails. The released model is unchanged. In the FLAG_ALL
+  message model the bit is a choice of each retire, not a state bit with
+  a toggle rule (that doubled the states); the pipeline copy holds one
+  check at a time in the flag stages and leaves out rules (c) and (d),
+  the core reset's clear, the APB write window and FLAGS, which the bench
+  covers. One wrong copy (`model-case-messages-oldest-live`) was run only
+  outside make (*Protocol models*).
+- In the FLAG_ALL bench, only the probe's single-edge check tells a
+  wrong sampling cycle (r+1 or r+3) from r+2, because APB writes are not
+  cycle-exact; rule (b) with the bit at 1 is covered by random traffic
+  only; two minimum-count guards of the runs were never seen failing. No
+  mutant that sign-off drew touched the FLAG_ALL lines, which 15 wrong
+  copies of the patched RTL cover instead. `flag_all_all +seed=2` takes
+  the place of `random +seed=2`, which it runs first unchanged, so
+  sign-off stays at twelve runs.
+- A flat re-timing of the hand-off SDC in the router's timer gave output
+  slacks up to 35.8 ps below sign-off's (for example `rsp0_data[40]` at
+  SS, 199.3 against 235.1 ps), and about 29 ps below on sign-off's
+  extraction; inputs agreed within 0.7 ps there. The cause was not traced.
+  `check-handoff-sdc` compares the hand-off copy with the committed SDC in
+  one timer and agrees within 0.000 ps.
 
 - The spare-cell base's `clk_apb` spare flops sit in a0 and a1 beside the
   bridge's pins and the register block. The one APB register in the logic
