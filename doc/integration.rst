@@ -1184,7 +1184,11 @@ Changed cones
    ================================  ========  ========  ==========  ========
 
 Hold at FF of the changed cones is +15.1 ps or more in the fix; the new
-write data paths have +9.0 ps (bit 3) and +21.7 ps (bit 4).
+write data paths have +9.0 ps (bit 3) and +21.7 ps (bit 4). At sign-off
+the fix's worst setup path is flag 0's, +20.7 ps (the base: +32.0 ps), and
+its worst hold path the base's, +4.7 ps from ``scan_in[31]`` (run r21).
+Power and IR drop are the base's (163.12 mW, 1.60%), because FLAG_ALL and
+PARTIAL_OFF are at 0 in the workload test.
 
 What differs in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
