@@ -223,6 +223,27 @@ macros. Each run's record has the paths and reports behind its row.
      - 13,262
      - 65.9%
 
+   * - :doc:`r21_mo1_record`
+     - 70dca7d
+     - record of the metal-only ECO
+     - +20.7
+     - 0.0
+     - +4.7
+     - n/a
+     - 0
+     - 13,262
+     - 65.9%
+   * - :doc:`r22_release15`
+     - 9010685
+     - sign-off of record with the release bars, six products
+     - +40.1 / +32.8 / +27.9 / +40.1 / +32.0 / +20.7
+     - 0.0
+     - +5.2 / +7.4 / +5.9 / +5.2 / +4.7 / +4.7
+     - 0
+     - 0
+     - 13,110 / 13,098 / 13,472 / 13,113 / 13,262 / 13,262
+     - 65.9% / 74.9% / 65.9% / 65.9% / 65.9% / 65.9%
+
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
 estimate of what the routing stage will see. From r03 on, every figure is
@@ -242,6 +263,8 @@ the trial's extraction, and only its changed nets were routed. r17 is the
 base's record, and r18's row gives 1.0's, the derivative's, the grade's,
 the ECO's and the base's figures, setup and hold at sign-off. r19 is a CI
 run on a clean clone whose five routed layouts are ``cmp``-equal to r18's,
-so its figures are r18's. r20 is the metal-only ECO ``sfc_mo1`` on the
+so its figures are r18's. r21 is the metal-only ECO's record, and r22's
+row gives the six products' figures in r18's order with the metal-only
+ECO last. r20 is the metal-only ECO ``sfc_mo1`` on the
 base's routed layout, with setup and hold from its first sign-off timing
 run; only its changed nets were routed, and its cells are the base's.

@@ -91,6 +91,43 @@ answer gates below the band, FLAG_ALL across the middle to the flag gates
 beside the filter group, and the write data paths of bits 3 and 4 stay in
 the register block and the bridge.
 
+## Release 1.5
+
+Release 1.5 is commit 9010685: releases 1.0 to 1.4 unchanged beside the
+metal-only ECO `sfc_mo1`. Its sign-off run of record is r22: `make
+signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` from a clean
+clone of 9010685 with an empty build folder built the six products
+(synthesis once, the four base products' layouts side by side, then the two
+ECOs) and gave **SIGNOFF PASS** with the release bars for all six: `sfc`,
+`sfc_dense`, `sfc_1133` and `sfc_spare` with 30 checks each, `sfc_eco1` with
+31 and `sfc_mo1` with 31 (frozen 13 of 13, goals 9 of 9, record 30 of 30),
+nothing open in `signoff/pending` and no `tb/pending`; every own check
+passed on all six, check-views at SS, TT and FF, and for the fix its spare
+check, comparison with the base and mask list included (10,633 s). `make
+handoff PRODUCT=...` on that build gave the six hand-off sets (11 files, 12
+for the base with its spare map, 13 for the fix with its spare map and mask
+list), each passing `sha256sum -c` and naming 9010685 and a clean tree. The
+fix's figures were recorded first (r21, `SIGNOFF_OPTIONS=--record` on
+70dca7d, SIGNOFF PASS); the other products' rows of `runs/signoff.csv` are
+unchanged. The five earlier products' routed DEF, netlist and extraction
+are byte for byte those of release 1.4's build, and their flow commands are
+release 1.4's (`make -n` compared, record of r22). CI on a clean clone of
+7a4487d passed 137 steps, 0 failed, in 1,817 s, beside the release run.
+Commits after 9010685 change documents, run records and `.ci/run` only.
+
+Closed and open, by product:
+
+- **`sfc`**, **`sfc_dense`**, **`sfc_1133`**, **`sfc_eco1`** and
+  **`sfc_spare`**: as in release 1.4, signed off again in r22 with the
+  same figures; their views are now also checked at TT.
+- **`sfc_mo1`**: signed off at every 1.0 target (setup +20.7 ps, hold
+  +4.7 ps, IR 1.60% at 163.12 mW, die 19,106 um2) with PARTIAL_OFF and
+  FLAG_ALL on 41 of the base's spares, no cell added, removed, resized or
+  moved, 92 nets rerouted and the masks of M2 to M7 and V1 to V6 changed
+  only. Open: the M1 except of its `[frozen]` table, no `clk_apb` spare
+  flop left, and the flags as the block's worst paths (see the open items
+  below).
+
 ## Release 1.4
 
 Release 1.4 is commit dc55425: releases 1.0 to 1.3 unchanged beside the
@@ -391,12 +428,12 @@ record, r21 (commit 70dca7d), unless the last column names another run.
 
 ## Status
 
-All five products are **signed off**: release 1.0 (`sfc`, run r05, and
+All six products are **signed off**: release 1.0 (`sfc`, run r05, and
 again in r09, r12 and r14), the dense derivative (`sfc_dense`, runs r09, r12
 and r14), the speed grade (`sfc_1133`, runs r11, r12 and r14), the ECO
-(`sfc_eco1`, its record, r14 and r18) and the spare-cell base
-(`sfc_spare`, its record r17 and r18). Release 1.0, the derivative and the
-grade were signed off again in r18. Sign-off timing is flat,
+(`sfc_eco1`, its record, r14 and r18), the spare-cell base (`sfc_spare`,
+its record r17 and r18) and the metal-only ECO (`sfc_mo1`, its record r21
+and r22). The first five were signed off again in r18 and r22. Sign-off timing is flat,
 because the block is one level: every path is timed through the routed
 netlist and its extraction, with no timing model in between.
 
@@ -404,12 +441,11 @@ netlist and its extraction, with no timing model in between.
   report, a review or a failing test, named in its commit message.
 - The flow builds release 1.0, the derivative, the grade and the
   spare-cell base from a clean checkout to GDS side by side at four threads
-  each and the ECO after them, and CI runs all five at full size through
-  detailed routing (or the ECO's patch stage) and GDS with early sign-off
-  and the own checks on each (111 steps passed in about 870 s on a clean
-  clone of ffa11fa with the machine otherwise idle, its five layouts
-  `cmp`-equal to release 1.4's, run r19; the CI run on e082f7e had failed
-  on a full disk, see r19).
+  each and the two ECOs after them, and CI runs all six at full size
+  through detailed routing (or the ECOs' patch and wiring stages) and GDS
+  with early sign-off and the own checks on each (137 steps passed in
+  1,817 s on a clean clone of 7a4487d beside the release run r22; the five
+  earlier products' figure on an idle machine was about 870 s, r19).
 - The metal-only ECO (*Anchor-SFC specification*, section "Metal-only
   ECO") closed at its first layout (r20): the mapping put every cell of
   both changes on a free spare of its exact function, the changed nets
