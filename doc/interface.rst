@@ -11,7 +11,56 @@ core domain is in reset. Control and status registers are reached over APB on
 their own clock.
 
 The table has 64 sets of ``WAYS`` ways (parameter, 4 by default, 2 to 5),
-64 stores per way.
+64 stores per way. The derivative ``sfc_sets128`` has 128 sets and a filter
+of 512 entries; `Products with 128 sets`_ says what that changes. Everything
+else in this document holds for every product.
+
+
+Products with 128 sets
+----------------------
+
+The set count and the filter's size are chosen per product. Release 1.0 and
+the products built on it (``sfc``, ``sfc_dense``, ``sfc_1133``,
+``sfc_eco1``, ``sfc_spare``, ``sfc_mo1``) have 64 sets and 256 filter
+entries. The derivative ``sfc_sets128`` has 128 sets and 512 filter
+entries, for a core that keeps up to 448 stores in flight. These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 64 sets (1.0)
+     - 128 sets (``sfc_sets128``)
+   * - Set index
+     - PA[8:3]
+     - PA[9:3]
+   * - Partial tag (10 bits)
+     - PA[18:9]
+     - PA[19:10]
+   * - Remainder tag
+     - PA[45:19] (27 bits)
+     - PA[45:20] (26 bits)
+   * - Capacity at ``WAYS`` = 4
+     - 256 stores, 64 per way
+     - 512 stores, 128 per way
+   * - Round-robin pointers
+     - one per set and store port (64)
+     - one per set and store port (128)
+   * - Filter entries
+     - 256 (hash of 8 bits)
+     - 512 (hash of 9 bits)
+   * - Filter hash, a = PA[45:3]
+     - a[7:0] ^ a[15:8] ^ a[23:16] ^ a[31:24] ^ a[39:32] ^ {5'b0, a[42:40]}
+     - a[8:0] ^ a[17:9] ^ a[26:18] ^ a[35:27] ^ {2'b0, a[42:36]}
+
+Nothing else changes: the ports, their timing and budgets, the clocks,
+resets and modes, the latencies, the lookup, answer, victim, window and
+retire-check rules, the registers and counters, and scan. In the rules
+below, "set PA[8:3]", "partial tag PA[18:9]", "remainder PA[45:19]" and "256
+entries" read as the derivative's fields in ``sfc_sets128``. The core
+keeps fewer than 512 stores in flight (rule 1 of `Interface rules`_), so a
+full table of 512 entries never holds two live stores with one number.
 
 
 Conventions
