@@ -1,5 +1,7 @@
 // Commit filter that flags retiring loads which may have read stale data.
-module sfc_commit_filter (
+module sfc_commit_filter
+  import sfc_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -35,17 +37,17 @@ module sfc_commit_filter (
   logic [2:0][9:0]  retire_pin_source;
 
   logic [15:0]      pointer;           // R
-  logic [255:0]     entry_valid;
+  logic [FILTER_ENTRIES-1:0] entry_valid;
 
   logic             commit;
-  logic [7:0]       commit_hash;
+  logic [HASH_BITS-1:0] commit_hash;
   logic [15:0]      commit_entry;      // E
   logic [15:0]      pointer_after;     // R after the commit of this cycle
   logic [15:0]      pointer_next;
   logic [3:0][15:0] commit_mask;
 
   logic [2:0]       retire;
-  logic [2:0][7:0]  retire_hash;
+  logic [2:0][HASH_BITS-1:0] retire_hash;
   logic [2:0][3:0][15:0] row;
 
   // R2 CHECK STAGE
@@ -82,9 +84,14 @@ module sfc_commit_filter (
     return wrap;
   endfunction
 
-  function automatic logic [7:0] fold(input logic [45:3] address);
-    return address[10:3] ^ address[18:11] ^ address[26:19] ^ address[34:27] ^ address[42:35]
-         ^ {5'b0, address[45:43]};
+  // The doubleword address in HASH_BITS chunks, the last one zero-padded
+  function automatic logic [HASH_BITS-1:0] fold(input logic [45:3] address);
+    logic [HASH_BITS-1:0] hash;
+    hash = '0;
+    for (int chunk = 0; chunk * HASH_BITS < 43; chunk++) begin
+      hash = hash ^ HASH_BITS'(address >> (chunk * HASH_BITS));
+    end
+    return hash;
   endfunction
 
   // entry number E in (S, S + 1023], with S given as its low bits and wrap count
@@ -158,13 +165,17 @@ module sfc_commit_filter (
     assign retire[port]      = retire_pin_valid[port] & accept;
     assign retire_hash[port] = fold(retire_pin_addr[port]);
 
+`ifdef SFC_SETS128
+    sfc_sram_2p128x64 u_filter (
+`else
     sfc_sram_2p64x64 u_filter (
+`endif
       .clk          (clk),
       .read_enable  (retire[port]),
-      .read_addr    (retire_hash[port][7:2]),
+      .read_addr    (retire_hash[port][HASH_BITS-1:2]),
       .read_data    (row[port]),
       .write_enable (commit),
-      .write_addr   (commit_hash[7:2]),
+      .write_addr   (commit_hash[HASH_BITS-1:2]),
       .write_data   ({4{commit_entry}}),
       .write_mask   (commit_mask)
     );

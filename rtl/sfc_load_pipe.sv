@@ -68,7 +68,7 @@ module sfc_load_pipe
 
   always_comb begin
     set_decoded = '0;
-    set_decoded[request_addr[8:3]] = 1'b1;
+    set_decoded[request_addr[PTAG_LOW-1:SET_LOW]] = 1'b1;
   end
 
   always_comb begin
@@ -110,9 +110,9 @@ module sfc_load_pipe
 
   always_ff @(posedge l1_clk) begin
     l1_set_select <= set_decoded;
-    l1_set        <= request_addr[8:3];
-    l1_ptag       <= request_addr[18:9];
-    l1_rtag       <= request_addr[45:19];
+    l1_set        <= request_addr[PTAG_LOW-1:SET_LOW];
+    l1_ptag       <= request_addr[RTAG_LOW-1:PTAG_LOW];
+    l1_rtag       <= request_addr[45:RTAG_LOW];
     l1_seq        <= request_seq;
     l1_bytes      <= request_bytes;
     l1_forward    <= ~forward_off;
@@ -139,6 +139,8 @@ module sfc_load_pipe
   assign committed_before = committed - 1'b1;
 
   // DATA MACROS
+  // The wrapper of the product's macro type is chosen by the preprocessor,
+  // so that the instance names carry no generate scope.
   logic [WAYS-1:0][DATA_BITS-1:0] data_read;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_data
@@ -148,7 +150,11 @@ module sfc_load_pipe
 
     assign data_write = macro_write_valid[OWNER] & (macro_write_way[OWNER] == 3'(way));
 
+`ifdef SFC_SETS128
+    sfc_sram_2p128x64 u_data (
+`else
     sfc_sram_2p64x64 u_data (
+`endif
       .clk          (clk),
       .read_enable  (l1_valid),
       .read_addr    (l1_set),
@@ -179,7 +185,11 @@ module sfc_load_pipe
     assign tag_write_data = {{(DATA_BITS-2*RTAG_BITS){1'b0}}, macro_write_rtag[OWNER], macro_write_rtag[OWNER]};
     assign tag_write_mask = macro_write_way[OWNER][1] ? HIGH_HALF : LOW_HALF;
 
+`ifdef SFC_SETS128
+    sfc_sram_2p128x64 u_tag (
+`else
     sfc_sram_2p64x64 u_tag (
+`endif
       .clk          (clk),
       .read_enable  (l1_valid),
       .read_addr    (l1_set),

@@ -110,7 +110,7 @@ module sfc_tag_array
   end
 
   // LOAD READ MUXES
-  // The select is one-hot, so each field is a flat AND-OR over the 64 sets.
+  // The select is one-hot, so each field is a flat AND-OR over the sets.
   always_comb begin
     load_way_valid = '0;
     load_way_ptag  = '0;
