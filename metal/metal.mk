@@ -23,15 +23,16 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 eco-sources: $(ECO_SRC)/applied
 
+# The 128-set derivative's wrapper and bench model are not used here.
 $(LAYOUT_STAMPS)/sources.sum: FORCE
-	$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES))
+	$(call content_stamp,$(filter-out %128x64.sv,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES))
 
 $(ECO_SRC)/applied: $(LAYOUT_STAMPS)/sources.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_SRC)/$$(basename $$patch).log \
+	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_SRC)/$$(basename $$patch).log \
 	        || { cat $(ECO_SRC)/$$(basename $$patch).log; exit 1; }; \
 	done
 	touch $@
