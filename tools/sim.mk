@@ -4,24 +4,30 @@ BUILD    ?= build
 THREADS  ?= 4
 SIM_TOOL ?= poppy
 
-SIM_DIR     = $(BUILD)/sim
+# The design description names the sources and runs, and its defines
+# choose the product's sizes. MACRO is the register file it instantiates.
+DESIGN_JSON ?= design.json
+MACRO       ?= fakeregfile_64x64
+SIM_DEFINES  = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
+
+SIM_DIR    ?= $(BUILD)/sim
 SIM_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --cache $(SIM_DIR)/cache -v $(SIM_CELLS)
+SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --cache $(SIM_DIR)/cache -v $(SIM_CELLS)$(if $(SIM_DEFINES), $(addprefix -D,$(SIM_DEFINES)))
 
 TEST      ?= workload
 SEED      ?= 1
 PERIOD_NS ?= 0.9375
 
-sim_json = python3 -c "import json; d = json.load(open('design.json')); print('\n'.join($(1)))"
+sim_json = python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join($(1)))"
 
 # FILE LISTS
-$(SIM_DIR)/bench.f: design.json
+$(SIM_DIR)/bench.f: $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	@$(call sim_json,d['files'] + d['bench']['files']) > $@
 
-XCHECK_FILES = tb/models/fakeregfile_64x64.sv tb/sfc_xcheck_tb.sv
+XCHECK_FILES = tb/models/$(MACRO).sv tb/sfc_xcheck_tb.sv
 
-$(SIM_DIR)/xcheck.f: design.json
+$(SIM_DIR)/xcheck.f: $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	@$(call sim_json,d['files']) > $@
 	@printf '%s\n' $(XCHECK_FILES) >> $@
@@ -34,7 +40,7 @@ sim: $(SIM_DIR)/bench.f
 	    tail -n 3 $(SIM_DIR)/$(TEST).log; \
 	    test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/$(TEST).log)" = "BENCH PASS"
 
-# EVERY RUN OF design.json
+# EVERY RUN OF THE DESIGN DESCRIPTION
 sim-all: $(SIM_DIR)/bench.f
 	@failed=0; \
 	$(call sim_json,d['bench']['plusargs']) > $(SIM_DIR)/runs.txt; \
@@ -66,7 +72,7 @@ SCAN_NETLIST ?= $(BUILD)/$(PRODUCT)/final.v
 SCAN_DIR      = $(SIM_DIR)/scan/$(PRODUCT)
 KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RVT_MODELS    = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
-SCAN_FILES    = $(RVT_MODELS) $(KIT_MODELS)/empty.v tb/models/fakeregfile_64x64.sv tests/scan/sfc_scan_tb.sv
+SCAN_FILES    = $(RVT_MODELS) $(KIT_MODELS)/empty.v tb/models/$(MACRO).sv tests/scan/sfc_scan_tb.sv
 
 # The kit models its RVT cells only. The LVT cells of the netlist behave the
 # same, so their models are renamed copies made here.

@@ -33,7 +33,19 @@ set_design_rules -same_polarity
 if {[llength $resets]} {
     set_reset_inputs $resets
 }
-read_rtl -top $top {*}$sources
+
+# SYNTH_DEFINES holds the design description's defines, each NAME or
+# NAME=VALUE; a bare name is defined as 1.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        if {![string match *=* $define]} {
+            append define =1
+        }
+        lappend defines -define $define
+    }
+}
+read_rtl {*}$defines -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates written in the RTL stay, even where their enable is constant.

@@ -8,7 +8,8 @@ EQUIV_TOOL  := eqcheck
 
 # SYNTHESIS
 # Words: top, kit include, SDC, netlist, report folder, threads, reset ports,
-# then the sources.
+# then the sources. Defines come in SYNTH_DEFINES, a list of NAME or
+# NAME=VALUE.
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 
 # LAYOUT
