@@ -11,18 +11,33 @@ TOP     := sfc
 # sign-off configuration and hand-off set. sfc_eco1 is a functional ECO on
 # 1.0's routed layout (eco/eco.mk). sfc_spare is release 1.0 laid out again
 # with spare cells for metal-only fixes. sfc_mo1 is a metal-only ECO on
-# sfc_spare's routed layout (metal/metal.mk).
-PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1 sfc_spare sfc_mo1
+# sfc_spare's routed layout (metal/metal.mk). sfc_sets128 has 128 sets and a
+# 512-entry filter, chosen by a define in its design description, with
+# 128-row macros, so it has a kit, netlist and constraint files of its own.
+PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1 sfc_spare sfc_mo1 sfc_sets128
 PRODUCT  ?= sfc
 ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
 $(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
 endif
 
-KIT       := $(BUILD)/kit
-SYNTH_DIR := $(BUILD)/$(TOP)
-DESIGN    := $(BUILD)/$(PRODUCT)
-STAMPS    := $(BUILD)/stamps
-LOGS      := $(DESIGN)/logs
+# The 128-set derivative's own kit, design description, macro and netlist.
+SETS128     := $(filter sfc_sets128,$(PRODUCT))
+DESIGN_JSON := $(if $(SETS128),design.sfc_sets128.json,design.json)
+MACRO       := $(if $(SETS128),fakeregfile_128x64,fakeregfile_64x64)
+
+KIT           := $(BUILD)/kit$(if $(SETS128),_sets128)
+SYNTH_DIR     := $(BUILD)/$(if $(SETS128),sfc_sets128,$(TOP))
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+DESIGN        := $(BUILD)/$(PRODUCT)
+STAMPS        := $(BUILD)/stamps
+SYNTH_STAMP   := $(STAMPS)/$(if $(SETS128),sfc_sets128/)synth.sum
+LOGS          := $(DESIGN)/logs
+
+# The derivative's simulator runs keep to a folder of their own, since
+# their file lists name other sources.
+ifneq ($(SETS128),)
+SIM_DIR := $(BUILD)/sim/sfc_sets128
+endif
 
 # The ECOs' four-state check reads their patched RTL.
 ifneq ($(filter sfc_eco1 sfc_mo1,$(PRODUCT)),)
@@ -33,16 +48,18 @@ include tools/tools.mk
 include tools/sim.mk
 
 # DESIGN DESCRIPTION
-design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
-RTL    := $(call design_field,d['files'])
-RESETS := $(call design_field,[d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []])
-CLOCKS := $(call design_field,[c['port'] for c in d['clocks']])
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join($(1)))")
+RTL     := $(call design_field,d['files'])
+RESETS  := $(call design_field,[d['reset']['port']] + [r['port'] for r in d.get('more_resets') or []])
+CLOCKS  := $(call design_field,[c['port'] for c in d['clocks']])
+DEFINES := $(call design_field,d.get('defines') or [])
 
-# Synthesis reads release 1.0's functional constraints for every product.
-# The layout and the checks read the product's own: the speed grade has
-# its own period, budgets and bounds in both modes.
-SYNTH_SDC := constraints/sfc.func.sdc
-SDC_NAME  := $(if $(filter sfc_1133,$(PRODUCT)),sfc_1133,sfc)
+# Synthesis reads release 1.0's functional constraints for every product
+# but the 128-set derivative, whose macro derate names its own register
+# file. The layout and the checks read the product's own: the speed grade
+# has its own period, budgets and bounds in both modes.
+SDC_NAME  := $(if $(filter sfc_1133 sfc_sets128,$(PRODUCT)),$(PRODUCT),sfc)
+SYNTH_SDC := constraints/$(if $(SETS128),sfc_sets128,sfc).func.sdc
 FUNC_SDC  := constraints/$(SDC_NAME).func.sdc
 SHIFT_SDC := constraints/$(SDC_NAME).shift.sdc
 
@@ -66,25 +83,27 @@ LAST_LAYOUT  ?=
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 KIT_SOURCES  = $(sort $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_*)) \
                       $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_[RL]_1x_*.lef $(PLATFORM)/lef/asap7_tech_*.lef) \
-                      $(wildcard $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM)/lef/fakeregfile_64x64.lef))
+                      $(wildcard $(PLATFORM)/lib/NLDM/$(MACRO).lib $(PLATFORM)/lef/$(MACRO).lef))
+KIT_STAMP    = $(STAMPS)/kit$(if $(SETS128),_sets128).sum
 
 kit: $(KIT)/kit.mk
 
-$(STAMPS)/kit.sum: FORCE
+$(KIT_STAMP): FORCE
 	$(call content_stamp,scripts/kit_setup.tcl $(KIT_SOURCES))
 
-$(KIT)/kit.mk: $(STAMPS)/kit.sum
-	tclsh scripts/kit_setup.tcl $(KIT)
+$(KIT)/kit.mk: $(KIT_STAMP)
+	tclsh scripts/kit_setup.tcl $(KIT)$(if $(SETS128), $(MACRO))
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
 
-$(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,design.json $(RTL) $(SYNTH_SDC) tools/synth.tcl)
+# Defines of the design description reach synthesis through SYNTH_DEFINES.
+$(SYNTH_STAMP): FORCE
+	$(call content_stamp,$(DESIGN_JSON) $(RTL) $(SYNTH_SDC) tools/synth.tcl)
 
-$(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum $(KIT)/kit.mk
+$(SYNTH_DIR)/synth.v: $(SYNTH_STAMP) $(KIT)/kit.mk
 	@mkdir -p $(SYNTH_DIR)/logs
-	$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(SYNTH_SDC) $@ $(SYNTH_DIR)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
+	$(if $(DEFINES),SYNTH_DEFINES="$(DEFINES)" )$(SYNTHESIZE) $(TOP) $(KIT)/kit.tcl $(SYNTH_SDC) $@ $(SYNTH_DIR)/synth "$(THREADS)" "$(RESETS)" $(RTL) \
 	    > $(SYNTH_DIR)/logs/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/logs/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/logs/synth.log
 	@cat $(SYNTH_DIR)/synth/flops.rpt
@@ -191,7 +210,7 @@ array-hold: $(CLASSES_DB) $(CLASSES_SPEF)
 	done
 
 power-makeup:
-	python3 scripts/power_makeup.py --signoff $(SIGNOFF_OUT) --limits signoff/$(PRODUCT).limits.toml
+	python3 scripts/power_makeup.py --signoff $(SIGNOFF_OUT) --limits signoff/$(PRODUCT).limits.toml$(if $(SETS128), --macro $(MACRO))
 
 cell-mix: $(LAST_LAYOUT)
 	python3 scripts/cell_mix.py $(LAST_LAYOUT) --lef $(call kit_value,KIT_CELL_LEFS)

@@ -5,6 +5,8 @@ THREADS ?= 4
 TOP     ?= sfc
 PRODUCT ?= $(TOP)
 STAMPS  ?= $(BUILD)/stamps
+KIT     ?= $(BUILD)/kit
+MACRO   ?= fakeregfile_64x64
 
 # Each product lays out the one synthesized netlist in a folder of its own.
 LAYOUT_DIR    := $(BUILD)/$(PRODUCT)
@@ -23,14 +25,14 @@ STAGE_TIME  := /usr/bin/time -f "elapsed %e s, peak memory %M KB" -o
 
 # COMMON SETTINGS
 LAYOUT_ENV = \
-	KIT_TCL=$(abspath $(BUILD)/kit/kit.tcl) \
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) \
 	FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
 	REPORTS_DIR=$(abspath $(LAYOUT_REPORT)) \
 	THREADS=$(THREADS) \
 	DESIGN=$(TOP) \
 	PLACE_SITE=asap7sc7p5t \
-	MACRO_MASTER=fakeregfile_64x64 \
+	MACRO_MASTER=$(MACRO) \
 	SIGNAL_LAYERS=M2-M7 \
 	CLOCK_LAYERS=M4-M7
 
@@ -118,7 +120,7 @@ endif
 LAST_NETLIST := $(LAYOUT_DIR)/final.v
 LAST_LAYOUT  := $(LAYOUT_DIR)/final.def
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BUILD)/kit/kit.tcl $(FLOW_DIR)/flow.mk \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(KIT)/kit.tcl $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan.tcl)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,place.tcl scan.tcl)
@@ -131,7 +133,7 @@ place: $(LAYOUT_DIR)/3_place.odb
 picture: $(LAYOUT_REPORT)/3_place.png
 
 # FLOORPLAN
-$(LAYOUT_STAMPS)/floorplan.sum: $(BUILD)/kit/kit.mk $(SYNTH_NETLIST) FORCE
+$(LAYOUT_STAMPS)/floorplan.sum: $(KIT)/kit.mk $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 
 $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(LAYOUT_STAMPS)/floorplan.sum
@@ -156,7 +158,7 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $
 
 # PICTURE
 $(LAYOUT_REPORT)/3_place.png: $(LAYOUT_DIR)/3_place.def scripts/picture.tcl
-	KIT_TCL=$(abspath $(BUILD)/kit/kit.tcl) DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
 	    $(PICTURE_RUN) scripts/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 \
 	    || (tail -20 $(LAYOUT_LOGS)/picture.log; exit 1)
 
@@ -237,9 +239,9 @@ ECO_ENV = \
 # GDS SETTINGS
 # The register files have no layout in the kit and stay empty cells, which
 # sign-off reads as black boxes.
-GDS_ALLOW_EMPTY := ^fakeregfile_64x64$$
+GDS_ALLOW_EMPTY := ^$(MACRO)$$
 MERGE_PYTHON    ?= $(or $(PYTHON_EXE),python3)
-kit_value        = $(shell sed -n 's/^$(1) := //p' $(BUILD)/kit/kit.mk)
+kit_value        = $(shell sed -n 's/^$(1) := //p' $(KIT)/kit.mk)
 
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,cts.tcl common.tcl)
@@ -311,7 +313,7 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAY
 
 # GDS
 $(LAYOUT_STAMPS)/gds.sum: $(LAYOUT_DIR)/final.def FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/final.def scripts/merge_gds.py $(BUILD)/kit/kit.mk)
+	$(call content_stamp,$(LAYOUT_DIR)/final.def scripts/merge_gds.py $(KIT)/kit.mk)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	$(STAGE_TIME) $(LAYOUT_LOGS)/final_gds.time \

@@ -12,7 +12,7 @@ TRIAL_TOP_LOG    ?= $(LAYOUT_LOGS)/trial_top.log
 TRIAL_TOP_TIME    = $(TRIAL_TOP_LOG:.log=.time)
 
 TRIAL_TOP_ENV = \
-	KIT_TCL=$(abspath $(BUILD)/kit/kit.tcl) \
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) \
 	THREADS=$(THREADS) \
 	OUT_DIR=$(abspath $(TRIAL_TOP_DIR)) \
 	BLOCK_LEF=$(abspath $(TRIAL_TOP_LEF)) \
@@ -30,7 +30,7 @@ TRIAL_TOP_ENV = \
 	SUPPLY_OFFSET=5.0
 
 # TRIAL TOP
-trial-top: $(TRIAL_TOP_LEF) $(BUILD)/kit/kit.tcl
+trial-top: $(TRIAL_TOP_LEF) $(KIT)/kit.tcl
 	@mkdir -p $(TRIAL_TOP_DIR) $(dir $(TRIAL_TOP_LOG))
 	python3 scripts/trial_top.py --lef $(TRIAL_TOP_LEF) --top $(TRIAL_TOP_DESIGN) --instance $(TRIAL_TOP_BLOCK) \
 	    --out $(TRIAL_TOP_DIR)/$(TRIAL_TOP_DESIGN).v

@@ -63,7 +63,7 @@ HANDOFF_SDC_shift := $(SHIFT_SDC)
 STANDALONE_SDCS   := $(foreach mode,$(HANDOFF_SDC_MODES),$(VIEWS_DIR)/$(VIEW_NAME).$(mode).sdc)
 
 HANDOFF_SDC_ENV = \
-	KIT_TCL=$(abspath $(BUILD)/kit/kit.tcl) \
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) \
 	FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	DB_FILE=$(abspath $(LAYOUT_DIR)/6_final.odb) \
 	SPEF_FILE=$(abspath $(HANDOFF_SDC_SPEF)) \
@@ -98,7 +98,7 @@ CHECK_HANDOFF_SDC_OUT ?= $(LAYOUT_DIR)/check_handoff_sdc
 check-handoff-sdc: $(foreach mode,$(HANDOFF_SDC_MODES),$(CHECK_HANDOFF_SDC_DIR)/$(VIEW_NAME).$(mode).sdc) $(HANDOFF_SDC_SPEF)
 	@mkdir -p $(CHECK_HANDOFF_SDC_OUT)
 	@python3 scripts/check_handoff_sdc.py --layout "$(LAYOUT)" --session scripts/check_handoff_sdc.tcl \
-	    --kit $(BUILD)/kit/kit.tcl --db $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_SDC_SPEF) --threads $(THREADS) \
+	    --kit $(KIT)/kit.tcl --db $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_SDC_SPEF) --threads $(THREADS) \
 	    $(foreach mode,$(HANDOFF_SDC_MODES),--mode $(mode) $(HANDOFF_SDC_$(mode)) $(CHECK_HANDOFF_SDC_DIR)/$(VIEW_NAME).$(mode).sdc) \
 	    --out $(CHECK_HANDOFF_SDC_OUT) > $(CHECK_HANDOFF_SDC_OUT)/check_handoff_sdc.log 2>&1; status=$$?; \
 	    grep -h "^check_handoff_sdc:" $(CHECK_HANDOFF_SDC_OUT)/check_handoff_sdc.log || tail -20 $(CHECK_HANDOFF_SDC_OUT)/check_handoff_sdc.log; \
@@ -176,7 +176,7 @@ check-views: $(CHECK_VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(CHECK_VIEWS_
 	$(CHECK_VIEWS_ROUTED)/final.v $(CHECK_VIEWS_ROUTED)/6_final.spef
 	@mkdir -p $(CHECK_VIEWS_OUT)
 	@python3 scripts/check_views.py --layout "$(LAYOUT)" --session scripts/check_views.tcl \
-	    --kit $(BUILD)/kit/kit.tcl --design $(TOP) --view-name $(VIEW_NAME) --sdc $(FUNC_SDC) --threads $(THREADS) \
+	    --kit $(KIT)/kit.tcl --design $(TOP) --view-name $(VIEW_NAME) --sdc $(FUNC_SDC) --threads $(THREADS) \
 	    --netlist $(CHECK_VIEWS_ROUTED)/final.v --spef $(CHECK_VIEWS_ROUTED)/6_final.spef \
 	    --views $(CHECK_VIEWS_DIR) --corners $(CHECK_VIEWS_CORNERS) --out $(CHECK_VIEWS_OUT) \
 	    --skip "clock pin, whose insertion delay is part of every arc compared" clk_core clk_apb \

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh scripts/kit_setup.tcl OUTPUT_FOLDER"
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: tclsh scripts/kit_setup.tcl OUTPUT_FOLDER \[MACRO\]"
     exit 2
 }
 set out [file normalize [lindex $argv 0]]
@@ -22,6 +22,11 @@ set flavors   {RVT LVT}
 set groups    {AO INVBUF OA SIMPLE SEQ}
 set suffixes  {RVT R LVT L}
 set macro     fakeregfile_64x64
+
+# The 128-set derivative names its own register file.
+if {[llength $argv] == 2} {
+    set macro [lindex $argv 1]
+}
 
 proc fail {message} {
     puts stderr "kit_setup: $message"
