@@ -196,6 +196,20 @@ setup-classes: $(CLASSES_DB) $(CLASSES_SPEF)
 	@grep -h "^setup_classes:" $(CLASSES_OUT).log
 	@python3 scripts/setup_classes.py --limit $(CLASSES_SLACK) $(CLASSES_OUT).rpt
 
+# The same classes on the placed layout, with ideal clocks and estimated
+# parasitics, and the worst paths of the load's array read and the store's
+# victim choice.
+PLACED_CLASSES_OUT ?= $(LOGS)/setup_classes_placed
+
+setup-classes-placed: $(DESIGN)/3_place.odb
+	@mkdir -p $(LOGS)
+	KIT_TCL=$(abspath $(KIT)/kit.tcl) THREADS=$(THREADS) DB_FILE=$(abspath $<) SDC_FILE=$(abspath $(FUNC_SDC)) \
+	    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SLACK_MAX=$(CLASSES_SLACK) OUT_FILE=$(abspath $(PLACED_CLASSES_OUT)).rpt \
+	    $(LAYOUT) scripts/setup_classes_placed.tcl > $(PLACED_CLASSES_OUT).log 2>&1 \
+	    || (tail -20 $(PLACED_CLASSES_OUT).log; exit 1)
+	@grep -h "^setup_classes:" $(PLACED_CLASSES_OUT).log
+	@python3 scripts/setup_classes.py --limit $(CLASSES_SLACK) $(PLACED_CLASSES_OUT).rpt
+
 setup-classes-signoff:
 	python3 scripts/setup_classes.py --signoff --limit $(CLASSES_SLACK) $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 
@@ -296,5 +310,5 @@ ci:
 FORCE:
 
 .PHONY: kit synth bench early check-slvt check-slack check-route own-checks equivalence signoff-inputs \
-	setup-classes setup-classes-signoff array-hold power-makeup cell-mix \
+	setup-classes setup-classes-placed setup-classes-signoff array-hold power-makeup cell-mix \
 	signoff-product signoff ci FORCE
