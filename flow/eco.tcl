@@ -134,7 +134,11 @@ puts "eco: [detailed_route_num_drvs] router violations"
 write_db $::env(RESULTS_DIR)/6_eco.odb
 
 # REPORTS
-extract_parasitics -ext_model_file $KIT_RCX_RULES
+set extract_options {}
+if {[info exists ::env(EXTRACT_OPTIONS)]} {
+    set extract_options $::env(EXTRACT_OPTIONS)
+}
+extract_parasitics -ext_model_file $KIT_RCX_RULES {*}$extract_options
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef $::env(RESULTS_DIR)/6_eco.spef
 report_slack_figures eco

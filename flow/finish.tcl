@@ -42,7 +42,11 @@ puts "finish: [detailed_route_num_drvs] router violations after fill"
 puts "finish: [check_antennas -report_file $reports/6_final_antenna.rpt] antenna violations"
 
 # PARASITICS
-extract_parasitics -ext_model_file $KIT_RCX_RULES
+set extract_options {}
+if {[info exists ::env(EXTRACT_OPTIONS)]} {
+    set extract_options $::env(EXTRACT_OPTIONS)
+}
+extract_parasitics -ext_model_file $KIT_RCX_RULES {*}$extract_options
 write_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 add_shift_scenes

@@ -217,6 +217,14 @@ CTS_ENV = \
 	MACRO_TAP_TRIES=16 \
 	MACRO_TAP_SLEW=45
 
+# The 128-set derivative's register files end their M4 supply bars 24 nm
+# from the signal pins, and the router leaves shorts at those pins. Its
+# extraction goes on despite them, so that its layout reaches GDS and
+# sign-off, which still count every one.
+ifeq ($(PRODUCT),sfc_sets128)
+REPAIR_ENV += EXTRACT_OPTIONS="$(EXTRACT_FAULT_OPTIONS)"
+endif
+
 # ROUTING SETTINGS
 # The horizontal layers carry the congestion, in the tag array and at the
 # mouths of the band's channels, and keep their full capacity at global

@@ -95,7 +95,11 @@ write_def $::env(RESULTS_DIR)/5_route.def
 
 # PARASITICS
 # The kit has one set of extraction rules, which serves every scene.
-extract_parasitics -ext_model_file $KIT_RCX_RULES
+set extract_options {}
+if {[info exists ::env(EXTRACT_OPTIONS)]} {
+    set extract_options $::env(EXTRACT_OPTIONS)
+}
+extract_parasitics -ext_model_file $KIT_RCX_RULES {*}$extract_options
 write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
 
