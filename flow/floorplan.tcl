@@ -352,6 +352,68 @@ set_io_pin_constraint -pin_names [ports_like {apb_*}] \
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# PIN ORDER
+# A product in another outline that keeps release 1.0's order of the pins
+# along each edge names 1.0's abstract in PIN_ORDER_LEF. The places that
+# the pin placer chose on an edge are then dealt out again to that edge's
+# pins in the abstract's order. Every group keeps its region, since the
+# regions follow each other along the edge as in 1.0.
+proc edge_of {x y width height} {
+    if {$y <= 0.5} { return bottom }
+    if {$y >= $height - 0.5} { return top }
+    if {$x >= $width - 0.5} { return right }
+    return left
+}
+
+proc along_edge {edge x y} {
+    expr {$edge in {bottom top} ? $x : $y}
+}
+
+if {[info exists ::env(PIN_ORDER_LEF)] && $::env(PIN_ORDER_LEF) ne ""} {
+    set input [open $::env(PIN_ORDER_LEF)]
+    set text [read $input]
+    close $input
+    regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> lef_width lef_height
+    set reference {}
+    foreach {match name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
+        if {![string match "*USE SIGNAL*" $body]} continue
+        regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $body -> x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2.0}]
+        set y [expr {($y1 + $y2) / 2.0}]
+        set edge [edge_of $x $y $lef_width $lef_height]
+        dict lappend reference $edge [list [along_edge $edge $x $y] $name]
+    }
+
+    set die_box [$block getDieArea]
+    set die_width [expr {double([$die_box dx]) / $dbu}]
+    set die_height [expr {double([$die_box dy]) / $dbu}]
+    set places {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set box [$shape getBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set edge [edge_of $x $y $die_width $die_height]
+        dict lappend places $edge [list [along_edge $edge $x $y] $x $y [[$shape getTechLayer] getName] \
+            [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}] [$bterm getName]]
+    }
+
+    dict for {edge entries} $places {
+        set names [lmap entry [lsort -real -index 0 [dict get $reference $edge]] { lindex $entry 1 }]
+        set entries [lsort -real -index 0 $entries]
+        if {[lsort $names] ne [lsort [lmap entry $entries { lindex $entry 6 }]]} {
+            error "floorplan: the pins on the $edge edge are not those of [file tail $::env(PIN_ORDER_LEF)]"
+        }
+        foreach name $names entry $entries {
+            lassign $entry position x y layer width height
+            place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        }
+        puts [format "floorplan: %d pins on the %s edge in the order of %s" [llength $names] $edge \
+            [file tail $::env(PIN_ORDER_LEF)]]
+    }
+}
+
 # RESULTS
 global_connect
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
