@@ -370,19 +370,29 @@ proc along_edge {edge x y} {
 }
 
 if {[info exists ::env(PIN_ORDER_LEF)] && $::env(PIN_ORDER_LEF) ne ""} {
+    # The first shape of each signal pin, read line by line.
     set input [open $::env(PIN_ORDER_LEF)]
-    set text [read $input]
-    close $input
-    regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> lef_width lef_height
     set reference {}
-    foreach {match name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
-        if {![string match "*USE SIGNAL*" $body]} continue
-        regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $body -> x1 y1 x2 y2
-        set x [expr {($x1 + $x2) / 2.0}]
-        set y [expr {($y1 + $y2) / 2.0}]
-        set edge [edge_of $x $y $lef_width $lef_height]
-        dict lappend reference $edge [list [along_edge $edge $x $y] $name]
+    set name ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> lef_width lef_height]} continue
+        if {[regexp {^  PIN (\S+)} $line -> name]} {
+            set signal 0
+            set shape ""
+        } elseif {$name ne "" && [string match "*USE SIGNAL*" $line]} {
+            set signal 1
+        } elseif {$name ne "" && $shape eq "" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            set shape [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        } elseif {[regexp {^  END (\S+)} $line -> ended] && $ended eq $name} {
+            if {$signal && $shape ne ""} {
+                lassign $shape x y
+                set edge [edge_of $x $y $lef_width $lef_height]
+                dict lappend reference $edge [list [along_edge $edge $x $y] $name]
+            }
+            set name ""
+        }
     }
+    close $input
 
     set die_box [$block getDieArea]
     set die_width [expr {double([$die_box dx]) / $dbu}]
