@@ -83,12 +83,6 @@ FLOORPLAN_ENV = \
 	PDN_MACRO_OFFSET=1.2 \
 	PDN_CUT_PITCH=0.114
 
-# The 128-set derivative keeps release 1.0's pin order along each edge in
-# its own outline.
-ifeq ($(PRODUCT),sfc_sets128)
-FLOORPLAN_ENV += PIN_ORDER_LEF=$(abspath views/sfc.lef)
-endif
-
 # PLACEMENT SETTINGS
 PLACE_ENV = \
 	SDC_FILE=$(abspath $(FUNC_SDC)) \
@@ -128,9 +122,6 @@ LAST_LAYOUT  := $(LAYOUT_DIR)/final.def
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(KIT)/kit.tcl $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan.tcl)
-ifeq ($(PRODUCT),sfc_sets128)
-FLOORPLAN_INPUTS += views/sfc.lef
-endif
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,place.tcl scan.tcl)
 ifeq ($(PRODUCT),sfc_spare)
