@@ -224,6 +224,6 @@ directly, all 32 chains shift intact (18,339 flops, 3,006 shifts).
 The pins of this layout are on 1.0's edges and in 1.0's regions, but the
 pin placer ran on this layout, so only 15 of 255 north, 21 of 430 south,
 24 of 274 east and 40 of 150 west pins stand in 1.0's place in the order
-along their edge. Commit df084ef deals them out again in 1.0's order
-(r23c). The own checks hold no pin order, and equivalence of the routed
-netlist with the RTL was left to sign-off.
+along their edge. A deal into 1.0's order cut a scan chain and was
+taken out again (r23c). The own checks hold no pin order, and
+equivalence of the routed netlist with the RTL was left to sign-off.
