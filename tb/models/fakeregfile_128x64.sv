@@ -28,7 +28,8 @@ module fakeregfile_128x64 (
     end
   end
 
-  always_ff @(posedge wclk) begin
+  // A plain always block, since the initial block above also writes mem.
+  always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
