@@ -1,5 +1,5 @@
 diff --git a/tb/sfc_core_pkg.sv b/tb/sfc_core_pkg.sv
-index 20fcf6c..a00a5d1 100644
+index 7dad5e3..c7dd267 100644
 --- a/tb/sfc_core_pkg.sv
 +++ b/tb/sfc_core_pkg.sv
 @@ -108,6 +108,7 @@ package sfc_core_pkg;
@@ -36,10 +36,10 @@ index 20fcf6c..a00a5d1 100644
            if (flagged < 0 || position < flagged) flagged = position;
          end else begin
 diff --git a/tb/sfc_ref_pkg.sv b/tb/sfc_ref_pkg.sv
-index bd9957e..f470c16 100644
+index 7935e9a..36ed60f 100644
 --- a/tb/sfc_ref_pkg.sv
 +++ b/tb/sfc_ref_pkg.sv
-@@ -159,6 +159,7 @@ package sfc_ref_pkg;
+@@ -175,6 +175,7 @@ package sfc_ref_pkg;
      bit        control_unsettled;
      bit        forward_off_next;
      bit        partial_off_next;
@@ -47,7 +47,7 @@ index bd9957e..f470c16 100644
      response_t stage_two_other   [LOAD_PORTS];
      response_t stage_three_other [LOAD_PORTS];
      response_t response_choice   [LOAD_PORTS][4];
-@@ -170,11 +171,15 @@ package sfc_ref_pkg;
+@@ -186,11 +187,15 @@ package sfc_ref_pkg;
      bit [15:0] filter_entry [HASHES];
      flag_t     flag_stage [LOAD_PORTS];
      flag_t     flag_out   [LOAD_PORTS];
@@ -63,7 +63,7 @@ index bd9957e..f470c16 100644
      bit [2:0]  error_bits;
      bit [31:0] count_loads;
      bit [31:0] count_hits;
-@@ -200,6 +205,7 @@ package sfc_ref_pkg;
+@@ -216,6 +221,7 @@ package sfc_ref_pkg;
        end
        for (int h = 0; h < HASHES; h++) filter_entry[h] = '0;
        partials_converted = 0;
@@ -71,7 +71,7 @@ index bd9957e..f470c16 100644
        clear();
      endfunction
  
-@@ -234,15 +240,19 @@ package sfc_ref_pkg;
+@@ -250,15 +256,19 @@ package sfc_ref_pkg;
          for (int c = 0; c < 4; c++) response_choice[k][c] = '0;
          flag_stage[k]  = '0;
          flag_out[k]    = '0;
@@ -91,7 +91,7 @@ index bd9957e..f470c16 100644
        error_bits     = '0;
        count_loads    = '0;
        count_hits     = '0;
-@@ -348,6 +358,13 @@ package sfc_ref_pkg;
+@@ -364,6 +374,13 @@ package sfc_ref_pkg;
        return 0;
      endfunction
  
@@ -105,15 +105,15 @@ index bd9957e..f470c16 100644
      // One clock edge: inputs presented in this cycle, registers move on.
      function void step(core_inputs_t in);
        bit              in_reset = !ready;
-@@ -366,6 +383,7 @@ package sfc_ref_pkg;
+@@ -382,6 +399,7 @@ package sfc_ref_pkg;
        bit [15:0]       next_pointer;
-       bit [7:0]        commit_hash;
+       bit [HASH_BITS-1:0] commit_hash;
        flag_t           next_flag [LOAD_PORTS];
 +      bit              next_span [LOAD_PORTS];
        bit [2:0]        errors = '0;
  
        // LOAD L1 STAGE
-@@ -437,6 +455,7 @@ package sfc_ref_pkg;
+@@ -453,6 +471,7 @@ package sfc_ref_pkg;
          bit [9:0]        next_seq = check.seq + 10'd1;
          bit              flag = 0;
          next_flag[k] = '0;
@@ -121,7 +121,7 @@ index bd9957e..f470c16 100644
          if (!(check.valid && accept)) continue;
          distance = filter_entry[hash] - source;
          // Any entry after S counts, because a squashed commit can leave a number after L that hides an older store.
-@@ -447,6 +466,7 @@ package sfc_ref_pkg;
+@@ -463,6 +482,7 @@ package sfc_ref_pkg;
          if (seq_before(pointer_after[9:0], next_seq)) flag = 1;
          next_flag[k].valid = 1;
          next_flag[k].flag  = flag;
@@ -129,7 +129,7 @@ index bd9957e..f470c16 100644
        end
  
        // EVENT COUNTERS
-@@ -517,7 +537,17 @@ package sfc_ref_pkg;
+@@ -533,7 +553,17 @@ package sfc_ref_pkg;
          load_seq[k]    = request.seq;
          load_bytes[k]  = request_bytes(request.addr[2:0], request.size);
          flag_out[k]    = flag_stage[k];
@@ -147,7 +147,7 @@ index bd9957e..f470c16 100644
        end
  
        if (in_reset) clear();
-@@ -543,7 +573,7 @@ package sfc_ref_pkg;
+@@ -559,7 +589,7 @@ package sfc_ref_pkg;
      function bit [31:0] read_register(bit [11:0] addr, output bit error);
        error = 0;
        case ({addr[11:2], 2'b00})
@@ -156,7 +156,7 @@ index bd9957e..f470c16 100644
          REG_STATUS:   return {29'b0, error_bits};
          REG_WINDOW:   return {6'b0, allocated, 6'b0, committed};
          REG_FILTER:   return {16'b0, filter_pointer};
-@@ -566,6 +596,7 @@ package sfc_ref_pkg;
+@@ -582,6 +612,7 @@ package sfc_ref_pkg;
            forward_off = data[0];
            count_off   = data[1];
            partial_off = data[3];
@@ -165,7 +165,7 @@ index bd9957e..f470c16 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 2c09b9a..b863200 100644
+index f7dc4d5..db20bc7 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -144,13 +144,16 @@ module sfc_tb;
@@ -236,7 +236,7 @@ index 2c09b9a..b863200 100644
        tick_request = 0;
        -> tick_done;
      end
-@@ -1848,6 +1867,7 @@ module sfc_tb;
+@@ -2227,6 +2246,7 @@ module sfc_tb;
        control_written        = apb_write_data;
        model.forward_off_next = apb_write_data[0];
        model.partial_off_next = apb_write_data[3];
@@ -244,7 +244,7 @@ index 2c09b9a..b863200 100644
      end
      if (!control_moving || core_edge_time < apb_setup_time - EDGE_MARGIN) return;
      if (apb_ready_end < 0.0 || core_edge_time <= apb_ready_end + EDGE_MARGIN) begin
-@@ -1858,6 +1878,7 @@ module sfc_tb;
+@@ -2237,6 +2257,7 @@ module sfc_tb;
        model.forward_off = control_written[0];
        model.count_off   = control_written[1];
        model.partial_off = control_written[3];
@@ -252,7 +252,7 @@ index 2c09b9a..b863200 100644
      end
      model.control_unsettled = 0;
      control_moving          = 0;
-@@ -1878,8 +1899,8 @@ module sfc_tb;
+@@ -2257,8 +2278,8 @@ module sfc_tb;
    class control_window;
      real      start;
      real      finish;
@@ -263,7 +263,7 @@ index 2c09b9a..b863200 100644
    endclass
  
    bit [45:0]     probe_address [LOAD_PORTS][4];
-@@ -1889,8 +1910,8 @@ module sfc_tb;
+@@ -2268,8 +2289,8 @@ module sfc_tb;
    probe          probes [$];
    int            probe_next = 0;
    control_window windows [$];
@@ -274,7 +274,7 @@ index 2c09b9a..b863200 100644
  
    function automatic core_inputs_t probe_loads(core_inputs_t request);
      for (int k = 0; k < LOAD_PORTS; k++) begin
-@@ -1916,6 +1937,73 @@ module sfc_tb;
+@@ -2295,6 +2316,73 @@ module sfc_tb;
        p.status   = seen.rsp[p.port].status;
        probe_next++;
      end
@@ -348,7 +348,7 @@ index 2c09b9a..b863200 100644
    endfunction
  
    task automatic write_in_traffic(bit [31:0] value);
-@@ -1924,7 +2012,7 @@ module sfc_tb;
+@@ -2303,7 +2391,7 @@ module sfc_tb;
      apb_write(REG_CONTROL, value);
      w.start  = apb_setup_time;
      w.finish = apb_ready_end;
@@ -357,7 +357,7 @@ index 2c09b9a..b863200 100644
      control_bits = w.new_bits;
      windows.push_back(w);
    endtask
-@@ -1936,7 +2024,7 @@ module sfc_tb;
+@@ -2315,7 +2403,7 @@ module sfc_tb;
    // CONTROL bits during the cycle that begins at moment, with the write of
    // window chosen acting at the edge change. Returns 0 when another window
    // leaves them open.
@@ -366,7 +366,7 @@ index 2c09b9a..b863200 100644
      bits = probe_start_bits;
      foreach (windows[i]) begin
        if (i == chosen) begin
-@@ -1956,8 +2044,8 @@ module sfc_tb;
+@@ -2335,8 +2423,8 @@ module sfc_tb;
    // FORWARD_OFF acts at the load's decode in t+1 and PARTIAL_OFF at its status
    // stage in t+4.
    function automatic bit probe_expected(probe p, int chosen, real change, output logic [1:0] status);
@@ -377,7 +377,7 @@ index 2c09b9a..b863200 100644
      if (!control_during(p.edge_time + core_period, chosen, change, decode_bits)) return 0;
      if (!control_during(p.edge_time + 4.0 * core_period, chosen, change, status_bits)) return 0;
      if (decode_bits[0]) status = STATUS_MISS;
-@@ -1980,7 +2068,9 @@ module sfc_tb;
+@@ -2359,7 +2447,9 @@ module sfc_tb;
    // each window one core edge inside it must explain every probe around it.
    function automatic void check_probes();
      int         exact = 0;
@@ -387,7 +387,7 @@ index 2c09b9a..b863200 100644
  
      foreach (probes[n]) begin
        probe p = probes[n];
-@@ -1997,8 +2087,25 @@ module sfc_tb;
+@@ -2376,8 +2466,25 @@ module sfc_tb;
        end
      end
  
@@ -414,7 +414,7 @@ index 2c09b9a..b863200 100644
        real   first_edge = probes[0].edge_time;
        int    low = $rtoi($ceil((windows[i].start - EDGE_MARGIN - first_edge) / core_period));
        int    high = $rtoi($floor((windows[i].finish + EDGE_MARGIN - first_edge) / core_period));
-@@ -2011,6 +2118,10 @@ module sfc_tb;
+@@ -2390,6 +2497,10 @@ module sfc_tb;
            around.push_back(p);
          end
        end
@@ -425,7 +425,7 @@ index 2c09b9a..b863200 100644
        for (int j = low; j <= high && found < 0; j++) begin
          real change = first_edge + j * core_period;
          bit  fits = 1;
-@@ -2020,6 +2131,10 @@ module sfc_tb;
+@@ -2399,6 +2510,10 @@ module sfc_tb;
              break;
            end
          end
@@ -436,7 +436,7 @@ index 2c09b9a..b863200 100644
          if (fits) found = j - low;
        end
        if (found < 0) begin
-@@ -2034,6 +2149,17 @@ module sfc_tb;
+@@ -2413,6 +2528,17 @@ module sfc_tb;
            answers = {answers, $sformatf(" %0d %s", run, status_name(first_port[n].status))};
            run = 0;
          end
@@ -454,7 +454,7 @@ index 2c09b9a..b863200 100644
          fail($sformatf("CONTROL write %0d (%b to %b): no single core edge explains the answers around it, port 0 gave%s",
                         i, windows[i].old_bits, windows[i].new_bits, answers));
        end else begin
-@@ -2041,10 +2167,29 @@ module sfc_tb;
+@@ -2420,10 +2546,29 @@ module sfc_tb;
                   i, windows[i].old_bits, windows[i].new_bits, found, around.size());
          pass_check();
        end
@@ -484,7 +484,7 @@ index 2c09b9a..b863200 100644
    endfunction
  
    // PARTIAL_OFF RUNS
-@@ -2131,7 +2276,7 @@ module sfc_tb;
+@@ -2510,7 +2655,7 @@ module sfc_tb;
      bit [45:0] low, pair, whole, halves, exact, aliased, empty;
      bit [63:0] low_data, pair_data, whole_data, halves_data, exact_data;
      bit [31:0] written [8] = '{32'h0, 32'h8, 32'h9, 32'h1, 32'hFFFF_FFF3, 32'hFFFF_FFF8, 32'hC, 32'h0};
@@ -493,7 +493,7 @@ index 2c09b9a..b863200 100644
  
      // three stores done first, so that C - 1 is 2
      for (int n = 0; n < 3; n++) done_address[n] = make_address(TAG_A, 10'h140, 6'(1 + n));
-@@ -2186,8 +2331,8 @@ module sfc_tb;
+@@ -2565,8 +2710,8 @@ module sfc_tb;
      scene_load(11, empty, 2'd3, STATUS_MISS, '0, '0, 0, "empty set");
      tally = '{0, 0, 0, 0};
  
@@ -504,7 +504,7 @@ index 2c09b9a..b863200 100644
      for (int step = 0; step < 8; step++) begin
        string when = $sformatf("with CONTROL written %h", written[step]);
        apb_write(REG_CONTROL, written[step]);
-@@ -2604,16 +2749,458 @@ module sfc_tb;
+@@ -2983,16 +3128,458 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
    endtask
  
@@ -963,13 +963,15 @@ index 2c09b9a..b863200 100644
      windows.delete();
      core_reset(4);
      wait_ready();
-@@ -2627,17 +3214,23 @@ module sfc_tb;
+@@ -3006,6 +3593,7 @@ module sfc_tb;
      string parts [$];
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
 +    void'($value$plusargs("error_limit=%d", error_limit));
+     capacity_after = test_name == "random_capacity";
+     if (capacity_after) test_name = "random";
      start_bench();
-     core = new(64'(seed), STYLE_RANDOM);
+@@ -3013,12 +3601,17 @@ module sfc_tb;
      if (test_name == "partial_off_all") begin
        parts = '{"partial_off", "partial_off_wait", "partial_off_model", "partial_off_write", "partial_off_resets",
                  "partial_off_workload", "counter_width", "partial_off_random"};
@@ -987,7 +989,7 @@ index 2c09b9a..b863200 100644
        case (parts[i])
          "workload":       test_workload();
          "forward":        test_forward();
-@@ -2657,6 +3250,11 @@ module sfc_tb;
+@@ -3038,6 +3631,11 @@ module sfc_tb;
          "partial_off_resets":   test_partial_off_resets();
          "partial_off_workload": test_partial_off_workload();
          "counter_width":        test_counter_width();

@@ -1,5 +1,5 @@
 diff --git a/tb/sfc_core_pkg.sv b/tb/sfc_core_pkg.sv
-index 8443bc4..20fcf6c 100644
+index 79fcbfb..7dad5e3 100644
 --- a/tb/sfc_core_pkg.sv
 +++ b/tb/sfc_core_pkg.sv
 @@ -85,6 +85,9 @@ package sfc_core_pkg;
@@ -21,10 +21,10 @@ index 8443bc4..20fcf6c 100644
          next_number++;
          stores_generated++;
 diff --git a/tb/sfc_ref_pkg.sv b/tb/sfc_ref_pkg.sv
-index 2c43a74..bd9957e 100644
+index a3458cc..7935e9a 100644
 --- a/tb/sfc_ref_pkg.sv
 +++ b/tb/sfc_ref_pkg.sv
-@@ -153,6 +153,17 @@ package sfc_ref_pkg;
+@@ -169,6 +169,17 @@ package sfc_ref_pkg;
      response_t stage_three [LOAD_PORTS];
      response_t response    [LOAD_PORTS];
  
@@ -42,7 +42,7 @@ index 2c43a74..bd9957e 100644
      // commit filter
      bit [15:0] filter_pointer;
      bit        filter_valid [HASHES];
-@@ -163,6 +174,7 @@ package sfc_ref_pkg;
+@@ -179,6 +190,7 @@ package sfc_ref_pkg;
      // core-domain registers
      bit        forward_off;
      bit        count_off;
@@ -50,7 +50,7 @@ index 2c43a74..bd9957e 100644
      bit [2:0]  error_bits;
      bit [31:0] count_loads;
      bit [31:0] count_hits;
-@@ -171,7 +183,8 @@ package sfc_ref_pkg;
+@@ -187,7 +199,8 @@ package sfc_ref_pkg;
      bit [31:0] count_stores;
      bit [31:0] count_flags;
  
@@ -60,7 +60,7 @@ index 2c43a74..bd9957e 100644
  
      function new();
        sync_first  = 0;
-@@ -186,6 +199,7 @@ package sfc_ref_pkg;
+@@ -202,6 +215,7 @@ package sfc_ref_pkg;
          end
        end
        for (int h = 0; h < HASHES; h++) filter_entry[h] = '0;
@@ -68,7 +68,7 @@ index 2c43a74..bd9957e 100644
        clear();
      endfunction
  
-@@ -214,6 +228,10 @@ package sfc_ref_pkg;
+@@ -230,6 +244,10 @@ package sfc_ref_pkg;
          stage_two[k]   = '0;
          stage_three[k] = '0;
          response[k]    = '0;
@@ -79,7 +79,7 @@ index 2c43a74..bd9957e 100644
          flag_stage[k]  = '0;
          flag_out[k]    = '0;
        end
-@@ -221,6 +239,10 @@ package sfc_ref_pkg;
+@@ -237,6 +255,10 @@ package sfc_ref_pkg;
        for (int h = 0; h < HASHES; h++) filter_valid[h] = 0;
        forward_off    = 0;
        count_off      = 0;
@@ -90,7 +90,7 @@ index 2c43a74..bd9957e 100644
        error_bits     = '0;
        count_loads    = '0;
        count_hits     = '0;
-@@ -242,7 +264,7 @@ package sfc_ref_pkg;
+@@ -258,7 +280,7 @@ package sfc_ref_pkg;
  
      // L1 stage of load port k: array read, per-byte youngest pick, and the
      // macro words as read at the edge that ends this cycle.
@@ -99,7 +99,7 @@ index 2c43a74..bd9957e 100644
        response_t       answer = '0;
        int              pick [8];
        int              oldest = -1;
-@@ -255,7 +277,7 @@ package sfc_ref_pkg;
+@@ -271,7 +293,7 @@ package sfc_ref_pkg;
        if (!load_valid[k]) return answer;
        answer.valid = 1;
        answer.seq   = committed - 10'd1;
@@ -108,7 +108,7 @@ index 2c43a74..bd9957e 100644
  
        for (int b = 0; b < 8; b++) begin
          pick[b] = -1;
-@@ -297,6 +319,35 @@ package sfc_ref_pkg;
+@@ -313,6 +335,35 @@ package sfc_ref_pkg;
        return answer;
      endfunction
  
@@ -144,7 +144,7 @@ index 2c43a74..bd9957e 100644
      // One clock edge: inputs presented in this cycle, registers move on.
      function void step(core_inputs_t in);
        bit              in_reset = !ready;
-@@ -305,6 +356,7 @@ package sfc_ref_pkg;
+@@ -321,6 +372,7 @@ package sfc_ref_pkg;
        bit              done_valid = captured.done.valid && accept;
        bit              commit_valid = captured.cmt.valid && accept;
        response_t       next_two [LOAD_PORTS];
@@ -152,7 +152,7 @@ index 2c43a74..bd9957e 100644
        bit              write [STORE_PORTS];
        int              way [STORE_PORTS];
        bit              cleared [WAYS][SETS];
-@@ -317,7 +369,10 @@ package sfc_ref_pkg;
+@@ -333,7 +385,10 @@ package sfc_ref_pkg;
        bit [2:0]        errors = '0;
  
        // LOAD L1 STAGE
@@ -164,7 +164,7 @@ index 2c43a74..bd9957e 100644
  
        // STORE S1 STAGE
        last_writes = 0;
-@@ -442,9 +497,19 @@ package sfc_ref_pkg;
+@@ -458,9 +513,19 @@ package sfc_ref_pkg;
  
        for (int k = 0; k < LOAD_PORTS; k++) begin
          load_request_t request = captured.ld[k];
@@ -183,9 +183,9 @@ index 2c43a74..bd9957e 100644
 +        stage_three_other[k] = stage_two_other[k];
 +        stage_two_other[k]   = next_other[k];
          load_valid[k]  = request.valid && accept;
-         load_set[k]    = request.addr[8:3];
-         load_ptag[k]   = request.addr[18:9];
-@@ -478,7 +543,7 @@ package sfc_ref_pkg;
+         load_set[k]    = request.addr[PTAG_LOW-1:3];
+         load_ptag[k]   = request.addr[PTAG_LOW+9:PTAG_LOW];
+@@ -494,7 +559,7 @@ package sfc_ref_pkg;
      function bit [31:0] read_register(bit [11:0] addr, output bit error);
        error = 0;
        case ({addr[11:2], 2'b00})
@@ -194,7 +194,7 @@ index 2c43a74..bd9957e 100644
          REG_STATUS:   return {29'b0, error_bits};
          REG_WINDOW:   return {6'b0, allocated, 6'b0, committed};
          REG_FILTER:   return {16'b0, filter_pointer};
-@@ -500,6 +565,7 @@ package sfc_ref_pkg;
+@@ -516,6 +581,7 @@ package sfc_ref_pkg;
          REG_CONTROL: begin
            forward_off = data[0];
            count_off   = data[1];
@@ -203,7 +203,7 @@ index 2c43a74..bd9957e 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 9f0e98a..2c09b9a 100644
+index e5bb721..f7dc4d5 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -15,6 +15,13 @@ module sfc_tb;
@@ -263,7 +263,7 @@ index 9f0e98a..2c09b9a 100644
        tick_request = 0;
        -> tick_done;
      end
-@@ -449,6 +464,8 @@ module sfc_tb;
+@@ -450,6 +465,8 @@ module sfc_tb;
    int          apb_waited;
    int          apb_reset_cycles = 3;
    bit [31:0]   apb_window [$];
@@ -272,7 +272,7 @@ index 9f0e98a..2c09b9a 100644
  
    // PROTOCOL BREAKS
    localparam int BREAK_NONE      = 0;
-@@ -521,6 +538,8 @@ module sfc_tb;
+@@ -522,6 +539,8 @@ module sfc_tb;
              apb_aborted = 0;
              apb_window.delete();
              record_apb_window();
@@ -281,7 +281,7 @@ index 9f0e98a..2c09b9a 100644
              apb_psel    = 1;
              apb_penable = 0;
              apb_pwrite  = apb_write_request;
-@@ -557,6 +576,7 @@ module sfc_tb;
+@@ -558,6 +577,7 @@ module sfc_tb;
            if (apb_pready === 1'b1) begin
              apb_read_data = apb_prdata;
              apb_error     = apb_pslverr;
@@ -289,7 +289,7 @@ index 9f0e98a..2c09b9a 100644
              if ((apb_write_request || apb_pslverr) && apb_prdata !== '0) fail($sformatf("apb_prdata %h is not zero on a write or a failed read", apb_prdata));
              apb_phase = PHASE_END;
            end else if (++apb_waited > apb_bound) begin
-@@ -1716,9 +1736,10 @@ module sfc_tb;
+@@ -2095,9 +2115,10 @@ module sfc_tb;
    endtask
  
    // RANDOM AND WORKLOAD RUNS
@@ -301,7 +301,7 @@ index 9f0e98a..2c09b9a 100644
      core = new(64'(seed), STYLE_RANDOM);
      core.restart(cyc, sweep_base);
      fill_junk = 1;
-@@ -1810,26 +1831,835 @@ module sfc_tb;
+@@ -2189,28 +2210,837 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
    endtask
  
@@ -1101,6 +1101,8 @@ index 9f0e98a..2c09b9a 100644
 +    string parts [$];
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+     capacity_after = test_name == "random_capacity";
+     if (capacity_after) test_name = "random";
      start_bench();
      core = new(64'(seed), STYLE_RANDOM);
 -    case (test_name)
@@ -1148,6 +1150,6 @@ index 9f0e98a..2c09b9a 100644
 +        default:          fail($sformatf("unknown test %s", parts[i]));
 +      endcase
 +    end
-     ticks(8);
-     finish_bench();
-   end
+     if (capacity_after) begin
+       test_name = "random_capacity";
+       test_capacity();
