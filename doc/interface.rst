@@ -653,9 +653,10 @@ These flags cost throughput only.
 
 The testbench run ``+test=store_miss`` measures the cost. It drives the
 traffic of the workload run (groups of three loads and a store, stores in
-bursts of eight cycles) over 512 doublewords instead of 256, so that far
-loads reach doublewords whose stores have left the table. One store in 16
-misses the L1 cache, and its done is presented 100 cycles (about 94 ns) after
+bursts of eight cycles) over twice as many doublewords as the table holds
+stores (512 at 64 sets, 1,024 at 128), so that far loads reach doublewords
+whose stores have left the table and share filter hashes with the stores in
+their window. One store in 16 misses the L1 cache, and its done is presented 100 cycles (about 94 ns) after
 its commit. Every other store is done as early as the done rule allows. Loads
 are counted when they retire with a clear check and commits when a later
 clear check confirms them, both over a window of 3,000 cycles. Sign-off runs
