@@ -15,9 +15,13 @@ module fakeregfile_128x64 (
 
   // Every row starts as ones, because a macro's content at power-up is
   // unknown. A bit that the block reads before it writes it, such as an
-  // unused tag bit, then shows in the answers.
+  // unused tag bit, then shows in the answers. +macro_unknown leaves the
+  // rows unknown instead, for the four-state reset check, which the fill
+  // would otherwise pass on a reset that leaves macro content in use.
   initial begin
-    for (int row = 0; row < 128; row++) mem[row] = '1;
+    if (!$test$plusargs("macro_unknown")) begin
+      for (int row = 0; row < 128; row++) mem[row] = '1;
+    end
   end
 
   // The read samples the array before a write at the same edge lands, so a
