@@ -19,6 +19,9 @@ SETS128_RUN_live_upper_sets     := forward
 SETS128_RUN_reset_filter_upper  := core_reset
 SETS128_RUN_reset_pointer_upper := core_reset
 SETS128_RUN_apb_reset_core      := apb
+SETS128_RUN_live_448            := forward
+SETS128_RUN_same_cycle_upper    := forward
+SETS128_RUN_pointer1_upper_sets := forward
 
 # COPIES AND THEIR CONFIGURATIONS
 # The configuration takes the product's limits and common settings, so only
