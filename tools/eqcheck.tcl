@@ -8,6 +8,7 @@ set clocks  {}
 set hold    {}
 set remove  {}
 set stages  {}
+set defines {}
 set index [lsearch -exact $argv --]
 if {$index < 0} {
     puts stderr "usage: tclsh tools/eqcheck.tcl -netlist FILE -kit KIT_TCL -out FOLDER \[options\] -- SOURCES"
@@ -22,6 +23,7 @@ foreach {key value} [lrange $argv 0 $index-1] {
         -hold    { set hold $value }
         -remove  { set remove $value }
         -stages  { set stages $value }
+        -defines { set defines $value }
         -netlist { set netlist [file normalize $value] }
         -kit     { set kit $value }
         -out     { set out [file normalize $value] }
@@ -56,6 +58,9 @@ foreach path $libraries {
 }
 foreach port $remove {
     lappend words --remove-port $port
+}
+foreach name $defines {
+    lappend words -D $name
 }
 if {[catch {exec gatesyn {*}$words {*}$sources >& $out/ref.log}]} {
     puts stderr "eqcheck.tcl: the reference could not be written, see $out/ref.log"

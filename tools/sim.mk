@@ -56,11 +56,13 @@ sim-all: $(SIM_DIR)/bench.f
 
 # FOUR-STATE RESET CHECK
 # XCHECK_ARGS=+no_reset leaves both resets high, and the check must then fail.
-XCHECK_ARGS ?=
+# XCHECK_MODEL_ARGS are the register-file model's own plusargs.
+XCHECK_ARGS       ?=
+XCHECK_MODEL_ARGS ?=
 XCHECK_LIST ?= $(SIM_DIR)/xcheck.f
 
 xcheck: $(XCHECK_LIST)
-	@$(SIM_TOOL) sim -f $< --top sfc_xcheck_tb $(SIM_OPTIONS) $(XCHECK_ARGS) > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
+	@$(SIM_TOOL) sim -f $< --top sfc_xcheck_tb $(SIM_OPTIONS) $(XCHECK_ARGS)$(if $(XCHECK_MODEL_ARGS), $(XCHECK_MODEL_ARGS)) > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; \
 	    tail -n 4 $(SIM_DIR)/xcheck.log; \
 	    test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/xcheck.log)" = "XCHECK PASS"
 

@@ -27,7 +27,7 @@ SIMULATE = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS)
 
 # EQUIVALENCE
 # Options: -top -netlist -stages -kit -out -threads -budget -clocks -hold
-# -remove, then the sources.
+# -remove -defines, then the sources.
 EQUIVALENCE = tclsh tools/eqcheck.tcl -threads $(THREADS)
 
 # VERSIONS
