@@ -39,6 +39,10 @@ ifneq ($(SETS128),)
 SIM_DIR := $(BUILD)/sim/sfc_sets128
 endif
 
+# The 128-row model fills its rows with ones unless told otherwise, which
+# would hide unknown macro content from the four-state check.
+XCHECK_MODEL_ARGS := $(if $(SETS128),+macro_unknown)
+
 # The ECOs' four-state check reads their patched RTL.
 ifneq ($(filter sfc_eco1 sfc_mo1,$(PRODUCT)),)
 XCHECK_LIST := $(DESIGN)/xcheck.f
@@ -235,7 +239,7 @@ EQUIVALENCE_RTL    ?= $(RTL)
 equivalence: $(LAST_NETLIST)
 	$(EQUIVALENCE) -top $(TOP) -netlist $(LAST_NETLIST) -stages $(EQUIVALENCE_STAGES) \
 	    -kit $(KIT)/kit.tcl -out $(DESIGN)/equivalence -clocks "$(CLOCKS)" -hold "scan_en 0" \
-	    -remove scan_out -budget 3600 -- $(EQUIVALENCE_RTL)
+	    -remove scan_out -budget 3600 $(if $(DEFINES),-defines "$(DEFINES)" )-- $(EQUIVALENCE_RTL)
 
 SIGNOFF_INPUTS ?= $(SYNTH_DIR)/synth.v $(DESIGN)/final.def $(DESIGN)/final.gds $(VIEW_FILES)
 

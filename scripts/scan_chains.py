@@ -10,6 +10,7 @@ CLOCK_GATE = re.compile(r"^ICGx")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$", re.S)
 
 
 def read_netlist(path):
@@ -20,6 +21,13 @@ def read_netlist(path):
     cells = {}
     drivers = {}
     for statement in body.split(";"):
+        # A port driven through an assign is traced to the assign's source.
+        alias = ASSIGN.match(statement)
+        if alias:
+            target, source = (net.strip() for net in alias.groups())
+            cells[f"assign {target}"] = ("ASSIGN", {"A": source})
+            drivers[target] = f"assign {target}"
+            continue
         match = INSTANCE.match(statement)
         if not match or match.group(1) in ("input", "output", "inout", "wire", "assign"):
             continue
@@ -46,7 +54,7 @@ def clock_root(net, cells, drivers):
         kind = cell_type(master)
         if CLOCK_GATE.match(kind):
             net = pins["CLK"]
-        elif BUFFER.match(kind) or INVERTER.match(kind):
+        elif kind == "ASSIGN" or BUFFER.match(kind) or INVERTER.match(kind):
             net = pins["A"]
         else:
             return name
@@ -73,6 +81,8 @@ def trace_chain(index, cells, drivers, in_port, out_port):
             flops.append(name)
             inversions += 1
             net = pins["SI"]
+        elif kind == "ASSIGN":
+            net = pins["A"]
         elif INVERTER.match(kind):
             inversions += 1
             buffers += 1
