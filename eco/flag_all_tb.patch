@@ -165,7 +165,7 @@ index 7935e9a..36ed60f 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 2e4006e..2164906 100644
+index 8206500..a924179 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -144,13 +144,16 @@ module sfc_tb;
@@ -236,7 +236,7 @@ index 2e4006e..2164906 100644
        tick_request = 0;
        -> tick_done;
      end
-@@ -2250,6 +2269,7 @@ module sfc_tb;
+@@ -2312,6 +2331,7 @@ module sfc_tb;
        control_written        = apb_write_data;
        model.forward_off_next = apb_write_data[0];
        model.partial_off_next = apb_write_data[3];
@@ -244,7 +244,7 @@ index 2e4006e..2164906 100644
      end
      if (!control_moving || core_edge_time < apb_setup_time - EDGE_MARGIN) return;
      if (apb_ready_end < 0.0 || core_edge_time <= apb_ready_end + EDGE_MARGIN) begin
-@@ -2260,6 +2280,7 @@ module sfc_tb;
+@@ -2322,6 +2342,7 @@ module sfc_tb;
        model.forward_off = control_written[0];
        model.count_off   = control_written[1];
        model.partial_off = control_written[3];
@@ -252,7 +252,7 @@ index 2e4006e..2164906 100644
      end
      model.control_unsettled = 0;
      control_moving          = 0;
-@@ -2280,8 +2301,8 @@ module sfc_tb;
+@@ -2342,8 +2363,8 @@ module sfc_tb;
    class control_window;
      real      start;
      real      finish;
@@ -263,7 +263,7 @@ index 2e4006e..2164906 100644
    endclass
  
    bit [45:0]     probe_address [LOAD_PORTS][4];
-@@ -2291,8 +2312,8 @@ module sfc_tb;
+@@ -2353,8 +2374,8 @@ module sfc_tb;
    probe          probes [$];
    int            probe_next = 0;
    control_window windows [$];
@@ -274,7 +274,7 @@ index 2e4006e..2164906 100644
  
    function automatic core_inputs_t probe_loads(core_inputs_t request);
      for (int k = 0; k < LOAD_PORTS; k++) begin
-@@ -2318,6 +2339,73 @@ module sfc_tb;
+@@ -2380,6 +2401,73 @@ module sfc_tb;
        p.status   = seen.rsp[p.port].status;
        probe_next++;
      end
@@ -348,7 +348,7 @@ index 2e4006e..2164906 100644
    endfunction
  
    task automatic write_in_traffic(bit [31:0] value);
-@@ -2326,7 +2414,7 @@ module sfc_tb;
+@@ -2388,7 +2476,7 @@ module sfc_tb;
      apb_write(REG_CONTROL, value);
      w.start  = apb_setup_time;
      w.finish = apb_ready_end;
@@ -357,7 +357,7 @@ index 2e4006e..2164906 100644
      control_bits = w.new_bits;
      windows.push_back(w);
    endtask
-@@ -2338,7 +2426,7 @@ module sfc_tb;
+@@ -2400,7 +2488,7 @@ module sfc_tb;
    // CONTROL bits during the cycle that begins at moment, with the write of
    // window chosen acting at the edge change. Returns 0 when another window
    // leaves them open.
@@ -366,7 +366,7 @@ index 2e4006e..2164906 100644
      bits = probe_start_bits;
      foreach (windows[i]) begin
        if (i == chosen) begin
-@@ -2358,8 +2446,8 @@ module sfc_tb;
+@@ -2420,8 +2508,8 @@ module sfc_tb;
    // FORWARD_OFF acts at the load's decode in t+1 and PARTIAL_OFF at its status
    // stage in t+4.
    function automatic bit probe_expected(probe p, int chosen, real change, output logic [1:0] status);
@@ -377,7 +377,7 @@ index 2e4006e..2164906 100644
      if (!control_during(p.edge_time + core_period, chosen, change, decode_bits)) return 0;
      if (!control_during(p.edge_time + 4.0 * core_period, chosen, change, status_bits)) return 0;
      if (decode_bits[0]) status = STATUS_MISS;
-@@ -2382,7 +2470,9 @@ module sfc_tb;
+@@ -2444,7 +2532,9 @@ module sfc_tb;
    // each window one core edge inside it must explain every probe around it.
    function automatic void check_probes();
      int         exact = 0;
@@ -387,7 +387,7 @@ index 2e4006e..2164906 100644
  
      foreach (probes[n]) begin
        probe p = probes[n];
-@@ -2399,8 +2489,25 @@ module sfc_tb;
+@@ -2461,8 +2551,25 @@ module sfc_tb;
        end
      end
  
@@ -414,7 +414,7 @@ index 2e4006e..2164906 100644
        real   first_edge = probes[0].edge_time;
        int    low = $rtoi($ceil((windows[i].start - EDGE_MARGIN - first_edge) / core_period));
        int    high = $rtoi($floor((windows[i].finish + EDGE_MARGIN - first_edge) / core_period));
-@@ -2413,6 +2520,10 @@ module sfc_tb;
+@@ -2475,6 +2582,10 @@ module sfc_tb;
            around.push_back(p);
          end
        end
@@ -425,7 +425,7 @@ index 2e4006e..2164906 100644
        for (int j = low; j <= high && found < 0; j++) begin
          real change = first_edge + j * core_period;
          bit  fits = 1;
-@@ -2422,6 +2533,10 @@ module sfc_tb;
+@@ -2484,6 +2595,10 @@ module sfc_tb;
              break;
            end
          end
@@ -436,7 +436,7 @@ index 2e4006e..2164906 100644
          if (fits) found = j - low;
        end
        if (found < 0) begin
-@@ -2436,6 +2551,17 @@ module sfc_tb;
+@@ -2498,6 +2613,17 @@ module sfc_tb;
            answers = {answers, $sformatf(" %0d %s", run, status_name(first_port[n].status))};
            run = 0;
          end
@@ -454,7 +454,7 @@ index 2e4006e..2164906 100644
          fail($sformatf("CONTROL write %0d (%b to %b): no single core edge explains the answers around it, port 0 gave%s",
                         i, windows[i].old_bits, windows[i].new_bits, answers));
        end else begin
-@@ -2443,10 +2569,29 @@ module sfc_tb;
+@@ -2505,10 +2631,29 @@ module sfc_tb;
                   i, windows[i].old_bits, windows[i].new_bits, found, around.size());
          pass_check();
        end
@@ -484,7 +484,7 @@ index 2e4006e..2164906 100644
    endfunction
  
    // PARTIAL_OFF RUNS
-@@ -2533,7 +2678,7 @@ module sfc_tb;
+@@ -2595,7 +2740,7 @@ module sfc_tb;
      bit [45:0] low, pair, whole, halves, exact, aliased, empty;
      bit [63:0] low_data, pair_data, whole_data, halves_data, exact_data;
      bit [31:0] written [8] = '{32'h0, 32'h8, 32'h9, 32'h1, 32'hFFFF_FFF3, 32'hFFFF_FFF8, 32'hC, 32'h0};
@@ -493,7 +493,7 @@ index 2e4006e..2164906 100644
  
      // three stores done first, so that C - 1 is 2
      for (int n = 0; n < 3; n++) done_address[n] = make_address(TAG_A, 10'h140, 6'(1 + n));
-@@ -2588,8 +2733,8 @@ module sfc_tb;
+@@ -2650,8 +2795,8 @@ module sfc_tb;
      scene_load(11, empty, 2'd3, STATUS_MISS, '0, '0, 0, "empty set");
      tally = '{0, 0, 0, 0};
  
@@ -504,7 +504,7 @@ index 2e4006e..2164906 100644
      for (int step = 0; step < 8; step++) begin
        string when = $sformatf("with CONTROL written %h", written[step]);
        apb_write(REG_CONTROL, written[step]);
-@@ -3006,16 +3151,458 @@ module sfc_tb;
+@@ -3068,16 +3213,458 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "no sticky error");
    endtask
  
@@ -963,7 +963,7 @@ index 2e4006e..2164906 100644
      windows.delete();
      core_reset(4);
      wait_ready();
-@@ -3029,6 +3616,7 @@ module sfc_tb;
+@@ -3091,6 +3678,7 @@ module sfc_tb;
      string parts [$];
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -971,7 +971,7 @@ index 2e4006e..2164906 100644
      capacity_after = test_name == "random_capacity";
      if (capacity_after) test_name = "random";
      start_bench();
-@@ -3036,12 +3624,17 @@ module sfc_tb;
+@@ -3098,12 +3686,17 @@ module sfc_tb;
      if (test_name == "partial_off_all") begin
        parts = '{"partial_off", "partial_off_wait", "partial_off_model", "partial_off_write", "partial_off_resets",
                  "partial_off_workload", "counter_width", "partial_off_random"};
@@ -989,7 +989,7 @@ index 2e4006e..2164906 100644
        case (parts[i])
          "workload":       test_workload();
          "forward":        test_forward();
-@@ -3061,6 +3654,11 @@ module sfc_tb;
+@@ -3123,6 +3716,11 @@ module sfc_tb;
          "partial_off_resets":   test_partial_off_resets();
          "partial_off_workload": test_partial_off_workload();
          "counter_width":        test_counter_width();

@@ -203,7 +203,7 @@ index a3458cc..7935e9a 100644
              count_loads    = '0;
              count_hits     = '0;
 diff --git a/tb/sfc_tb.sv b/tb/sfc_tb.sv
-index 71bdfda..2e4006e 100644
+index 0282f64..8206500 100644
 --- a/tb/sfc_tb.sv
 +++ b/tb/sfc_tb.sv
 @@ -15,6 +15,13 @@ module sfc_tb;
@@ -289,7 +289,7 @@ index 71bdfda..2e4006e 100644
              if ((apb_write_request || apb_pslverr) && apb_prdata !== '0) fail($sformatf("apb_prdata %h is not zero on a write or a failed read", apb_prdata));
              apb_phase = PHASE_END;
            end else if (++apb_waited > apb_bound) begin
-@@ -2117,9 +2137,10 @@ module sfc_tb;
+@@ -2179,9 +2199,10 @@ module sfc_tb;
    endtask
  
    // RANDOM AND WORKLOAD RUNS
@@ -301,7 +301,7 @@ index 71bdfda..2e4006e 100644
      core = new(64'(seed), STYLE_RANDOM);
      core.restart(cyc, sweep_base);
      fill_junk = 1;
-@@ -2212,28 +2233,837 @@ module sfc_tb;
+@@ -2274,28 +2295,837 @@ module sfc_tb;
      apb_read_expect(REG_STATUS, 32'h0, "lawful traffic raises no sticky error");
    endtask
  
