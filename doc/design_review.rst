@@ -13,8 +13,9 @@ dense derivative, SG1 to SG4 from a review of the plan's speed grade
 against the requirements, the released limits and the grade's limits, E1
 to E5 from a review of the plan's functional ECO on 1.0's routed layout,
 S1 to S4 from a review of the plan's spare-cell base, and M1 to M6 from a
-review of the plan's metal-only ECO on that base. Every fix is now part of
-the specification and the interface.
+review of the plan's metal-only ECO on that base, and T1 to T5 from a
+review of the plan's derivative with 128 sets. Every fix is now part of the
+specification and the interface.
 
 Bench runs are named by their plusargs (``+test=forward`` and so on).
 
@@ -494,6 +495,58 @@ against the requirements and the plan alone, before its first layout run.
        cell is kept out of the mapping.
      - The fix's slack table and the first timing lines of the wiring and
        finishing stages (run r20)
+   * - T1
+     - The capacity figure as first planned counted raw hits and never
+       retired a load, but a lawful core retires every load through the
+       filter. A hit on store j retires with S = j and is flagged when any
+       of the up to 448 stores in (j, L] shares its filter entry. With 256
+       entries about half of the hits are flagged: hits with a clear check
+       come to 0.39 at 128 sets against 0.31 for 1.0, which a goal on raw
+       hits could not see.
+     - Serious
+     - The filter has 512 entries (9-bit fold, three 128x64 copies), the
+       workload retires every load, and the figure counts hits with a clear
+       check (``capacity_forward_rate``, goal 0.45).
+     - ``+test=random_capacity +seed=3`` at 128 sets (0.535) and the same
+       workload at 64 sets by hand (0.309)
+   * - T2
+     - Sign-off allows a bench twelve runs and 1.0 has twelve, so a capacity
+       run of its own makes thirteen and fails sign-off.
+     - Serious
+     - The capacity workload takes the slot of ``+test=random +seed=3``,
+       whose own traffic runs first, unchanged.
+     - The derivative's bench at sign-off (twelve runs)
+   * - T3
+     - The store's victim choice in S1 goes from C through the live compare
+       and a 128:1 taken-bit select to every clock-gate enable of the array
+       and the tag macros' write masks. In 1.0 the enables had +47.9 ps at
+       the speed grade's sign-off and the masks about +42 ps in the flow, so
+       one more select level leaves little margin, and the planned read split
+       helps only the load.
+     - Serious
+     - Fallbacks stated before the trial: the victim choice over the
+       registered valid bits alone, then useful skew of at most 20 ps at SS
+       on the enables. The trial reads this class and the load's array read
+       by name.
+     - Trial placement and first full pass (runs r23, r24)
+   * - T4
+     - With a pre-select registered at the end of t+1, a load presented in
+       the cycle of store n's done registers n as live and hits with S = n,
+       where 1.0 answers miss. A squash in the load's cycle fails the same
+       way.
+     - Minor
+     - If the split is built, the selected ways are checked in t+2 against
+       the done and squash registered in t+1, and the pipeline model carries
+       the check.
+     - The bench's same-cycle done and squash against a load in the forward
+       run; the split was not needed (run r23), so no model change
+   * - T5
+     - The ECO patches were applied with the default fuzz of 2, so a hunk
+       whose context moved with the set parameters would still apply.
+     - Minor
+     - make applies every patch with no fuzz. The two testbench patches were
+       rebased with context lines changed only.
+     - The ECO products' builds in CI
 
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run

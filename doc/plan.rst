@@ -244,7 +244,9 @@ Memories
 --------
 
 Every macro is the kit's two-port 64x64 register file
-(``fakeregfile_64x64``, 8.36 x 28 um, signal pins on the west edge on M4).
+(``fakeregfile_64x64``, 8.36 x 28 um, signal pins on the west edge on M4),
+or in the derivative with 128 sets its 128x64 one (see "Derivative with 128
+sets").
 Both its clocks are ``clk_core``. Each sits behind the wrapper
 ``sfc_sram_2p64x64``. The kit has a typical view only, so every timing figure
 around the macros is an estimate.
@@ -866,6 +868,158 @@ RTL's synthesis is the reference for equivalence only.
   layer-by-layer XOR of the two GDS files run beside it, and the XOR gives
   the mask list.
 - **Targets.** 1.0's locked limits, unchanged.
+
+Derivative with 128 sets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sfc_sets128`` is the block with twice the table, for a core that keeps up
+to 448 stores in flight. At that depth a 64-set table keeps only about half
+of the stores that loads ask for, because each store port owns two ways of
+a set, and a 256-entry filter flags about half of the loads that do
+forward. The derivative has 128 sets and a 512-entry filter on the kit's
+two-port 128x64 register file, which has the pins, timing and power views
+of the 64x64 one with a 7-bit address. Ports, pin edges and order, clocks,
+modes, corners, budgets, the IR limit, layers and the cell choice are
+release 1.0's. ``PRODUCT=sfc_sets128`` selects it, with its own synthesis,
+constraint files, build folder and sign-off configuration
+(``signoff/sfc_sets128.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - ``sfc_sets128``
+   * - Sets, stores at ``WAYS`` = 4
+     - 64, 256
+     - 128, 512
+   * - Set index, partial tag, remainder tag
+     - PA[8:3], PA[18:9], PA[45:19]
+     - PA[9:3], PA[19:10], PA[45:20]
+   * - Array flops, live compares
+     - 7,424, 256
+     - 14,848, 512
+   * - Round-robin pointers per store port
+     - 64
+     - 128
+   * - Tag macro row
+     - two 27-bit tags, bits 63:54 written 0
+     - two 26-bit tags, bits 63:52 written 0
+   * - Filter entries, hash, rows
+     - 256, 8-bit fold, 64 rows of four
+     - 512, 9-bit fold, 128 rows of four
+   * - Filter valid flops
+     - 256
+     - 512
+   * - Macros
+     - 21 ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 21 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+
+The 9-bit fold XORs a = PA[45:3] in chunks of nine bits, a[8:0] ^ a[17:9] ^
+a[26:18] ^ a[35:27] ^ a[42:36], and the row is hash[8:2] and the entry in
+the row hash[1:0], as at 256 entries. Each of the three filter copies is one
+128x64 macro. The core keeps fewer than 512 stores in flight, so a full
+table never holds two live stores with one number, and the 10-bit numbers,
+the 16-bit extended numbers and the whole check pipeline are 1.0's.
+
+- **One source.** ``sfc_pkg`` holds the set count and the filter's size,
+  and a product with 128 sets is built with ``SFC_SETS128`` defined. The
+  address fields, the one-hot select, the victim pointers, the filter's
+  fold and valid bits follow from the package. Each macro type has its own
+  wrapper (``sfc_sram_2p64x64``, ``sfc_sram_2p128x64``), chosen by the same
+  define before elaboration, so that the instance names carry no generate
+  scope and stay those of 1.0. Built without the define, the sources give
+  release 1.5's synthesized netlists byte for byte, the two ECOs' included.
+  The reference model, the core model and the testbench take the same
+  define, and each macro type has its own bench model.
+- **Pipeline.** The stages and their cycles are those of the pipeline
+  tables above: capture in t, the array read through the one-hot select in
+  t+2 (128:1 per field and way), the macros read at the end of t+2, the
+  store's victim choice and write in S1 (t+1), the filter read at the end of
+  r+1. A load presented in the cycle of a store still sees it, because the
+  array is read one cycle later than the store is written.
+- **Models.** The protocol models hold no set index or filter size: the
+  message model works on two doublewords with one or two filter hashes, and
+  the pipeline model on one set of two ways and one filter entry. With the pipeline, the victim rule and
+  the retire rules unchanged, they stay as they are.
+- **Size.** The first synthesis at the mission clock (937.5 ps) gave 65,711
+  cells, 18,339 of them flops (run r23a), against the estimate of about
+  60,000 and the locked 120,000. 1.0 has 36,975 cells and 10,342 flops.
+  The registers added are the array's second half (7,424 flops), the
+  second 64 round-robin pointers of each store port and the filter's 256
+  more valid bits, and the cells added are mostly the wider read muxes
+  and the live compares. The RTL did not move after that synthesis, so
+  the last synthesis is the first.
+- **Outline.** The floorplan sizes the core as for 1.0, with the flops at
+  their scan twins' area: 12,903.2 um² of cells and 5,898.8 um² of macros
+  (21 x 8.36 x 33.6 um) need 18,802.0 / 0.66 = 28,487.9 um² at 66%. At 2:1
+  the height is sqrt(28,487.9 / 2) = 119.35 um, or 442 rows of 270 nm, so
+  the core is 238.68 x 119.34 um (28,484.1 um², 66.0%). With 1.0's margins
+  of four rows north and south and eight east and west the die is
+  243.00 x 121.50 um, **29,524.5 um²**. The plan's 27,900 um² counted
+  the flops at their synthesized size; at scan-flop area the cells are 9%
+  larger.
+- **Floorplan.** 1.0's arrangement, found by query in the same scripts:
+  the 18 load-port macros in nine mirrored pairs along the north edge
+  (26.52 um slots, channels of 9.77 um, a band 35.8 um deep with its
+  halo), F0 over F1 on the east edge and F2 mirrored beside F1 in the
+  south-east (26.50 um wide, 18.19 um below the band, where 1.0 has
+  11.2 um), the array, its read muxes and each load port's L1 logic below
+  the band, the store write buses in the channels, APB and scan on the
+  west edge. The pins take 1.0's edges and 1.0's regions, each group in
+  1.0's sequence along its edge, and the pin placer orders the pins within
+  a group, as in the dense derivative. Dealing the placer's places out in
+  1.0's exact pin order cost 5.7 ps of placed setup and broke a scan chain
+  (run r23c), so it is not used.
+- **L1 timing plan.** Two path classes get one more select level over an
+  array of twice the area: the load's array read in t+2 (128:1) and the
+  store's victim choice in S1, which reads the set's taken bits 128:1 and
+  drives every clock-gate enable of the array and the tag macros' write
+  masks. The fallbacks were fixed before the trial: for the load, a
+  pre-select registered at the end of t+1 with the store of t+1 bypassed
+  and the selected ways checked in t+2 against the done and squash of t+1
+  (the models would carry both); for the store, the victim choice over the
+  registered valid bits alone, then useful skew of at most 20 ps on the
+  enables. S1 cannot move, because a load presented with the store reads
+  the array one cycle later.
+- **What was measured.** Placed at SS with ideal clocks (r23a), the worst
+  path is -32.7 ps, in the window pointers (``u_window.allocated`` to
+  itself, whose live bit now feeds 512 entries), within the 47 ps (5% of
+  the period) that the clock tree stage may take back. The 128:1 array read
+  has +16.2 ps and the victim choice +64.5 ps to the tag write masks and
+  +145.5 ps to the array's clock-gate enables; the store's broadcast into
+  the tag macros misses by 5.7 ps. After the clock tree the block has
+  +10.8 ps, and routed in the flow's extraction +12.5 ps (the array read,
+  ``l1_set_select[100]`` to ``l2_way_bytes[7]``), with the victim choice at
+  +23.5 ps into the enables and +26.5 ps into the masks (r23b). Sign-off
+  gives +27.3 ps setup and +6.1 ps hold. Neither fallback was needed, so
+  the pipeline, the victim rule and the models stay as they are.
+- **Register files.** The 128x64 abstract starts its M4 supply bars 48 nm
+  from the pin edge, 24 nm from the signal pins, where the 64x64 one
+  starts them at 96 nm. A wire that enters a pin level with a bar, or
+  within 24 nm of one, ends closer to the bar's end than the technology's
+  40 nm. The first pass leaves 7,926 router markers at the pins for that
+  reason (r23b), and closing it needs a changed abstract or another way
+  into the pins. This is open.
+- **Capacity.** The bench run ``+test=random_capacity +seed=3`` runs the
+  random traffic of seed 3 first, unchanged, and then the workload
+  ``capacity``: one store per cycle, alternating between the two store
+  ports, each to a new random doubleword, with 448 stores live (the done
+  of store n comes about when store n + 448 is presented); every cycle
+  three loads, each to the doubleword of a store chosen uniformly among the
+  448 youngest stores presented at least one cycle earlier, full
+  doubleword; every load retired through the filter. It prints
+  ``FIGURE capacity_forward_rate``, the share of loads answered hit whose
+  retire check is clear, over 3,000 cycles after the table fills. Flagged
+  and replayed loads are not run again, and the dones do not wait for
+  them as the done rule asks of a core, because that would empty the
+  window that the run measures. The block does not check that rule, and
+  every answer is still compared with the reference model. At 128 sets it gives
+  0.535 (9,000 loads, 6,857 hits, 4,171 flagged, 4,811 hit and clear); the
+  same workload at 64 sets, run by hand outside 1.0's sign-off, gives
+  0.309 (4,620 hits, 2,781 hit and clear). The plan's table model gave
+  0.53 and 0.31.
 
 Layers
 ~~~~~~
