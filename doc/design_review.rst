@@ -520,15 +520,17 @@ against the requirements and the plan alone, before its first layout run.
      - The store's victim choice in S1 goes from C through the live compare
        and a 128:1 taken-bit select to every clock-gate enable of the array
        and the tag macros' write masks. In 1.0 the enables had +47.9 ps at
-       the speed grade's sign-off and the masks about +42 ps in the flow, so
-       one more select level leaves little margin, and the planned read split
-       helps only the load.
+       sign-off (r10's timing at the grade's period with the 55.15 ps
+       difference added back) and the masks about +42 ps in the flow, so one
+       more select level of about 35 ps leaves little margin, and the
+       planned read split helps only the load.
      - Serious
      - Fallbacks stated before the trial: the victim choice over the
        registered valid bits alone, then useful skew of at most 20 ps at SS
        on the enables. The trial reads this class and the load's array read
        by name.
-     - Trial placement and first full pass (runs r23, r24)
+     - Trial placement and first full pass by path class (runs r23a,
+       r23b): neither fallback was needed
    * - T4
      - With a pre-select registered at the end of t+1, a load presented in
        the cycle of store n's done registers n as live and hits with S = n,
@@ -539,7 +541,7 @@ against the requirements and the plan alone, before its first layout run.
        the done and squash registered in t+1, and the pipeline model carries
        the check.
      - The bench's same-cycle done and squash against a load in the forward
-       run; the split was not needed (run r23), so no model change
+       run; the split was not needed (run r23b), so the models are unchanged
    * - T5
      - The ECO patches were applied with the default fuzz of 2, so a hunk
        whose context moved with the set parameters would still apply.

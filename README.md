@@ -10,10 +10,12 @@ ASAP7 with RVT and LVT cells only (no SLVT), clocked at 1,066.7 MHz
 (937.5 ps), or at 1,133.3 MHz (882.35 ps) in its speed grade, with 21
 two-port 64x64 register files.
 
-The repository builds six products from one frozen RTL, all the cell `sfc`
-with the same ports and pin edges. The first three and the fifth share one
-synthesized netlist; the fourth is an ECO on the first's routed layout and
-the sixth a metal-only ECO on the fifth's:
+The repository builds six released products and one derivative in
+progress from one RTL, all the cell `sfc` with the same ports and pin
+edges. The first three and the fifth share one synthesized netlist; the
+fourth is an ECO on the first's routed layout and the sixth a metal-only
+ECO on the fifth's. The seventh, with 128 sets, is built from the same
+sources with a define:
 
 - **`sfc`, release 1.0**: 66% starting utilization, die 195.48 x 97.74 um
   (19,106 um2), core clock 937.5 ps. `make` with no variables builds it.
@@ -55,6 +57,16 @@ the sixth a metal-only ECO on the fifth's:
   (`signoff/sfc_mo1.toml`, 1.0's limits, a `[frozen]` table against the
   base and zero-cell goals) and hand-off set with the spare map and the
   mask list. Its pins equal 1.0's.
+- **`sfc_sets128`, the derivative with 128 sets (not signed off)**: twice
+  the table (128 sets by 4 ways, 512 stores) and a 512-entry filter on 21
+  two-port 128x64 register files, for a core that keeps up to 448 stores
+  in flight; 1.0's ports, pin edges, clocks, modes and budgets in a larger
+  outline (die 243.00 x 121.50 um, 29,524.5 um2, at 66%). The design
+  description `design.sfc_sets128.json` defines `SFC_SETS128`, which the
+  RTL, the reference model and the testbench read. `PRODUCT=sfc_sets128`
+  selects it, with its own kit, synthesis, constraint files and sign-off
+  configuration (`signoff/sfc_sets128.toml`, its own locked limits). Its
+  RTL is frozen; its first full pass is dirty (see below).
 
 | Release 1.0 (`sfc`) | Dense derivative (`sfc_dense`) | Speed grade (`sfc_1133`) |
 |---|---|---|
