@@ -553,7 +553,12 @@ against the requirements and the plan alone, before its first layout run.
 The trial placement found a fault that the review did not: at 1.0's mesh
 pitch the power grid removed the rows of three of the nine channels (run
 r06). The derivative's mesh pitch was changed for it (run r08, and the
-plan's section on the derivative).
+plan's section on the derivative). The first full pass of the 128-set
+derivative found another: the 128x64 register file's M4 supply bars end
+24 nm from its signal pins, so the router cannot reach about a third of
+them within the technology's end-of-line rules (run r23b). The review had
+checked the macro views for address width, area and power only. The
+derivative stays open on it.
 
 Protocol model
 --------------
