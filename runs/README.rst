@@ -243,6 +243,46 @@ macros. Each run's record has the paths and reports behind its row.
      - 0
      - 13,110 / 13,098 / 13,472 / 13,113 / 13,262 / 13,262
      - 65.9% / 74.9% / 65.9% / 65.9% / 65.9% / 65.9%
+   * - :doc:`r23_sets128_place`
+     - 730f1e9
+     - placement, 128 sets
+     - -32.7
+     - -192.2
+     - n/a
+     - n/a
+     - n/a
+     - 19,915
+     - 66.0%
+   * - :doc:`r23_sets128_first_pass`
+     - fbaad64
+     - GDS, sign-off, 128 sets
+     - +27.3
+     - 0.0
+     - +6.1
+     - 0
+     - 7,926 router, 3 deck
+     - 21,071
+     - 66.0%
+   * - :doc:`r23_sets128_pin_order`
+     - 5c1cf68
+     - placement, 1.0's pin order
+     - -38.4
+     - -1,368.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66.0%
+   * - :doc:`r24_sets128_freeze`
+     - eb70b8b
+     - GDS, sign-off at RTL freeze
+     - +27.3
+     - 0.0
+     - +6.1
+     - 0
+     - 7,926 router, 3 deck
+     - 21,071
+     - 66.0%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -267,4 +307,8 @@ so its figures are r18's. r21 is the metal-only ECO's record, and r22's
 row gives the six products' figures in r18's order with the metal-only
 ECO last. r20 is the metal-only ECO ``sfc_mo1`` on the
 base's routed layout, with setup and hold from its first sign-off timing
-run; only its changed nets were routed, and its cells are the base's.
+run; only its changed nets were routed, and its cells are the base's. Rows r23a to r24 are the
+128-set derivative ``sfc_sets128``: r23a and r23c at placement with
+ideal clocks, r23b and r24 setup and hold at sign-off, area of placed
+cells and macros from sign-off, and the router's markers, all at the
+register files' pins, left open.

@@ -103,6 +103,84 @@ answer gates below the band, FLAG_ALL across the middle to the flag gates
 beside the filter group, and the write data paths of bits 3 and 4 stay in
 the register block and the bridge.
 
+## Derivative with 128 sets (`sfc_sets128`): RTL freeze and first full pass
+
+The derivative's RTL is frozen at commit 8b45108: the set count and the
+filter's size are parameters of `sfc_pkg`, chosen by the define
+`SFC_SETS128`, and the macro type's wrapper is chosen by the same define.
+Built without it, the sources give release 1.5's synthesized netlists byte
+for byte (`cmp` of `build/sfc/synth.v`, `build/sfc_eco1/synth.v` and
+`build/sfc_mo1/synth.v` against a build of 9010685), and `make -n
+PRODUCT=P gds views handoff signoff-product` into an empty folder prints
+what it printed at 9010685 for the four base products, and for the two
+ECOs but for `--fuzz=0` on their patch lines (`scripts/compare_commands.sh`).
+Every ECO patch now applies with no fuzz; the two testbench patches were
+rebased with hunk headers and context lines changed only. At 64 sets all
+twelve bench runs' logs are byte for byte those of before the change.
+Frozen at 66%, the RTL gives a die of **29,524.5 um2** (243.00 x
+121.50 um), against 1.0's 19,106 um2.
+
+| Figure | `sfc_sets128` | Run |
+|---|---|---|
+| Synthesized cells (first and last synthesis), flops | 65,711, 18,339 (1.0: 36,975, 10,342) | r23a |
+| Core, die | 238.68 x 119.34 um at 66.0%, 243.00 x 121.50 um | r23a |
+| Placed setup at SS, ideal clocks | -32.7 ps (window pointers); array read +16.2 ps, victim choice +64.5 ps | r23a |
+| Clock tree stage, setup SS / hold FF | +10.8 ps / +5.9 ps | r23b |
+| Routed setup SS / hold FF, flow | +12.5 ps (128:1 array read) / +6.4 ps; victim choice +23.5 ps into the enables, +26.5 ps into the masks | r23b |
+| Sign-off setup / hold | +27.3 ps / +6.1 ps | r24 |
+| Power, IR drop | 169.1 mW, 1.69% | r24 |
+| Capacity forward rate (goal 0.45) | 0.535 (1.0 on the same workload by hand: 0.309) | r24, bench |
+| Mutants, coverage | 30 of 30 and 20 of 20; 433 of 433 lines, 149 of 149 branches | r24 |
+| Router markers | 7,926, all at the register files' pins | r23b, r24 |
+
+Sign-off (`make signoff-product PRODUCT=sfc_sets128` from a clean clone
+of eb70b8b, r24) ends in **SIGNOFF OPEN**: 25 checks pass, and routing,
+DRC, LVS and record are open, each under its row in `signoff/pending`
+with its figure. The cause of the first three is the kit's 128x64
+abstract: its M4 supply bars start 24 nm from the signal pins (the 64x64
+one's start 72 nm away), so a wire that enters a pin level with or next
+to a bar ends closer to the bar than the technology allows. Every own
+check passes on the derivative (check-route open on the same row):
+floorplan, scan shift through all 32 chains, the four-state check with
+the macros' content unknown, check-slvt, check-slack, the views at SS, TT
+and FF, check-lef, the hand-off SDC and the trial top. CI builds it
+beside the others (156 steps passed in 2,044 s on a clean clone of
+3d1d0fb, beside r24). 1.0's capacity figure came from the same workload at
+64 sets, run by hand (`make -f tools/sim.mk sim TEST=random_capacity
+SEED=3`), outside 1.0's sign-off.
+
+Open on the derivative:
+
+- The register files' pins (routing, LVS and DRC rows of
+  `signoff/pending`). The router's options for vias inside the pins and
+  for off-track wires gave the same markers (r23b). Closing it needs a
+  changed abstract or another way into the pins, and comes with the
+  derivative's record and release.
+- The extraction keeps its result despite the shorts at those pins
+  (`EXTRACT_OPTIONS`, this product only), so the flow's slack on the nets
+  at the pins is not reliable.
+- The pins take 1.0's edges and regions, each group in 1.0's sequence, but
+  within a group the pin placer's order, as in the dense derivative. 1.0's
+  exact order cost 5.7 ps of placed setup and cut a scan chain, whose cause
+  was not traced (r23c).
+- The capacity workload does not run flagged or replayed loads again, and
+  its dones do not wait for them as the done rule asks of a core, because
+  that would empty the window that it measures.
+- The live-window sweep checks the store just below A in a wrapped window
+  only at the end of each round, and does not sweep bits 7 to 9 of the
+  entries' numbers; one hand-made wrong copy (bit 3 of way 2, set 64 in
+  the compare with A) still passes. The four-state check cannot see a fault
+  that reaches the answers only through an `if`.
+- No views are committed for the derivative and no hand-off is made; the
+  record waits for a clean layout.
+
+![Placed block with 128 sets](runs/sfc_sets128_placed.png)
+
+The derivative placed (`make picture PRODUCT=sfc_sets128`, r24): the 18
+load-port register files in nine mirrored pairs along the north edge, the
+three filter copies in the south-east, the array and the load pipes below
+the band.
+
 ## Release 1.5
 
 Release 1.5 is commit 9010685: releases 1.0 to 1.4 unchanged beside the
@@ -440,7 +518,9 @@ record, r21 (commit 70dca7d), unless the last column names another run.
 
 ## Status
 
-All six products are **signed off**: release 1.0 (`sfc`, run r05, and
+All six released products are **signed off**, and the derivative with 128
+sets (`sfc_sets128`) is at RTL freeze with a first full pass that is not
+(r24, see above): release 1.0 (`sfc`, run r05, and
 again in r09, r12 and r14), the dense derivative (`sfc_dense`, runs r09, r12
 and r14), the speed grade (`sfc_1133`, runs r11, r12 and r14), the ECO
 (`sfc_eco1`, its record, r14 and r18), the spare-cell base (`sfc_spare`,
@@ -449,15 +529,22 @@ and r22). The first five were signed off again in r18 and r22. Sign-off timing i
 because the block is one level: every path is timed through the routed
 netlist and its extraction, with no timing model in between.
 
-- The RTL is frozen at commit 5504752. A later RTL change needs a reason from a
+- The RTL is frozen at commit 8b45108, where the set count and the
+  filter's size became parameters chosen per product (the derivative with
+  128 sets). Built for 64 sets it gives release 1.5's synthesized netlists
+  byte for byte, so every released layout rebuilds unchanged; before it the
+  RTL was frozen at 5504752. A later RTL change needs a reason from a
   report, a review or a failing test, named in its commit message.
 - The flow builds release 1.0, the derivative, the grade and the
   spare-cell base from a clean checkout to GDS side by side at four threads
   each and the two ECOs after them, and CI runs all six at full size
   through detailed routing (or the ECOs' patch and wiring stages) and GDS
-  with early sign-off and the own checks on each (137 steps passed in
-  1,817 s on a clean clone of 7a4487d beside the release run r22; the five
-  earlier products' figure on an idle machine was about 870 s, r19).
+  with early sign-off and the own checks on each, and the 128-set
+  derivative beside them through routing, GDS, early sign-off, its layout
+  checks, views, scan shift and equivalence (156 steps passed in 2,044 s on
+  a clean clone of 3d1d0fb beside r24; before the derivative, 137 steps in
+  1,817 s on 7a4487d beside the release run r22, and about 870 s for five
+  products on an idle machine, r19).
 - The metal-only ECO (*Anchor-SFC specification*, section "Metal-only
   ECO") closed at its first layout (r20): the mapping put every cell of
   both changes on a free spare of its exact function, the changed nets
@@ -637,9 +724,14 @@ Open items and known weaknesses:
 Every layout target takes `PRODUCT=sfc` (the default, release 1.0),
 `PRODUCT=sfc_dense` (the derivative), `PRODUCT=sfc_1133` (the speed
 grade), `PRODUCT=sfc_eco1` (the ECO), `PRODUCT=sfc_spare` (the
-spare-cell base) or `PRODUCT=sfc_mo1` (the metal-only ECO). All but the
-ECOs share `build/kit` and the synthesized netlist `build/sfc/synth.v`,
-and each lays out in `build/PRODUCT`. The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
+spare-cell base), `PRODUCT=sfc_mo1` (the metal-only ECO) or
+`PRODUCT=sfc_sets128` (the derivative with 128 sets). All but the ECOs and
+the 128-set derivative share `build/kit` and the synthesized netlist
+`build/sfc/synth.v`, and each lays out in `build/PRODUCT`. The 128-set
+derivative has its own kit (`build/kit_sets128`), synthesis
+(`build/sfc_sets128/synth.v`, with the define `SFC_SETS128` of
+`design.sfc_sets128.json`) and constraint files
+(`constraints/sfc_sets128.*.sdc`). The ECO applies `eco/rtl.patch` and `eco/tb.patch` to
 copies in `build/sfc_eco1/src`, synthesizes the patched RTL only for
 equivalence, and patches 1.0's routed layout (`build/sfc/6_final.odb`,
 which make brings up to date first) with `eco/patch.tcl`; its design
@@ -653,9 +745,9 @@ with the default build folder `build`. The metal-only ECO applies
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command of CI: testbench (also at the grade's period and on the ECOs' patched copies), coverage, mutants and the four-state reset check beside the four products' flows at full size to GDS, the ECO's patch stage on 1.0's routed layout and the metal-only ECO's wiring on the base's, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with its RTL, the pin checks against 1.0's, the spare checks, the mask list, and every product's quick bad-input cases but the first ECO's |
+| `bash .ci/run` | The test command of CI: testbench (also at the grade's period and on the ECOs' patched copies), coverage, mutants and the four-state reset check beside the four products' flows at full size to GDS, the ECO's patch stage on 1.0's routed layout and the metal-only ECO's wiring on the base's, early sign-off, the own checks, the views and their checks, the stand-alone constraints, the trial top, the hand-off set, equivalence of each routed netlist with its RTL, the pin checks against 1.0's, the spare checks, the mask list, and every product's quick bad-input cases but the first ECO's; the 128-set derivative's bench, coverage, mutants and four-state check, and its layout through GDS, early sign-off, layout checks, views, scan shift and equivalence |
 | `make gds` | Kit set-up, synthesis, floorplan, placement, clock tree, routing, fill and GDS under `build/` |
-| `make signoff` | Synthesis, the four base products' layouts side by side and then the two ECOs, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
+| `make signoff` | Synthesis, the four released base products' layouts side by side and then the two ECOs, then the full sign-off and the own checks of each released product in turn; the 128-set derivative is signed off alone with `make signoff-product PRODUCT=sfc_sets128` (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs; `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
 | `make signoff-product` | The same for the one product that `PRODUCT` names |
 | `make views` | Abstract LEF and the SS, TT and FF Liberty models of the routed layout in `build/PRODUCT/views/` (committed copies in `views/`) |
 | `make handoff` | The hand-off set from the routed layout in `build/handoff/PRODUCT/`, with `manifest.txt` |
@@ -669,6 +761,8 @@ with the default build folder `build`. The metal-only ECO applies
 | `make setup-classes`, `setup-classes-signoff`, `array-hold`, `power-makeup`, `cell-mix`, `model-ports` | Closure and integration reports: setup endpoints by class in the flow's and in sign-off's timing, hold into the tag array, the power figure by its parts, the Vt mix, the models' port tables |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
 | `make cases` | Every own check on its bad input, each passing only when the check fails (`cases-quick` leaves out equivalence) |
+| `make sets128-cases` | The 13 wrong copies of the 128-set RTL, each passing only when its named bench run fails at 128 sets (`make case-sets128-NAME` for one, `sets128-unpatched` for the RTL itself; about 2.5 minutes each) |
+| `bash scripts/compare_commands.sh REFERENCE` | Each released product's flow commands (`make -n`) against a checkout of another commit |
 | `make model` | The two protocol models, the ECO's patched pipeline model and both models with FLAG_ALL (needs the rumur package, outside CI; about 10 minutes); `make model-cases` runs their wrong copies, each expected to fail |
 | `make sim TEST=forward` | One testbench run in the simulator |
 
