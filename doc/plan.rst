@@ -1002,6 +1002,10 @@ the 16-bit extended numbers and the whole check pipeline are 1.0's.
   40 nm. The first pass leaves 7,926 router markers at the pins for that
   reason (r23b), and closing it needs a changed abstract or another way
   into the pins. This is open.
+- **RTL freeze.** The derivative's RTL is frozen at commit 8b45108, which
+  its first full pass (r23b) and the pass at freeze (r24) were built from.
+  At 66% it gives a die of 243.00 x 121.50 um, 29,524.5 um², which is the
+  outline that joins the locked limits as a goal on ``die_area_um2``.
 - **Capacity.** The bench run ``+test=random_capacity +seed=3`` runs the
   random traffic of seed 3 first, unchanged, and then the workload
   ``capacity``: one store per cycle, alternating between the two store
