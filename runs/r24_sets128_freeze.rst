@@ -1,5 +1,5 @@
 Run r24: sfc_sets128 at RTL freeze, from a clean clone
-=====================================================
+======================================================
 
 A clean clone of eb70b8b, with the testbench's live-window sweep and the
 equivalence and four-state changes merged after r23b, was built from an
