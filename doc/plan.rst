@@ -1000,8 +1000,9 @@ the 16-bit extended numbers and the whole check pipeline are 1.0's.
   starts them at 96 nm. A wire that enters a pin level with a bar, or
   within 24 nm of one, ends closer to the bar's end than the technology's
   40 nm. The first pass leaves 7,926 router markers at the pins for that
-  reason (r23b), and closing it needs a changed abstract or another way
-  into the pins. This is open.
+  reason (r23b). A trial with the bars moved to 96 nm in a hand-edited copy
+  of the abstract routed with none (r25), so closing needs a corrected
+  abstract or another way into the pins. This is open.
 - **RTL freeze.** The derivative's RTL is frozen at commit 8b45108, which
   its first full pass (r23b) and the pass at freeze (r24) were built from.
   At 66% it gives a die of 243.00 x 121.50 um, 29,524.5 um², which is the

@@ -283,6 +283,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 7,926 router, 3 deck
      - 21,071
      - 66.0%
+   * - :doc:`r25_sets128_abstract_trial`
+     - d13400e
+     - routing, changed abstract (trial)
+     - +16.2
+     - 0.0
+     - +6.1
+     - 0
+     - 0 router
+     - n/a
+     - 66.0%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -311,4 +321,5 @@ run; only its changed nets were routed, and its cells are the base's. Rows r23a 
 128-set derivative ``sfc_sets128``: r23a and r23c at placement with
 ideal clocks, r23b and r24 setup and hold at sign-off, area of placed
 cells and macros from sign-off, and the router's markers, all at the
-register files' pins, left open.
+register files' pins, left open. r25 is a trial with a hand-edited copy
+of the register file's abstract, with the flow's timing, not committed.

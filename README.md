@@ -153,9 +153,12 @@ Open on the derivative:
 
 - The register files' pins (routing, LVS and DRC rows of
   `signoff/pending`). The router's options for vias inside the pins and
-  for off-track wires gave the same markers (r23b). Closing it needs a
-  changed abstract or another way into the pins, and comes with the
-  derivative's record and release.
+  for off-track wires gave the same markers (r23b). A trial against a
+  hand-edited copy of the abstract with the bars starting at 96 nm, as in
+  the 64x64 one, routed with no marker (+16.2 ps setup, +6.1 ps hold in
+  the flow; r25, not committed), so the bars are the whole cause. Closing
+  it needs a corrected abstract from the macro's owner or another way into
+  the pins, and comes with the derivative's record and release.
 - The extraction keeps its result despite the shorts at those pins
   (`EXTRACT_OPTIONS`, this product only), so the flow's slack on the nets
   at the pins is not reliable.
