@@ -144,8 +144,9 @@ check passes on the derivative (check-route open on the same row):
 floorplan, scan shift through all 32 chains, the four-state check with
 the macros' content unknown, check-slvt, check-slack, the views at SS, TT
 and FF, check-lef, the hand-off SDC and the trial top. CI builds it
-beside the others (156 steps passed in 2,044 s on a clean clone of
-3d1d0fb, beside r24). 1.0's capacity figure came from the same workload at
+beside the others: 156 steps passed in 1,953 s on a clean clone of
+c64b80f (the last code change; r25 ran beside its first 12 minutes), and
+in 2,044 s on 3d1d0fb beside r24. 1.0's capacity figure came from the same workload at
 64 sets, run by hand (`make -f tools/sim.mk sim TEST=random_capacity
 SEED=3`), outside 1.0's sign-off.
 
@@ -544,8 +545,8 @@ netlist and its extraction, with no timing model in between.
   through detailed routing (or the ECOs' patch and wiring stages) and GDS
   with early sign-off and the own checks on each, and the 128-set
   derivative beside them through routing, GDS, early sign-off, its layout
-  checks, views, scan shift and equivalence (156 steps passed in 2,044 s on
-  a clean clone of 3d1d0fb beside r24; before the derivative, 137 steps in
+  checks, views, scan shift and equivalence (156 steps passed in 1,953 s on
+  a clean clone of c64b80f, partly beside r25; before the derivative, 137 steps in
   1,817 s on 7a4487d beside the release run r22, and about 870 s for five
   products on an idle machine, r19).
 - The metal-only ECO (*Anchor-SFC specification*, section "Metal-only
