@@ -217,12 +217,18 @@ CTS_ENV = \
 	MACRO_TAP_TRIES=16 \
 	MACRO_TAP_SLEW=45
 
-# The 128-set derivative's register files end their M4 supply bars 24 nm
-# from the signal pins, and the router leaves shorts at those pins. Its
-# extraction goes on despite them, so that its layout reaches GDS and
-# sign-off, which still count every one.
+# PIN ACCESS SETTINGS
+# The 128-set derivative's register files start their M4 supply bars 24 nm
+# from the signal pins. Vias on V3 and V4 are kept off a strip from 96 nm
+# outside the pin edge to the macro's M4 blockage, 100 nm inside, so every
+# pin is entered on its own M4 track from outside. The plan's section on
+# the register files' pins gives the reason and the widths.
 ifeq ($(PRODUCT),sfc_sets128)
-REPAIR_ENV += EXTRACT_OPTIONS="$(EXTRACT_FAULT_OPTIONS)"
+PIN_ACCESS_ENV = \
+	PIN_ACCESS=pin_access.tcl \
+	PIN_KEEPOUT_OUT=0.096 \
+	PIN_KEEPOUT_IN=0.100 \
+	PIN_KEEPOUT_LAYERS="V3 V4"
 endif
 
 # ROUTING SETTINGS
@@ -232,7 +238,7 @@ endif
 # Any adjustment of M2, M4 or M6 left a few edges over capacity.
 ROUTE_ENV = \
 	THREADS=$(ROUTE_THREADS) \
-	ROUTE_ADJUSTMENTS="M2 0 M3 0.2 M4 0 M5 0.2 M6 0 M7 0.2"
+	ROUTE_ADJUSTMENTS="M2 0 M3 0.2 M4 0 M5 0.2 M6 0 M7 0.2"$(if $(PIN_ACCESS_ENV), $(PIN_ACCESS_ENV))
 
 # ECO SETTINGS
 # ECO_SPEF may name another extraction, such as sign-off's. The hold margin
@@ -254,7 +260,7 @@ kit_value        = $(shell sed -n 's/^$(1) := //p' $(KIT)/kit.mk)
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,cts.tcl common.tcl)
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
-	$(addprefix $(FLOW_DIR)/,route.tcl common.tcl)
+	$(addprefix $(FLOW_DIR)/,route.tcl common.tcl)$(if $(PIN_ACCESS_ENV), $(FLOW_DIR)/pin_access.tcl)
 ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,eco.tcl common.tcl) $(ECO_SPEF)
 FINISH_INPUTS = $(LAYOUT_DIR)/6_eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/flow.mk \
@@ -292,6 +298,18 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.spef &
 	@grep -h -A10 "Final congestion report" $(LAYOUT_LOGS)/5_route.log | tail -9
 	@grep -h "^route: \|^global_route\|^Total wire length = " $(LAYOUT_LOGS)/5_route.log
 	@cat $(LAYOUT_LOGS)/5_route.time
+
+# Access the router chose at each register-file pin, and its markers by
+# rule and pin class, read from the routed DEF.
+PIN_ACCESS_RUN ?= openroad -python -no_splash -exit
+
+pin-access: $(LAYOUT_DIR)/5_route.def scripts/pin_access.py
+	$(PIN_ACCESS_RUN) scripts/pin_access.py \
+	    $(foreach lef,$(call kit_value,KIT_TECH_LEF) $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEF),--lef $(lef)) \
+	    --def $< --markers $(LAYOUT_REPORT)/5_route_drc.rpt --master $(MACRO) \
+	    --pins $(LAYOUT_REPORT)/pin_access.csv > $(LAYOUT_REPORT)/pin_access.txt 2> $(LAYOUT_LOGS)/pin_access.log \
+	    || (tail -20 $(LAYOUT_LOGS)/pin_access.log; exit 1)
+	@cat $(LAYOUT_REPORT)/pin_access.txt
 
 # ECO
 # Repairs only what still fails on the extracted routes. With nothing to
@@ -333,7 +351,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	@grep -h "^merge_gds" $(LAYOUT_LOGS)/final_gds.log
 	@cat $(LAYOUT_LOGS)/final_gds.time
 
-.PHONY: cts route eco finish gds
+.PHONY: cts route pin-access eco finish gds
 
 # HAND-OFF VIEWS
 -include $(FLOW_DIR)/views.mk

@@ -81,6 +81,11 @@ if {$setup_miss || $hold_miss} {
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 puts "route: $antennas antenna violations after global routing"
 
+# PIN ACCESS
+if {[info exists ::env(PIN_ACCESS)]} {
+    source $::env(FLOW_DIR)/$::env(PIN_ACCESS)
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
