@@ -17,11 +17,6 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 # environment.
 LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
-# EXTRACTION
-# Lets the layout tool's extraction keep its result on routes that still
-# hold shorts or opens, for a layout whose routing is not yet clean.
-EXTRACT_FAULT_OPTIONS := -allow_connection_faults
-
 # SIMULATION
 SIMULATE = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS)
 
