@@ -997,12 +997,26 @@ the 16-bit extended numbers and the whole check pipeline are 1.0's.
   the pipeline, the victim rule and the models stay as they are.
 - **Register files.** The 128x64 abstract starts its M4 supply bars 48 nm
   from the pin edge, 24 nm from the signal pins, where the 64x64 one
-  starts them at 96 nm. A wire that enters a pin level with a bar, or
-  within 24 nm of one, ends closer to the bar's end than the technology's
-  40 nm. The first pass leaves 7,926 router markers at the pins for that
-  reason (r23b). A trial with the bars moved to 96 nm in a hand-edited copy
-  of the abstract routed with none (r25), so closing needs a corrected
-  abstract or another way into the pins. This is open.
+  starts them at 96 nm. The bars are 96 nm wide, so the technology wants
+  72 nm between them and any other net's M4, and every pin already lies
+  closer than that in the abstract's own geometry. Metal of a pin's net
+  that reaches further into the macro than the pin adds a fault of its
+  own. In the first pass the router entered every pin level with a bar or
+  within 24 nm of one through a via up to M5, which is free over the
+  macro. The via's M4 pad is under the layer's minimum area, and the
+  router's area patch on it runs into or toward the bar, which left 7,926
+  markers and 588 shorts (r23b, r24).
+- **Pin access.** Vias on V3 and V4 are kept off a strip along each
+  register file's pin edge, from 96 nm outside the macro to its M4
+  blockage 100 nm inside (routing blockages on the two cut layers, drawn
+  by the route stage ahead of detailed routing). A via pad centred 47 nm
+  or more outside the edge stays 72 nm from the bars, and the strip keeps
+  cut centres at least 108 nm out. Every pin is then entered on its own
+  track from outside, with no metal nearer a bar than the pin, and the
+  block routes with no marker (r26). Pre-drawn M4 stubs across the halo
+  and blocked M4 tracks beside the pin tracks were tried as well and left
+  6,517 and 8,062 markers, because the router still chose the via at the
+  pin.
 - **RTL freeze.** The derivative's RTL is frozen at commit 8b45108, which
   its first full pass (r23b) and the pass at freeze (r24) were built from.
   At 66% it gives a die of 243.00 x 121.50 um, 29,524.5 um², which is the
