@@ -293,6 +293,26 @@ macros. Each run's record has the paths and reports behind its row.
      - 0 router
      - n/a
      - 66.0%
+   * - :doc:`r26_sets128_pin_access`
+     - 5fabb20
+     - routing, pin access A (B, C: 6,517 and 8,062 markers)
+     - +13.2
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router
+     - n/a
+     - 66.0%
+   * - :doc:`r27_sets128_clean_layout`
+     - 1e427e6
+     - GDS, sign-off in the working build
+     - +27.8
+     - 0.0
+     - +6.0
+     - 0
+     - 0 router, 0 deck
+     - 21,071
+     - 66.0%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -323,3 +343,5 @@ ideal clocks, r23b and r24 setup and hold at sign-off, area of placed
 cells and macros from sign-off, and the router's markers, all at the
 register files' pins, left open. r25 is a trial with a hand-edited copy
 of the register file's abstract, with the flow's timing, not committed.
+r26 gives the flow's routed timing of the pin-access attempt that was
+kept, and r27 sign-off's figures on the layout that it gives.

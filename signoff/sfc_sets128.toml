@@ -12,3 +12,20 @@ layout = "final"
 synth = "$build/sfc_sets128/synth.v"
 def = "$build/sfc_sets128/$layout.def"
 gds = "$build/sfc_sets128/$layout.gds"
+
+# VIEWS
+[[rebuilt]]
+committed = "views/sfc_sets128.lef"
+built = "$build/sfc_sets128/views/sfc_sets128.lef"
+
+[[rebuilt]]
+committed = "views/sfc_sets128_SS.lib"
+built = "$build/sfc_sets128/views/sfc_sets128_SS.lib"
+
+[[rebuilt]]
+committed = "views/sfc_sets128_TT.lib"
+built = "$build/sfc_sets128/views/sfc_sets128_TT.lib"
+
+[[rebuilt]]
+committed = "views/sfc_sets128_FF.lib"
+built = "$build/sfc_sets128/views/sfc_sets128_FF.lib"
