@@ -278,8 +278,8 @@ signoff-product: $(SIGNOFF_INPUTS)
 # Every released product: synthesis once, the layouts side by side, then
 # one sign-off at a time, since each takes most of the machine's memory.
 # All are run whatever the first verdict, and any failure fails the
-# target. The 128-set derivative is signed off on its own until it closes.
-SIGNOFF_PRODUCTS ?= $(filter-out sfc_sets128,$(PRODUCTS))
+# target.
+SIGNOFF_PRODUCTS ?= $(PRODUCTS)
 PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
 # The ECOs start from the routed layouts of 1.0 and of the spare-cell base,
