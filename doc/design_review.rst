@@ -507,8 +507,11 @@ against the requirements and the plan alone, before its first layout run.
      - The filter has 512 entries (9-bit fold, three 128x64 copies), the
        workload retires every load, and the figure counts hits with a clear
        check (``capacity_forward_rate``, goal 0.45).
-     - ``+test=random_capacity +seed=3`` at 128 sets (0.535) and the same
-       workload at 64 sets by hand (0.309)
+     - ``+test=random_capacity +seed=3`` at 128 sets (0.535), which checks
+       the bytes of every load retired clear, and the same workload at 64
+       sets by hand (0.309). The same run with ``+keep_done_rule`` by hand,
+       whose lawful core gets the workload's answer and check for each of
+       its loads (822 at 128 sets, 693 at 64)
    * - T2
      - Sign-off allows a bench twelve runs and 1.0 has twelve, so a capacity
        run of its own makes thirteen and fails sign-off.

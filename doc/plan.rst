@@ -1016,15 +1016,31 @@ the 16-bit extended numbers and the whole check pipeline are 1.0's.
   448 youngest stores presented at least one cycle earlier, full
   doubleword; every load retired through the filter. It prints
   ``FIGURE capacity_forward_rate``, the share of loads answered hit whose
-  retire check is clear, over 3,000 cycles after the table fills. Flagged
-  and replayed loads are not run again, and the dones do not wait for
-  them as the done rule asks of a core, because that would empty the
-  window that the run measures. The block does not check that rule, and
-  every answer is still compared with the reference model. At 128 sets it gives
-  0.535 (9,000 loads, 6,857 hits, 4,171 flagged, 4,811 hit and clear); the
-  same workload at 64 sets, run by hand outside 1.0's sign-off, gives
-  0.309 (4,620 hits, 2,781 hit and clear). The plan's table model gave
-  0.53 and 0.31.
+  retire check is clear, over 3,000 cycles after the table fills. Every
+  answer is compared with the reference model, and every load retired clear
+  must hold the bytes of its youngest older store, forwarded or, once that
+  store is done, read from the L1 cache. At 128 sets it gives 0.535 (9,000
+  loads, 6,857 hits, 4,171 flagged, 4,811 hit and clear); the same workload
+  at 64 sets, run by hand outside 1.0's sign-off, gives 0.309 (4,620 hits,
+  2,781 hit and clear). The plan's table model gave 0.53 and 0.31. Of the
+  flags at 128 sets, 2,046 fall on hits whose bytes are right but whose
+  filter entry holds a younger store, 2,108 on misses of stores evicted
+  before their done and 17 on misses of done stores (1,839, 4,341 and 18 at
+  64 sets).
+
+  Flagged and replayed loads are not run again, so no flag is followed by a
+  squash and the dones do not wait for them as done rule (c) asks. The
+  figure does not depend on that, because loads and retire checks change
+  neither the table nor the filter. Each load's answer and check therefore
+  follow from the stores, commits and dones before it, and a core that keeps
+  both rules presents these in the same order if it holds its stream while a
+  flagged load waits to run again. The same run given ``+keep_done_rule
+  +capacity_cycles=100000`` by hand runs the workload on a copy of the
+  reference model and then drives such a core, and none of its 822 loads
+  (693 at 64 sets) gets another answer or check than in the workload. The
+  core needs 203,865 cycles for 100,464 cycles of the stream and presents
+  loads in only 274 of them, which is why the workload itself does not keep
+  the rules.
 
 Layers
 ~~~~~~
