@@ -4,18 +4,21 @@ Anchor-SFC integration notes
 Anchor-SFC is the store-forwarding cache of the load-store unit. It is
 delivered as one flat hard block, ``sfc``, placed once in every core. It is
 built on ASAP7 with RVT and LVT cells only and has two clocks, ``clk_core`` at
-937.5 ps and ``clk_apb`` at 10 ns, asynchronous to each other. Inside are 21
-register files (``fakeregfile_64x64``) and 10,342 scan flops on 32 chains.
-The port behaviour is specified in *Anchor-SFC interface*.
+937.5 ps and ``clk_apb`` at 10 ns, asynchronous to each other. Release 1.0
+holds 21 register files (``fakeregfile_64x64``) and 10,342 scan flops on 32
+chains. The port behaviour is specified in *Anchor-SFC interface*.
 
-The block comes as five products of one cell: release 1.0, the dense
+The block comes as seven products of one cell: release 1.0, the dense
 derivative ``sfc_dense``, which has a smaller die, the speed grade
 ``sfc_1133``, which is 1.0's outline and pins closed at a core clock of
-882.35 ps, the functional ECO ``sfc_eco1``, and the spare-cell base
+882.35 ps, the functional ECO ``sfc_eco1``, the spare-cell base
 ``sfc_spare``, which is 1.0 laid out again with spare cells for metal-only
-fixes. The sections up to `Scan`_ describe release 1.0, and the later
+fixes, the metal-only ECO ``sfc_mo1`` on that base, and the 128-set
+derivative ``sfc_sets128``, which has twice the table and filter in a
+larger die. The sections up to `Scan`_ describe release 1.0, and the later
 sections give what differs in each of the others. `Power make-up`_ gives
-the power figures of the first three by their parts.
+the power figures of the first three by their parts, and the 128-set
+derivative's section gives its own.
 
 Every figure of release 1.0 comes from the layout of run r04 unless another
 source is named. The sign-off run of record, r05, rebuilt that layout byte
@@ -30,10 +33,10 @@ Hand-off views
 
 ``make handoff`` collects the views of one routed database in
 ``build/handoff/PRODUCT/``, where ``PRODUCT`` is ``sfc`` for release 1.0 (the
-default), ``sfc_dense`` for the derivative (``make handoff
-PRODUCT=sfc_dense``) or ``sfc_1133`` for the speed grade. Every file is
-named after its product. The table gives
-the names of release 1.0:
+default) or the name of another product (``sfc_dense``, ``sfc_1133``,
+``sfc_eco1``, ``sfc_spare``, ``sfc_mo1`` or ``sfc_sets128``), given as in
+``make handoff PRODUCT=sfc_dense``. Every file is named after its product.
+The table gives the names of release 1.0:
 
 ================================================  ==========================================================
 File                                              Contents
@@ -1201,6 +1204,350 @@ It stays negative, so the pins may still change after the clock edge.
 Every other figure
 of ``make model-ports`` is within 1 ps of the base's.
 
+
+128-set derivative sfc_sets128
+------------------------------
+
+``sfc_sets128`` has twice release 1.0's table, 128 sets of four ways that
+hold 512 stores, and a filter of 512 entries, on 21 two-port register files
+``fakeregfile_128x64``. It is meant for a core that keeps up to 448 stores
+in flight. It is the same cell ``sfc`` with 1.0's ports, pin edges, clocks,
+modes and port budgets, in a die 24% larger on each side, so it does not
+drop into 1.0's place. The top's floorplan, its routing to the pins and its
+supply grid over the block must be made for the derivative, and the top
+must be timed with the derivative's models. The sections on 1.0 hold for
+it with the differences below.
+
+The figures come from run r27, the first clean layout of the derivative,
+built at commit 1e427e6, and from the views and the sign-off run made from
+that layout, unless another source is named. Sign-off found no fault in
+it. Its verdict was FAIL only on the pending rows of the register files'
+old pin faults, which had nothing left to hold, and the run of record is
+still to be made.
+
+``make handoff PRODUCT=sfc_sets128`` writes 1.0's set of files, named
+``sfc_sets128.*``, to ``build/handoff/sfc_sets128/``. The stand-alone SDCs
+count ``clk_core`` from ``u_tag_array.g_way[3].g_set[62].ptag[4]$_DFF_P_/CLK``
+and ``clk_apb`` from ``u_apb_bridge.apb_prdata[24]$_SDFF_PP0_/CLK``, each
+within 0.06 ps of the mean arrival at every corner, and ``make
+check-handoff-sdc PRODUCT=sfc_sets128`` matched every port's slack with the
+committed constraints' (largest difference 0.000 ps).
+
+Outline and slot of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 243.00 x 121.50 um (29,524.5 um²) with its origin at the lower
+left corner, against 195.48 x 97.74 um (19,106.2 um²) for 1.0, as the two
+abstracts give it. Both sides grow by the same factor, 1.243, so the
+block keeps 1.0's 2:1 shape. The core is 238.68 x 119.34 um, inset by
+2.16 um from the east and west edges and by 1.08 um from the north and
+south edges, as in 1.0. The core is the extent of the routed DEF's rows.
+
+The derivative is 47.52 um wider and 23.76 um taller than 1.0, and takes
+10,418.3 um² (55%) more area, so a core floorplan with a slot for 1.0 cannot
+take it. The floorplan must reserve the whole 243.00 x 121.50 um for the
+block, unrotated and facing the same way as 1.0: loads and stores toward
+the address generation units on the south edge, responses toward the L1
+return mux on the north edge and the commit side toward retirement on the
+east edge. Around it the floorplan must leave the room that its own router
+needs to reach pins on all four edges, 430 of them on the south edge. The
+abstract sets no halo, as in 1.0. Every pin moves, so the top's wiring to
+the block must be routed again.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins have 1.0's shapes, layers and spacing: 24 x 84 nm at the die
+edge, M5 on the north and south edges, M4 on the east and west edges,
+mostly 96 nm apart and 48 nm where a scan pin sits between two APB pins.
+Every port is on its 1.0 edge, and the port groups follow each other along
+each edge in 1.0's sequence. The one exception is the clock and reset pins
+on the west edge, which lie together at y 33.85 to 34.91 um in the order
+``clk_core``, ``scan_en``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``. In
+1.0 ``rst_core_n`` is at 21.08 um and the other four follow at 26.36 to
+27.61 um in the order ``clk_apb``, ``clk_core``, ``scan_en``,
+``rst_apb_n``. Within a group the bits are in the pin placer's order, not
+in index order, as in the dense derivative.
+
+.. table:: Pins by interface (``sfc_sets128.lef``, run r27), centres along the edge in um, south and north edges west to east, east and west edges south to north
+
+   ==========================================  =====  =====  ====  ======  ======  ===============
+   Interface                                   Edge   Layer  Pins  First   Last    1.0
+   ==========================================  =====  =====  ====  ======  ======  ===============
+   ``sfc_ready``                               South  M5     1     10.04   10.04   8.51
+   ``ld0``                                     South  M5     59    34.04   57.76   17.34 to 46.72
+   ``st0``                                     South  M5     126   57.85   109.50  46.81 to 88.19
+   ``ld1``                                     South  M5     59    109.60  115.26  88.28 to 93.95
+   ``st1``                                     South  M5     126   133.50  185.15  107.29 to 148.67
+   ``ld2``                                     South  M5     59    185.24  212.22  148.76 to 167.20
+   ``rsp0``                                    North  M5     85    40.76   77.72   23.87 to 62.65
+   ``rsp1``                                    North  M5     85    95.77   126.20  69.18 to 103.64
+   ``rsp2``                                    North  M5     85    165.28  204.83  132.83 to 166.04
+   ``ret1`` and ``ret2``, interleaved          East   M4     128   4.28    33.66   5.24 to 28.09
+   ``ret0``                                    East   M4     64    45.56   67.55   30.40 to 56.32
+   ``cmt_done``                                East   M4     11    69.66   70.62   58.43 to 59.39
+   ``cmt``                                     East   M4     54    70.72   84.64   59.48 to 68.51
+   ``rex0`` to ``rex2``, among ``cmt``'s pins  East   M4     6     71.58   72.16   60.54 to 61.02
+   ``sq``, among ``cmt``'s pins                East   M4     11    72.25   73.31   61.12 to 63.42
+   ``scan_in`` and ``scan_out``                West   M4     64    1.74    85.02   1.60 to 67.02
+   Clocks, resets and ``scan_en``              West   M4     5     33.85   34.91   21.08 to 27.61
+   APB (``apb_*``)                             West   M4     81    35.00   77.15   27.71 to 60.73
+   ==========================================  =====  =====  ====  ======  ======  ===============
+
+- The edges carry 430 (south), 255 (north), 274 (east) and 150 (west)
+  signal pins, 1,109 in all, as in 1.0.
+- On the south edge the stretch east of x 212.22 um lies under the filter
+  register files and has no pins. On the north edge the responses leave
+  gaps at x 77.7 to 95.8 um and 126.2 to 165.3 um.
+- ``scan_in[i]`` lies just south of ``scan_out[i]``, the pairs every 2.64
+  to 2.69 um with i rising to the north (chain i runs between them).
+- 63 APB pins lie at y 35.00 to 48.83 um. The other 18 are inputs that no
+  register reads (``apb_pwdata[25:10]``, ``apb_paddr[1:0]``), at 75.42 to
+  77.15 um between two scan pairs.
+
+We read the table from the abstract with a scratch reader (not kept in the
+repository). Positions are pin centres. ``make check-lef
+PRODUCT=sfc_sets128`` found all 1,109 signal pins at their places in the
+routed DEF.
+
+Blockages and supply straps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the
+whole die and leaves V9 and Pad free, as 1.0's does, so `Routing blockages
+and keep-outs`_ applies unchanged.
+
+The supply pins are the M9 straps of the block's mesh
+(``sfc_sets128.lef``): 45 VDD and 44 VSS straps, all 0.96 um wide at a
+5.4 um pitch, running north to south from about y 1.0 to 120.4 um. The
+first VDD strap is at x 2.68 um and the first VSS strap at x 4.24 um, as in
+1.0. The derivative has no narrow pieces over the macro band, where 1.0
+has nine. The routed DEF has the same 45 VDD and 44 VSS shapes, and ``make
+check-lef`` found them in the abstract. The top's grid must connect to
+every strap along its length, as for 1.0 (see `Power`_).
+
+``make trial-top PRODUCT=sfc_sets128`` routed a top around the abstract:
+1,109 of 1,109 block pins and 1,109 of 1,109 top pins reached, no unrouted
+net, no wire over the block, 0 router markers, and the top's Pad straps cut
+onto all 45 VDD and 44 VSS straps.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off took 169.07 mW at TT from the workload test at 937.5 ps, 6.21 mW
+(3.8%) more than 1.0's 162.86 mW. The table splits it as `Power make-up`_
+splits 1.0's, by ``make power-makeup PRODUCT=sfc_sets128`` on r27's
+sign-off folder. The standard-cell rows equal sign-off's own ``clock``,
+``sequential`` and ``combinational`` figures to the 0.01 mW.
+
+.. table:: Power make-up in mW at TT (run r27 for sfc_sets128, r12 for sfc)
+
+   ==============================================  ======================  ======================
+   Part                                            ``sfc_sets128``         ``sfc``
+   ==============================================  ======================  ======================
+   Register files, Liberty view (estimate):        123.50                  123.42
+   internal / switching / leakage                  120.47 / 0.32 / 2.71    120.47 / 0.25 / 2.71
+   Register files, allowance, 21 macros            25.20                   25.20
+   (estimate)
+   Clock network (tree buffers, clock gates):      7.24                    4.89
+   internal / switching / leakage                  2.75 / 4.48 / 0.01      1.81 / 3.07 / 0.01
+   Registers (18,339 and 10,342 scan flops):       7.09                    5.15
+   internal / switching / leakage                  6.76 / 0.31 / 0.01      4.82 / 0.32 / 0.01
+   Other logic (fill and taps draw nothing):       6.05                    4.19
+   internal / switching / leakage                  1.83 / 4.17 / 0.05      1.15 / 3.03 / 0.02
+   Standard cells                                  20.38                   14.23
+   Per-instance sum                                143.87                  137.66
+   Total, sign-off's ``power_mw``                  169.07                  162.86
+   ==============================================  ======================  ======================
+
+- The register files make up 88% of the total (148.70 mW of 169.07 mW,
+  sign-off's ``macro_power_mw``). The kit's 128x64 register file has the
+  power view of the 64x64 one, so its internal power and the allowance are
+  1.0's, and only the switching on its pins moves (0.32 against 0.25 mW).
+  That share is the kit's typical view and the limits' 1.2 mW per macro,
+  not a measurement, so the total and the IR drop below are estimates.
+- The standard cells draw 6.15 mW (43%) more than in 1.0: 2.35 mW in the
+  clock network, 1.94 mW in the registers, which are 7,997 more, and
+  1.86 mW in the other logic.
+- Leakage is 2.78 mW, 2.71 mW of it in the register files' view.
+
+IR drop budget of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off analyzed static IR drop with an ideal supply on every one of the
+45 VDD and 44 VSS pin shapes, that is on the whole length of every M9
+strap, and the 169.1 mW above.
+
+.. table:: Static IR drop of the derivative (run r27 sign-off, 0.7 V)
+
+   ====  ================  ================  ==============================================
+   Rail  Block's drop      Left to the top   Worst point
+   ====  ================  ================  ==============================================
+   VDD   1.70% (11.9 mV)   1.30% (9.1 mV)    ``clkbuf_macro23927`` at (118.15, 118.53)
+   VSS   1.66% (11.6 mV)   1.34% (9.4 mV)    ``clkbuf_macro23909`` at (65.12, 118.80)
+   ====  ================  ================  ==============================================
+
+The limit is 3% (21 mV) per rail (``signoff/sfc_sets128.limits.toml``),
+and the drops of the levels add, so the core's grid gets what the block
+leaves, measured from the supply to the block's straps. Against 1.0 (1.60%
+and 1.31%) the top has about 0.1 percentage points less on VDD and 0.35
+less on VSS. Both worst points lie near the north edge, in the register
+files' band. The drop is an estimate for the same reason as the power.
+
+Clock arrival and views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's
+registers, as in 1.0 (see `Clocks`_). The clock trees reach more
+registers over a larger die, and their mean arrival is later than 1.0's.
+A core that moves from 1.0 to the derivative must bring each clock to the
+block's pin earlier by the difference to keep the same share of each
+budget.
+
+.. table:: Mean clock arrival at the registers from the clock pin, sign-off figures (``clock_arrival_*``) in ps
+
+   ============  ======  =====================  ===============  ========
+   Clock         Corner  ``sfc_sets128`` (r27)  ``sfc`` (r04)    Later by
+   ============  ======  =====================  ===============  ========
+   ``clk_core``  SS      256.9                  224.4            32.5
+   ``clk_core``  TT      194.7                  167.0            27.7
+   ``clk_core``  FF      160.1                  135.3            24.8
+   ``clk_apb``   SS      253.7                  232.9            20.8
+   ``clk_apb``   TT      184.2                  169.1            15.1
+   ``clk_apb``   FF      143.7                  132.0            11.7
+   ============  ======  =====================  ===============  ========
+
+- Sign-off gives 25.9 ps of register clock skew (1.0: 23.5 ps), and the
+  registers on port paths are within 10.3 ps of the mean
+  (``port_skew_ns``). Its worst setup is +27.8 ps at SS and its worst hold
+  +6.0 ps at FF.
+- The comparison run of the views (``make check-views
+  PRODUCT=sfc_sets128``) compared 1,076 ports a corner at SS, TT and FF,
+  all within 1.3 ps. The worst was the hold slack of ``rsp0_valid`` at SS,
+  360.5 ps flat against 359.1 ps in the model.
+- The port tables of `Port timing`_ have not been printed from these
+  models. A top must be timed with ``sfc_sets128_SS.lib``, ``_TT.lib`` and
+  ``_FF.lib``, not with 1.0's.
+- The chains are stitched in this layout: 18,339 scan flops on 32 chains,
+  589 to 590 flops on each of the 31 ``clk_core`` chains and 72 on chain 31
+  (``clk_apb``). The scan shift simulation passed 3,006 shifts at 10 ns
+  with 32 of 32 chains intact. Test patterns must come from this routed
+  netlist.
+
+What changes for the core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Table and filter (*Anchor-SFC interface*, section "Products with 128 sets")
+
+   ======================================  ============================  ============================
+   Item                                    1.0                           ``sfc_sets128``
+   ======================================  ============================  ============================
+   Sets, ways, stores held                 64, 4, 256 (64 per way)       128, 4, 512 (128 per way)
+   Set index                               PA[8:3]                       PA[9:3]
+   Partial tag, remainder tag              PA[18:9], PA[45:19]           PA[19:10], PA[45:20]
+   Filter entries, hash                    256, 8-bit fold               512, 9-bit fold
+   Capacity forward rate, 448 live stores  0.309 (by hand)               0.535 (r27 sign-off)
+   ======================================  ============================  ============================
+
+- **512 entries.** At 448 live stores a table of 256 keeps only about half
+  of the stores that loads ask for, because each store port owns two ways
+  of a set. The testbench's capacity workload keeps 448 stores live and
+  sends three loads a cycle to the doublewords of the 448 youngest. Of its
+  loads, 0.535 were answered hit with a clear retire check on the
+  derivative, against 0.309 on the same workload at 64 sets, run by hand
+  outside 1.0's sign-off.
+- **Up to 448 live stores.** The numbering rule is 1.0's: fewer than 512
+  stores in flight, with 10-bit numbers (*Anchor-SFC interface*, section
+  "Interface rules", rule 1). A core that keeps up to 448 live is inside
+  it, and a full table never holds two live stores with one number.
+- **The 512-entry filter and its fold.** The retire checks use the hash
+  ``a[8:0] ^ a[17:9] ^ a[26:18] ^ a[35:27] ^ {2'b0, a[42:36]}`` of
+  a = PA[45:3], with the row hash[8:2] and the entry hash[1:0]. Rules (a)
+  to (d) and the 16-bit extended numbers are 1.0's. The core does not
+  compute the hash, but a model or testbench that predicts flags must use
+  this fold for the derivative.
+- **Aliasing.** Set index and partial tag now cover PA[19:3], so a load is
+  answered replay for a store whose doubleword differs only in PA[45:20],
+  a multiple of 1 MiB away (512 KiB in 1.0).
+- **Clock arrival.** Each clock must reach the block's pin earlier than for
+  1.0, by the differences in `Clock arrival and views of the derivative`_.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+The ports, their widths, edges and budgets, the clocks, resets and modes,
+and every rule of *Anchor-SFC interface* are 1.0's. In particular:
+
+- **Latency.** A load is answered in exactly five cycles and a retire check
+  in three, and the block never stalls. The array is still read in t+2 and
+  the store's victim is still chosen in t+1.
+- **Visibility.** A store is written at the edge that ends t+1 and seen by
+  loads presented in t or later. A load presented in the cycle of a done no
+  longer sees that store, and a squash drops covered stores presented in
+  its own cycle (*Anchor-SFC interface*, section "Cycle timing").
+- **Statuses.** Replay, hit, partial and miss, chosen in that order, with
+  the same data, byte valids and S.
+- **Registers.** Release 1.0's register map at the same addresses, with C
+  and A (10 bits) in WINDOW and R (16 bits) in FILTER. The derivative is
+  built from 1.0's RTL without the ECOs, so CONTROL[3] and CONTROL[4] read
+  0 and ignore writes, as in ``sfc``. No register tells the derivative from
+  1.0.
+
+Register files' abstract
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no layout for its register files, so the block's GDS leaves the
+21 of them as empty cells named ``fakeregfile_128x64``, as 1.0's leaves
+``fakeregfile_64x64``. The integrator fills them at the top. The block was
+routed to the kit's abstract, and the table gives what matters at its pin
+edge.
+
+.. table:: The kit's register file abstracts (kit LEF of each macro)
+
+   ======================  ===================================  ===================================
+   Figure                  ``fakeregfile_64x64``                ``fakeregfile_128x64``
+   ======================  ===================================  ===================================
+   Size                    8.36 x 28.00 um                      8.36 x 33.60 um
+   Signal pins             208, 24 x 24 nm on M4 at the         210, the same shape and edge
+                           cell's west edge
+   M4 supply bars          37, 96 nm wide, from 96 nm to        88, 96 nm wide, from 48 nm to
+                           8.264 um                             8.312 um
+   Bars' ends to the pins  72 nm                                24 nm
+   Obstructions            M1 to M3 over the cell, M4 from      the same
+                           100 nm to 8.26 um
+   ======================  ===================================  ===================================
+
+A bar 96 nm wide needs 72 nm to any other net's M4, so the 128x64 abstract
+already puts every pin closer to a bar than the technology allows. A via up
+to M5 at the pin puts an M4 pad and its area patch into that gap, and in
+the derivative's first passes that left 7,926 router markers (run r24).
+The route stage therefore draws routing blockages on V3 and V4 along each
+register file's pin edge, from 96 nm outside the cell to 100 nm inside it,
+where the cell's M4 obstruction starts, over the height of its pins and
+96 nm beyond. No via sits at or beside a pin, and every pin is entered by
+an M4 wire on its own track from outside the cell, with no metal of its net
+nearer a bar than the pin. ``make pin-access PRODUCT=sfc_sets128`` on the
+routed layout found 4,338 of the 4,410 pins entered that way, the other 72
+on nets with one pin (outputs that nothing reads), and no router marker.
+
+An integrator who fills the empty cells must know the following.
+
+- The layout must keep the abstract's pin edge: the pins on M4 at their
+  places, and no other M4 within 100 nm of the edge but the bars, which
+  must not start nearer the edge than 48 nm. Bars that start further in,
+  72 nm or more from the pins as in the 64x64 one, only widen the gap to
+  the block's wires, which stop at the pins.
+- A layout drawn exactly to the kit's abstract, with its bars 24 nm from the
+  pins, breaks the 72 nm spacing at the pins by itself, whatever the block
+  does. Its owner must correct it.
+- The block routes signal wires on M5 to M7 over the register files, and
+  its grid has straps on M5, M6 and M8 over each. The layout must keep to
+  M1 to M4.
+- Sign-off's DRC and LVS took the register files as black boxes with their
+  LEF pins, so nothing has checked the block's wiring against a real
+  layout. Run DRC and LVS on the merged GDS at the top.
+
+
 Power make-up
 -------------
 
@@ -1276,3 +1623,6 @@ Not checked
   on a capture that crosses them.
 - The register files' timing and power rest on the typical-only view, so the
   figures above that involve them are estimates.
+- No real layout of the 128x64 register file has been placed in
+  ``sfc_sets128``'s empty cells, so the block's wiring at their pins is
+  checked against the kit's abstract only (see `Register files' abstract`_).
