@@ -763,8 +763,8 @@ Register map
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Every
 register is in the core domain and reset by the core reset only. The table
 is that of ``sfc_mo1``. In ``sfc_eco1``, CONTROL[4] reads 0 and ignores
-writes. In ``sfc``, ``sfc_dense``, ``sfc_1133`` and ``sfc_spare``,
-CONTROL[3] and CONTROL[4] read 0 and ignore writes.
+writes. In ``sfc``, ``sfc_dense``, ``sfc_1133``, ``sfc_spare`` and
+``sfc_sets128``, CONTROL[3] and CONTROL[4] read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
