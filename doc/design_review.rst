@@ -558,10 +558,12 @@ pitch the power grid removed the rows of three of the nine channels (run
 r06). The derivative's mesh pitch was changed for it (run r08, and the
 plan's section on the derivative). The first full pass of the 128-set
 derivative found another: the 128x64 register file's M4 supply bars end
-24 nm from its signal pins, so the router cannot reach about a third of
-them within the technology's end-of-line rules (run r23b). The review had
-checked the macro views for address width, area and power only. The
-derivative stays open on it.
+24 nm from its signal pins, and the router entered the pins near the bars
+through vias whose area patches ran into them (runs r23b and r26). The
+review had checked the macro views for address width, area and power
+only. The route stage now keeps vias off the pin edge, so every pin is
+entered on its own M4 track, and the derivative routes clean (runs r26 and
+r27).
 
 Protocol model
 --------------
