@@ -23,6 +23,7 @@ SETS128_RUN_live_448            := forward
 SETS128_RUN_same_cycle_upper    := forward
 SETS128_RUN_pointer1_upper_sets := forward
 SETS128_RUN_live_seq_bit2       := forward
+SETS128_RUN_live_allocated_bit3 := forward
 
 # COPIES AND THEIR CONFIGURATIONS
 # The configuration takes the product's limits and common settings, so only
