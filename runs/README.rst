@@ -313,6 +313,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 0 router, 0 deck
      - 21,071
      - 66.0%
+   * - :doc:`r28_sets128_record`
+     - ccdc4ce
+     - GDS, sign-off of record, SIGNOFF PASS
+     - +27.8
+     - 0.0
+     - +6.0
+     - 0
+     - 0 router, 0 deck
+     - 21,071
+     - 66.0%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -344,4 +354,5 @@ cells and macros from sign-off, and the router's markers, all at the
 register files' pins, left open. r25 is a trial with a hand-edited copy
 of the register file's abstract, with the flow's timing, not committed.
 r26 gives the flow's routed timing of the pin-access attempt that was
-kept, and r27 sign-off's figures on the layout that it gives.
+kept, r27 sign-off's figures on the layout that it gives, and r28 the
+derivative's record run on a clean clone, which gave the same layout.

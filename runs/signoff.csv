@@ -105,6 +105,25 @@ sfc_mo1,setup_slack_ns,0.020675
 sfc_mo1,synth_cells,36767
 sfc_mo1,timed_endpoints,48444
 sfc_mo1,wire_length_um,475595
+sfc_sets128,bench_capacity_forward_rate,0.535
+sfc_sets128,bench_commits_per_cycle,1
+sfc_sets128,bench_loads_per_cycle,3
+sfc_sets128,bench_store_burst_per_cycle,2
+sfc_sets128,bench_store_miss_commits_per_cycle,0.389
+sfc_sets128,bench_store_miss_loads_per_cycle,1.168
+sfc_sets128,cell_area_um2,15171.9
+sfc_sets128,core_area_um2,28484.1
+sfc_sets128,die_area_um2,29524.5
+sfc_sets128,excepted_endpoints,106
+sfc_sets128,exceptions,10
+sfc_sets128,hold_slack_ns,0.006042
+sfc_sets128,max_delays_ns,0.9375
+sfc_sets128,period_ns,0.9375
+sfc_sets128,power_mw,169.072
+sfc_sets128,setup_slack_ns,0.027814
+sfc_sets128,synth_cells,65690
+sfc_sets128,timed_endpoints,80820
+sfc_sets128,wire_length_um,900818
 sfc_spare,bench_commits_per_cycle,1
 sfc_spare,bench_loads_per_cycle,3
 sfc_spare,bench_store_burst_per_cycle,2
