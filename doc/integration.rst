@@ -1220,10 +1220,9 @@ it with the differences below.
 
 The figures come from run r27, the first clean layout of the derivative,
 built at commit 1e427e6, and from the views and the sign-off run made from
-that layout, unless another source is named. Sign-off found no fault in
-it. Its verdict was FAIL only on the pending rows of the register files'
-old pin faults, which had nothing left to hold, and the run of record is
-still to be made.
+that layout, unless another source is named. The record run r28 rebuilt
+the same layout byte for byte from a clean clone of ccdc4ce and signed it
+off (SIGNOFF PASS).
 
 ``make handoff PRODUCT=sfc_sets128`` writes 1.0's set of files, named
 ``sfc_sets128.*``, to ``build/handoff/sfc_sets128/``. The stand-alone SDCs

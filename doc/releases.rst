@@ -6,8 +6,8 @@ and with the same ports and pin edges. Release 1.0, the dense derivative,
 the speed grade and the spare-cell base share one synthesized netlist. The
 functional ECO is made on release 1.0's routed layout, and the metal-only
 ECO on the spare-cell base's routed layout in signal metal alone. The
-derivative with 128 sets is built from the same sources with a define and
-is not signed off yet.
+derivative with 128 sets is built from the same sources with a define. It
+is signed off in its record run, r28, and is not yet part of a release.
 
 The repository keeps no tags, so releases are named by commit. Each release
 added one product beside the earlier ones, which stayed unchanged and were
@@ -1158,35 +1158,43 @@ TEST=random_capacity SEED=3``), outside 1.0's sign-off.
    edge, the three filter copies in the south-east, and the array and the
    load pipes below the band.
 
+Pin access and sign-off of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router entered every register-file pin level with or near a supply
+bar through a via up to M5, whose area patch ran toward or into the bar.
+The route stage now keeps vias on V3 and V4 off a strip along each pin
+edge, so every pin is entered on its own M4 track from outside, and the
+block routes with no marker (r26, with two other attempts that left 6,517
+and 8,062 markers). The three V5 markers of the deck were cut pairs of
+the same via stacks and went with them. The extraction no longer keeps
+its result on shorted routes. On the clean layout (r27) every sign-off
+check passes, with setup +27.8 ps at SS and hold +6.0 ps at FF, and the
+record run from a clean clone of ccdc4ce (r28) gives **SIGNOFF PASS** with
+19 figures recorded. The derivative's views are committed, and its
+integration notes have a section of their own.
+
 Open on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The register files' pins (routing, LVS and DRC rows of
-  ``signoff/pending``). The router's options for vias inside the pins and
-  for off-track wires gave the same markers (r23b). A trial against a
-  hand-edited copy of the abstract with the bars starting at 96 nm, as in
-  the 64x64 one, routed with no marker (+16.2 ps setup, +6.1 ps hold in the
-  flow; r25, not committed), so the bars are the whole cause. Closing it
-  needs a corrected abstract from the macro's owner or another way into the
-  pins.
-- The record, the hand-off and the derivative's release (1.6) follow a
-  clean layout. No views are committed for the derivative and no hand-off
-  is made.
-- The extraction keeps its result despite the shorts at those pins
-  (``EXTRACT_OPTIONS``, this product only), so the flow's slack on the nets
-  at the pins is not reliable.
+- Release 1.6, a clean ``make signoff`` of all seven products with the
+  release bars, has not been run yet. r28's hand-off set names a tree that
+  is dirty only by its own record rows.
 - The pins take 1.0's edges and regions, each group in 1.0's sequence, but
   within a group the pin placer's order, as in the dense derivative. 1.0's
   exact order cost 5.7 ps of placed setup and cut a scan chain, whose cause
   was not traced (r23c).
 - The capacity workload does not run flagged or replayed loads again, and
-  its dones do not wait for them as the done rule asks of a core, because
-  that would empty the window that it measures.
-- The live-window sweep checks the store just below A in a wrapped window
-  only at the end of each round, and does not sweep bits 7 to 9 of the
-  entries' numbers. One hand-made wrong copy (bit 3 of way 2, set 64 in the
-  compare with A) still passes. The four-state check cannot see a fault
-  that reaches the answers only through an ``if``.
+  its dones do not wait for them. The figure does not depend on it, which
+  the plan explains and a lawful core on the same stream shows by hand
+  (``+keep_done_rule``: 822 loads at 128 sets and 693 at 64, none with
+  another answer or check).
+- The live-window sweep reaches A-1 in wrapped windows for every entry,
+  with every bit of its number both ways at both edges, and fails the
+  hand-made copy ``live_allocated_bit3``. It cannot reach an entry dead
+  just above A after a squash, so a copy reading bit 3 of one entry's
+  number as 0 in the compare with A passes every run. The four-state check
+  cannot see a fault that reaches the answers only through an ``if``.
 
 
 Flow, CI and own checks

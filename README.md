@@ -10,7 +10,7 @@ one flat level, `sfc`, on ASAP7 with RVT and LVT cells only (no SLVT),
 clocked at 1,066.7 MHz (937.5 ps), or at 1,133.3 MHz (882.35 ps) in its
 speed grade, with 21 two-port 64x64 register files.
 
-One RTL builds six released products and one derivative in progress, all
+One RTL builds six released products and one signed-off derivative, all
 of them the cell `sfc` with the same ports and pin edges. The release
 history, each product's targets and results in full and the open items are
 in `doc/releases.rst`.
@@ -23,7 +23,7 @@ in `doc/releases.rst`.
 | `sfc_eco1` | Functional ECO on 1.0's routed layout that adds CONTROL[3] PARTIAL_OFF |
 | `sfc_spare` | Spare-cell base, 1.0 laid out again with 612 spare cells |
 | `sfc_mo1` | Metal-only ECO on the base, PARTIAL_OFF and CONTROL[4] FLAG_ALL on 41 of its spares |
-| `sfc_sets128` | Derivative with 128 sets and a 512-entry filter on 21 two-port 128x64 register files, not signed off |
+| `sfc_sets128` | Derivative with 128 sets and a 512-entry filter on 21 two-port 128x64 register files, in a larger die |
 
 <img src="runs/sfc_placed.png" alt="Placed block of release 1.0" width="500">
 
@@ -50,7 +50,7 @@ IR drop is the static drop on VDD and VSS.
 | `sfc_eco1` | 937.5 ps | 19,106 um2 | 1.0's with 21 added, 0 removed | +40.1 ps, +5.2 ps | 162.86 mW | 1.60% | pass | SIGNOFF PASS | r13, c7df6bd; record on 7e5e2b6 (r14) |
 | `sfc_spare` | 937.5 ps | 19,106 um2 | 1.0's with 612 spare cells | +32.0 ps, +4.7 ps | 163.12 mW | 1.60% | pass | SIGNOFF PASS | r15, 8bc37a2; record r17, fc0019d |
 | `sfc_mo1` | 937.5 ps | 19,106 um2 | the base's, 0 added, 41 spares wired | +20.7 ps, +4.7 ps | 163.12 mW | 1.60% | pass | SIGNOFF PASS | r21, 70dca7d |
-| `sfc_sets128` | 937.5 ps | 29,524.5 um2 (243.00 x 121.50 um) | 65,690 synthesized, 87,934 placed (limit 120,000) | +27.3 ps, +6.1 ps | 169.1 mW | 1.69% | open | SIGNOFF OPEN | r24, eb70b8b |
+| `sfc_sets128` | 937.5 ps | 29,524.5 um2 (243.00 x 121.50 um, goal at most 29,530) | 65,690 synthesized, 87,934 placed (limit 120,000) | +27.8 ps, +6.0 ps | 169.1 mW | 1.70% | pass | SIGNOFF PASS | r28, ccdc4ce |
 
 Release 1.5 is commit 9010685. Its sign-off run of record, r22, built the
 six released products from a clean clone and signed them off again with
@@ -58,8 +58,9 @@ the release bars (the five earlier ones with the figures above, `sfc_mo1`
 with record 30 of 30), with nothing open in `signoff/pending`. The RTL is
 frozen at commit 8b45108, and built for 64 sets it gives release 1.5's
 synthesized netlists byte for byte. Power and IR drop rest on the register
-files' typical-only view, so they are estimates. CI passed 156 steps in
-1,953 s on a clean clone of c64b80f, the last code change.
+files' typical-only view, so they are estimates. The 128-set derivative
+was signed off in its own record run, r28, which is to join a release as
+1.6. CI passed 156 steps in 1,953 s on a clean clone of c64b80f.
 
 ## Closed and open
 
@@ -70,21 +71,33 @@ Closed:
   release 1.5.
 - Their hand-off sets from r22's build each pass `sha256sum -c` and name
   9010685 and a clean tree.
-- The 128-set derivative's RTL is frozen, and its first full pass (r24)
-  passes 25 sign-off checks and every own check, with check-route open on
-  its pending row.
+- The 128-set derivative is signed off (SIGNOFF PASS, record run r28 on a
+  clean clone of ccdc4ce) with every own check and equivalence. The kit's
+  128x64 abstract starts its M4 supply bars 24 nm from the signal pins.
+  The route stage keeps vias off each register file's pin edge, so every
+  pin is entered on its own M4 track, and the block routes with no marker,
+  short or DRC fault (r26, r27). Its views are committed in `views/`.
 
 Open on the 128-set derivative:
 
-- Pin access to the 128x64 register files, which keeps the routing, LVS
-  and DRC rows of `signoff/pending` open. The M4 supply bars of the kit's
-  abstract start 24 nm from the signal pins. With the bars moved to 96 nm
-  in a hand-edited copy of the abstract the block routed with no marker
-  (r25, not committed), so it waits for a corrected abstract or another
-  way into the pins.
-- The record, which waits for a clean layout.
-- The hand-off, for which no views are committed yet.
-- Release 1.6, which is to carry the derivative once it is signed off.
+- Release 1.6, a clean `make signoff` of all seven products with the
+  release bars, has not been run yet, so the derivative's hand-off set
+  from a clean tree is still to come (r28's names a tree dirty only by its
+  own record rows).
+- The pins keep 1.0's edges and group sequence, but within a group the
+  pin placer's order. 1.0's exact order cut a scan chain for a cause not
+  traced (r23c).
+- The live-window sweep cannot reach an entry that is dead just above A
+  after a squash; a wrong copy reading bit 3 of one entry's number as 0 in
+  the compare with A passes every run.
+- The capacity workload does not keep done rule (c) or the squash rule.
+  The figure does not depend on it (each load's answer and check follow
+  from the stores, commits and dones, which a lawful core presents in the
+  same order), shown by a lawful core on the same stream by hand
+  (`+keep_done_rule`, 822 loads at 128 sets, none different).
+- The register files have no layout in the kit; whoever fills them must
+  keep the abstract's bars and the route stage's keep-out in mind
+  (integration notes).
 
 Open on the released products:
 
@@ -136,8 +149,8 @@ changes.
 |---|---|
 | `bash .ci/run` | The test command of CI: the testbench, coverage, mutants and the four-state check, every product's flow to GDS (or its patch and wiring stage), early sign-off, the own checks, views, hand-off and equivalence, and the quick bad-input cases (the full list is in `doc/releases.rst`) |
 | `make gds` | Kit set-up, synthesis, floorplan, placement, clock tree, routing, fill and GDS under `build/` |
-| `make signoff` | Synthesis, the four released base products' layouts side by side and then the two ECOs, then the full sign-off and the own checks of each released product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs, `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
-| `make signoff-product` | The same for the one product that `PRODUCT` names, and the only way to sign off `sfc_sets128` until it closes |
+| `make signoff` | Synthesis, the five base products' layouts side by side (the 128-set derivative on its own synthesis) and then the two ECOs, then the full sign-off and the own checks of each product in turn (`SIGNOFF_OPTIONS=--record` or `--release` are passed on, `SIGNOFF_JOBS` sets sign-off's jobs, `SIGNOFF_PRODUCTS=sfc_1133` takes one product) |
+| `make signoff-product` | The same for the one product that `PRODUCT` names |
 | `make views` | Abstract LEF and the SS, TT and FF Liberty models of the routed layout in `build/PRODUCT/views/` (committed copies in `views/`) |
 | `make handoff` | The hand-off set from the routed layout in `build/handoff/PRODUCT/`, with `manifest.txt` |
 | `make bench` | Sign-off's lock, design, testbench and coverage checks only |
