@@ -1211,9 +1211,13 @@ Flow, CI and own checks
   threads each, and the two ECOs after them. CI runs all six at full size
   through detailed routing (or the ECOs' patch and wiring stages) and GDS
   with early sign-off and the own checks on each, and the 128-set
-  derivative beside them through routing, GDS, early sign-off, its layout
-  checks, views, scan shift and equivalence. It passed 156 steps in
-  1,953 s on a clean clone of c64b80f, partly beside r25. Before the
+  derivative beside them on its own synthesis with the same checks and
+  hand-off. On clean clones with nothing else running it passed 160 steps
+  in 1,970 s on 2487733, where the derivative's branch took 1,828 s, 487 s
+  of it waiting on early sign-off, and 160 steps in 1,712 s on 12327b0,
+  which runs early sign-off beside each branch's later checks. It passed
+  156 steps in 1,953 s on a clean clone of c64b80f, partly beside r25.
+  Before the
   derivative it passed 137 steps in 1,817 s on 7a4487d beside the release
   run r22, and took about 870 s for five products on an idle machine
   (r19).

@@ -60,7 +60,8 @@ frozen at commit 8b45108, and built for 64 sets it gives release 1.5's
 synthesized netlists byte for byte. Power and IR drop rest on the register
 files' typical-only view, so they are estimates. The 128-set derivative
 was signed off in its own record run, r28, which is to join a release as
-1.6. CI passed 156 steps in 1,953 s on a clean clone of c64b80f.
+1.6. CI passed 160 steps in 1,712 s on a clean clone of 12327b0 with an
+empty HOME.
 
 ## Closed and open
 
