@@ -1172,7 +1172,11 @@ its result on shorted routes. On the clean layout (r27) every sign-off
 check passes, with setup +27.8 ps at SS and hold +6.0 ps at FF, and the
 record run from a clean clone of ccdc4ce (r28) gives **SIGNOFF PASS** with
 19 figures recorded. The derivative's views are committed, and its
-integration notes have a section of their own.
+integration notes have a section of their own. The flow change is taken by the
+derivative's settings alone: the CI build of 2487733 (four threads) gave
+``final.def``, ``final.v`` and ``6_final.spef`` of all six released
+products cmp-equal to a fresh build of release 1.5's commit 9010685, and
+every committed view equal to its rebuilt copy.
 
 Open on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
