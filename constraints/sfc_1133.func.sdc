@@ -93,8 +93,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # The APB bridge and the core registers talk through a four-phase
-# handshake whose request and acknowledge are synchronized, while the
-# address, write data, read data and error are held stable.
+# handshake whose request and acknowledge are synchronized. The address,
+# write data, read data and error are held stable while the request or
+# acknowledge that qualifies them can be seen high on the other side, a
+# core reset included.
 # Bound every APB to core path by one core period, so held words settle first.
 set_max_delay -ignore_clock_latency 882.35 -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Bound every core to APB path by one core period, for the same reason.

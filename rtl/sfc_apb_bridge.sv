@@ -54,7 +54,8 @@ module sfc_apb_bridge (
   // ACKNOWLEDGE CROSSING
   // Read data and error are not synchronized. The core side loads them one
   // core cycle before it raises the acknowledge and holds them while it is
-  // high, so they are stable when the synchronized acknowledge is seen.
+  // high, through a core reset too, so they are stable when the
+  // synchronized acknowledge is seen.
   sfc_sync u_acknowledge_sync (
     .clk (clk_apb),
     .d   (acknowledge),

@@ -135,13 +135,17 @@ module sfc_regs
   // to a transfer the reset cut off. It is answered with the error bit and
   // not performed. Read data and error are loaded one cycle before the
   // acknowledge rises because the bridge takes them without synchronizers.
+  // Once the acknowledge is high the bridge may be taking them, so a reset
+  // keeps the answer until the synchronized request falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      armed       <= 1'b0;
-      acknowledge <= 1'b0;
-      error       <= 1'b0;
-      read_data   <= '0;
+      armed <= 1'b0;
+      if (!(state == HOLD && request_sync)) begin
+        state       <= IDLE;
+        acknowledge <= 1'b0;
+        error       <= 1'b0;
+        read_data   <= '0;
+      end
     end else begin
       if (!request_sync) begin
         armed <= 1'b1;

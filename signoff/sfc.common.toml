@@ -55,4 +55,4 @@ reason = "acknowledge of the four-phase APB handshake, taken through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data", "u_regs.error"]
-reason = "loaded by the core side one core cycle before the acknowledge rises and held while it is high, and taken by the bridge only once the synchronized acknowledge is seen"
+reason = "loaded by the core side one core cycle before the acknowledge rises and held, through a core reset too, until the core side has seen the synchronized request fall, which the bridge lowers only after it has taken them on seeing the synchronized acknowledge"
