@@ -407,8 +407,9 @@ Resets and sfc_ready
 
 Both resets are asynchronous, active low and synchronized inside the block by
 two flops. Each must stay low for at least three cycles of its own clock,
-with that clock running. At power-on, hold both low while both clocks start,
-then release them in either order.
+with that clock running. At power-on, hold both low together for at least
+three ``clk_apb`` cycles with both clocks running, then release them in
+either order.
 
 - ``sfc_ready`` goes low three ``clk_core`` cycles after ``rst_core_n`` is
   sampled low and high three cycles after it is sampled high. The core
@@ -419,9 +420,10 @@ then release them in either order.
   flight in the core, and the store numbers restart at 0.
 - ``rst_apb_n`` alone resets the APB bridge. The core domain runs on and
   its registers keep their values.
-- A core reset alone leaves the APB side running. A transfer caught by it
-  waits with ``apb_pready`` low and ends with ``apb_pslverr`` = 1 after the
-  reset.
+- A core reset alone leaves the APB side running. Which transfers it fails
+  and which it lets end normally is in *Anchor-SFC interface*, section
+  "Registers and resets", rows "Core reset alone, in traffic" and "APB
+  transfer overlapping a core reset".
 
 The cycle-exact behaviour is in *Anchor-SFC interface*, section "Resets and
 sfc_ready".

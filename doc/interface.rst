@@ -696,7 +696,9 @@ Resets and sfc_ready
 
 Both resets are asynchronous at the pins, pass through two-flop
 synchronizers and act synchronously. A reset must stay low for at least three
-cycles of its clock, with the clock running. The cycle counts below assume
+cycles of its clock, with the clock running. At power-on both stay low
+together for at least three ``clk_apb`` cycles with both clocks running, and
+are then released in either order. The cycle counts below assume
 that the pin changes just after a rising edge. A change close to an edge can
 act one cycle later.
 
@@ -1027,18 +1029,23 @@ Registers and resets
    * - Counter read during traffic
      - Returns the value at some core cycle inside the transfer.
    * - Core reset alone, in traffic
-     - See `Resets and sfc_ready`_. The APB side runs on. A transfer that
-       starts during the reset waits with ``apb_pready`` low and ends with
-       ``apb_pslverr`` = 1 after it. FORWARD_OFF, COUNT_OFF, PARTIAL_OFF and
+     - See `Resets and sfc_ready`_. The APB side runs on. A transfer fails
+       with ``apb_pslverr`` = 1 after the reset when the core domain is in
+       reset as the bridge raises its request, about four ``clk_apb`` cycles
+       after the setup phase, or, when the bridge was itself in reset, as it
+       raises the request once it runs again. Otherwise it is served
+       normally. FORWARD_OFF, COUNT_OFF, PARTIAL_OFF and
        FLAG_ALL are 0 from the edge that clears the core state, so a load
        presented in the first cycle with ``sfc_ready`` high may be answered
        partial.
    * - APB transfer overlapping a core reset
      - One outcome, decided in the core domain. The transfer ends normally
        when its answer left the core domain before the reset, and otherwise
-       with ``apb_pslverr`` = 1 once the core domain is out of reset. A
-       request already raised when the core domain leaves reset is never
-       performed, and every register holds its reset value afterwards.
+       with ``apb_pslverr`` = 1 once the core domain is out of reset. An
+       answer that has left keeps its data and error bit through the reset
+       until the bridge has taken it. A request already raised when the
+       core domain leaves reset is never performed, and every register
+       holds its reset value afterwards.
    * - APB transfer after that
      - Served normally.
    * - APB reset alone, in traffic

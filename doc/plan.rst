@@ -364,8 +364,10 @@ no resynchronization to the memory controller.
   pass through synchronizers. Each side loads its held data (address, write
   flag and write data, or read data and error) one cycle of its own clock
   before it raises its signal and keeps them until the signal falls. The
-  other side captures them directly once it sees the synchronized signal,
-  at least two of its own cycles later. Every crossing path has a
+  acknowledge falls only once the core side has seen the request fall, in a
+  core reset too, so a reset never changes an answer that the bridge may be
+  taking. The other side captures them directly once it sees the
+  synchronized signal, at least two of its own cycles later. Every crossing path has a
   set_max_delay of one core period, so that the held data have settled long
   before they are captured.
 - Every APB outcome is decided in the core domain, so a core reset during a
