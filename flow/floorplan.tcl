@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 # CORE AND DIE
 # The core is sized for the starting utilization at a width of twice its
 # height. Since ten sites span two rows, a row count fixes the ratio
-# exactly, and the count nearest the target area is taken. The die margin
+# exactly. The product's row count is held, and the count nearest the
+# target area is reported where it differs. The die margin
 # is twice as wide on the east and west as on the north and south, which
 # keeps the die at the same ratio.
 foreach lib [$db getLibs] {
@@ -52,7 +53,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set aspect $::env(CORE_ASPECT)
 set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+set target_rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+set rows $::env(CORE_ROWS)
+if {$rows != $target_rows} {
+    puts [format "floorplan: %d rows held, %d would give %s%% utilization" $rows $target_rows $::env(CORE_UTILIZATION)]
+}
 set sites_per_row [expr {round($rows * $row_height * $aspect / $site_width)}]
 set core_width [expr {$sites_per_row * $site_width}]
 set core_height [expr {$rows * $row_height}]

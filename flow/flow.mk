@@ -42,9 +42,13 @@ LAYOUT_ENV = \
 # their reasons are in the plan's section on the derivative's floorplan.
 # The speed grade keeps 1.0's settings, so that it gets 1.0's outline and
 # pins; its own constraint files give placement and every repair the
-# grade's period.
+# grade's period. Each outline is held at the row count that its
+# utilization first gave (354 rows for 1.0, 332 for the dense derivative,
+# 442 for the 128-set derivative), so that a change of cell area does not
+# move the outline that the integration notes give.
 ifeq ($(PRODUCT),sfc_dense)
 CORE_UTILIZATION := 75
+CORE_ROWS        := 332
 FILTER_STRIP     := 5.0
 PLACE_DENSITY    := 0.80
 MACRO_CLOCK_ROOM := 0.70 1.08
@@ -52,6 +56,7 @@ PDN_MESH_PITCH   := 4.98
 PDN_MESH_OFFSET  := 1.23
 else
 CORE_UTILIZATION := 66
+CORE_ROWS        := $(if $(filter sfc_sets128,$(PRODUCT)),442,354)
 FILTER_STRIP     := 10.0
 PLACE_DENSITY    := 0.72
 MACRO_CLOCK_ROOM :=
@@ -63,6 +68,7 @@ endif
 FLOORPLAN_ENV = \
 	NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	CORE_UTILIZATION=$(CORE_UTILIZATION) \
+	CORE_ROWS=$(CORE_ROWS) \
 	CORE_ASPECT=2 \
 	CORE_MARGIN_ROWS=4 \
 	MACRO_CHANNEL=5.0 \
