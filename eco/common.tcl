@@ -65,19 +65,36 @@ proc master_name {inst} {
     return [[$inst getMaster] getName]
 }
 
-# Buffers and hold delay cells pass a value on unchanged. The logic net of
-# a pin is found by walking back through them.
+# Buffers and hold delay cells pass a value on unchanged, and so does a
+# pair of inverters that timing repair put in. The logic net of a pin is
+# found by walking back through them.
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [master_name $inst]]
+}
+
+proc is_inverter {inst} {
+    return [string match INV* [master_name $inst]]
 }
 
 proc logic_net {net} {
     while {1} {
         set iterm [driver $net]
-        if {$iterm eq "" || ![is_buffer [$iterm getInst]]} {
+        if {$iterm eq ""} {
             return $net
         }
-        set net [pin_net [$iterm getInst] A]
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            set net [pin_net $inst A]
+            continue
+        }
+        if {[is_inverter $inst]} {
+            set before [driver [pin_net $inst A]]
+            if {$before ne "" && [is_inverter [$before getInst]]} {
+                set net [pin_net [$before getInst] A]
+                continue
+            }
+        }
+        return $net
     }
 }
 
