@@ -296,66 +296,97 @@ proc edge_span {edge from to} {
     format "%s:%.2f-%.2f" $edge $from $to
 }
 
-set band_bottom [expr {$band_y - $::env(MACRO_HALO_Y)}]
+# PINS
+# A product with a released abstract keeps every pin where it was, so a
+# netlist change does not move the pins the integrator has routed to. The
+# pin file holds each pin's layer and rectangle.
+if {$::env(PIN_PLACES) ne ""} {
+    set placed {}
+    set input [open $::env(PIN_PLACES)]
+    foreach line [split [read $input] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
+            error "floorplan: unread line in $::env(PIN_PLACES): $line"
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: $name of $::env(PIN_PLACES) is no port of the design"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        lappend placed $name
+    }
+    close $input
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {$name ni $placed} {
+            error "floorplan: port $name has no place in $::env(PIN_PLACES)"
+        }
+    }
+    puts [format "floorplan: %d pins placed from %s" [llength $placed] [file tail $::env(PIN_PLACES)]]
+} else {
+    set band_bottom [expr {$band_y - $::env(MACRO_HALO_Y)}]
 
-# Scan ports sit in index order along the west edge below the band, since
-# chain i is stitched through the i-th strip from the south.
-set scan_count [llength [ports_like {scan_in*}]]
-set pitch [expr {($band_bottom - $core_ly) / $scan_count}]
-for {set index 0} {$index < $scan_count} {incr index} {
-    set y [expr {$core_ly + ($index + 0.5) * $pitch}]
-    place_pin -pin_name "scan_in\[$index\]" -layer M4 -location [list 0 [expr {$y - $pitch / 4}]] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$index\]" -layer M4 -location [list 0 [expr {$y + $pitch / 4}]] -force_to_die_boundary
-}
+    # Scan ports sit in index order along the west edge below the band, since
+    # chain i is stitched through the i-th strip from the south.
+    set scan_count [llength [ports_like {scan_in*}]]
+    set pitch [expr {($band_bottom - $core_ly) / $scan_count}]
+    for {set index 0} {$index < $scan_count} {incr index} {
+        set y [expr {$core_ly + ($index + 0.5) * $pitch}]
+        place_pin -pin_name "scan_in\[$index\]" -layer M4 -location [list 0 [expr {$y - $pitch / 4}]] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$index\]" -layer M4 -location [list 0 [expr {$y + $pitch / 4}]] -force_to_die_boundary
+    }
 
-# Loads enter below their own slice and stores between the slices, toward
-# the middle where the tag array sits. Responses leave above their slice.
-# The south edge under the filter group is left free, because pins there
-# would have to cross the macros.
-proc slice_point {spans port fraction} {
-    lassign [dict get $spans $port] start end
-    expr {$start + $fraction * ($end - $start)}
-}
-set south_end [expr {$group_lx - $::env(MACRO_HALO_X)}]
-set last_port [expr {[dict size $slice_spans] - 1}]
-set_io_pin_constraint -pin_names [ports_like {sfc_ready}] \
-    -region [edge_span bottom $core_lx [slice_point $slice_spans 0 0.1]]
-for {set port 0} {$port <= $last_port} {incr port} {
-    set from [expr {$port == 0 ? 0.1 : ($port == $last_port ? 0.3 : 0.35)}]
-    set to [expr {$port == 0 ? 0.7 : ($port == $last_port ? 0.9 : 0.65)}]
-    set to_x [expr {min([slice_point $slice_spans $port $to], $south_end)}]
-    set_io_pin_constraint -pin_names [ports_like "ld${port}_*"] \
-        -region [edge_span bottom [slice_point $slice_spans $port $from] $to_x]
-    set_io_pin_constraint -pin_names [ports_like "rsp${port}_*"] \
-        -region [edge_span top [slice_point $slice_spans $port 0.05] [slice_point $slice_spans $port 0.95]]
-}
-set_io_pin_constraint -pin_names [ports_like {st0_*}] \
-    -region [edge_span bottom [slice_point $slice_spans 0 0.7] [slice_point $slice_spans 1 0.35]]
-set_io_pin_constraint -pin_names [ports_like {st1_*}] \
-    -region [edge_span bottom [slice_point $slice_spans 1 0.65] [slice_point $slice_spans $last_port 0.3]]
+    # Loads enter below their own slice and stores between the slices, toward
+    # the middle where the tag array sits. Responses leave above their slice.
+    # The south edge under the filter group is left free, because pins there
+    # would have to cross the macros.
+    proc slice_point {spans port fraction} {
+        lassign [dict get $spans $port] start end
+        expr {$start + $fraction * ($end - $start)}
+    }
+    set south_end [expr {$group_lx - $::env(MACRO_HALO_X)}]
+    set last_port [expr {[dict size $slice_spans] - 1}]
+    set_io_pin_constraint -pin_names [ports_like {sfc_ready}] \
+        -region [edge_span bottom $core_lx [slice_point $slice_spans 0 0.1]]
+    for {set port 0} {$port <= $last_port} {incr port} {
+        set from [expr {$port == 0 ? 0.1 : ($port == $last_port ? 0.3 : 0.35)}]
+        set to [expr {$port == 0 ? 0.7 : ($port == $last_port ? 0.9 : 0.65)}]
+        set to_x [expr {min([slice_point $slice_spans $port $to], $south_end)}]
+        set_io_pin_constraint -pin_names [ports_like "ld${port}_*"] \
+            -region [edge_span bottom [slice_point $slice_spans $port $from] $to_x]
+        set_io_pin_constraint -pin_names [ports_like "rsp${port}_*"] \
+            -region [edge_span top [slice_point $slice_spans $port 0.05] [slice_point $slice_spans $port 0.95]]
+    }
+    set_io_pin_constraint -pin_names [ports_like {st0_*}] \
+        -region [edge_span bottom [slice_point $slice_spans 0 0.7] [slice_point $slice_spans 1 0.35]]
+    set_io_pin_constraint -pin_names [ports_like {st1_*}] \
+        -region [edge_span bottom [slice_point $slice_spans 1 0.65] [slice_point $slice_spans $last_port 0.3]]
 
-# Retire ports enter at the height of the filter copy they read, so ports 1
-# and 2 share the span of F1 and F2. Commit, L1 write, squash and the flags
-# take the edge above the group.
-set retire_regions {}
-dict for {copy span} $filter_spans {
-    dict lappend retire_regions $span "ret${copy}_*"
-}
-dict for {span patterns} $retire_regions {
-    set_io_pin_constraint -pin_names [ports_like $patterns] \
-        -region [edge_span right [expr {[lindex $span 0] + 1}] [expr {[lindex $span 1] - 1}]]
-}
-set_io_pin_constraint -pin_names [ports_like {cmt_* sq_* rex*}] \
-    -region [edge_span right [expr {$group_top + 1}] [expr {$core_uy - 1}]]
+    # Retire ports enter at the height of the filter copy they read, so ports 1
+    # and 2 share the span of F1 and F2. Commit, L1 write, squash and the flags
+    # take the edge above the group.
+    set retire_regions {}
+    dict for {copy span} $filter_spans {
+        dict lappend retire_regions $span "ret${copy}_*"
+    }
+    dict for {span patterns} $retire_regions {
+        set_io_pin_constraint -pin_names [ports_like $patterns] \
+            -region [edge_span right [expr {[lindex $span 0] + 1}] [expr {[lindex $span 1] - 1}]]
+    }
+    set_io_pin_constraint -pin_names [ports_like {cmt_* sq_* rex*}] \
+        -region [edge_span right [expr {$group_top + 1}] [expr {$core_uy - 1}]]
 
-# APB, clocks, resets and the scan enable on the west edge, between the
-# scan ports.
-set_io_pin_constraint -pin_names [ports_like {clk_* rst_* scan_en}] \
-    -region [edge_span left [expr {$core_ly + 0.3 * ($band_bottom - $core_ly)}] [expr {$core_ly + 0.4 * ($band_bottom - $core_ly)}]]
-set_io_pin_constraint -pin_names [ports_like {apb_*}] \
-    -region [edge_span left [expr {$core_ly + 0.4 * ($band_bottom - $core_ly)}] [expr {$core_ly + 0.9 * ($band_bottom - $core_ly)}]]
+    # APB, clocks, resets and the scan enable on the west edge, between the
+    # scan ports.
+    set_io_pin_constraint -pin_names [ports_like {clk_* rst_* scan_en}] \
+        -region [edge_span left [expr {$core_ly + 0.3 * ($band_bottom - $core_ly)}] [expr {$core_ly + 0.4 * ($band_bottom - $core_ly)}]]
+    set_io_pin_constraint -pin_names [ports_like {apb_*}] \
+        -region [edge_span left [expr {$core_ly + 0.4 * ($band_bottom - $core_ly)}] [expr {$core_ly + 0.9 * ($band_bottom - $core_ly)}]]
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # RESULTS
 global_connect

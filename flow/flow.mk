@@ -45,10 +45,14 @@ LAYOUT_ENV = \
 # grade's period. Each outline is held at the row count that its
 # utilization first gave (354 rows for 1.0, 332 for the dense derivative,
 # 442 for the 128-set derivative), so that a change of cell area does not
-# move the outline that the integration notes give.
+# move the outline that the integration notes give. For the same reason
+# each product's pins are placed where its committed abstract had them
+# (flow/pins, written by scripts/pin_places.py); the products on 1.0's
+# outline take 1.0's.
 ifeq ($(PRODUCT),sfc_dense)
 CORE_UTILIZATION := 75
 CORE_ROWS        := 332
+PIN_PLACES       := $(FLOW_DIR)/pins/sfc_dense.pins
 FILTER_STRIP     := 5.0
 PLACE_DENSITY    := 0.80
 MACRO_CLOCK_ROOM := 0.70 1.08
@@ -57,6 +61,7 @@ PDN_MESH_OFFSET  := 1.23
 else
 CORE_UTILIZATION := 66
 CORE_ROWS        := $(if $(filter sfc_sets128,$(PRODUCT)),442,354)
+PIN_PLACES       := $(FLOW_DIR)/pins/$(if $(filter sfc_sets128,$(PRODUCT)),sfc_sets128,sfc).pins
 FILTER_STRIP     := 10.0
 PLACE_DENSITY    := 0.72
 MACRO_CLOCK_ROOM :=
@@ -69,6 +74,7 @@ FLOORPLAN_ENV = \
 	NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	CORE_UTILIZATION=$(CORE_UTILIZATION) \
 	CORE_ROWS=$(CORE_ROWS) \
+	PIN_PLACES=$(abspath $(PIN_PLACES)) \
 	CORE_ASPECT=2 \
 	CORE_MARGIN_ROWS=4 \
 	MACRO_CHANNEL=5.0 \
@@ -126,7 +132,7 @@ endif
 LAST_NETLIST := $(LAYOUT_DIR)/final.v
 LAST_LAYOUT  := $(LAYOUT_DIR)/final.def
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(KIT)/kit.tcl $(FLOW_DIR)/flow.mk \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(KIT)/kit.tcl $(FLOW_DIR)/flow.mk $(PIN_PLACES) \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan.tcl)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/flow.mk \
 	$(addprefix $(FLOW_DIR)/,place.tcl scan.tcl)
