@@ -8,10 +8,11 @@ TOP     := sfc
 # grade: the same netlist, ports, pins and outline as 1.0, closed at a core
 # period of 882.35 ps with constraint files of its own. All share the kit
 # and the synthesis, and each has its own layout folder, stamps, views,
-# sign-off configuration and hand-off set. sfc_eco1 is a functional ECO on
-# 1.0's routed layout (eco/eco.mk). sfc_spare is release 1.0 laid out again
-# with spare cells for metal-only fixes. sfc_mo1 is a metal-only ECO on
-# sfc_spare's routed layout (metal/metal.mk). sfc_sets128 has 128 sets and a
+# sign-off configuration and hand-off set. sfc_eco1 adds CONTROL[3]
+# PARTIAL_OFF and sfc_mo1 also CONTROL[4] FLAG_ALL, each by patches to
+# copies of the RTL (eco/sources.mk), synthesized and laid out on 1.0's
+# outline and pins. sfc_spare is release 1.0 laid out again with spare
+# cells for metal-only fixes. sfc_sets128 has 128 sets and a
 # 512-entry filter, chosen by a define in its design description, with
 # 128-row macros, so it has a kit, netlist and constraint files of its own.
 PRODUCTS := sfc sfc_dense sfc_1133 sfc_eco1 sfc_spare sfc_mo1 sfc_sets128
@@ -22,15 +23,16 @@ endif
 
 # The 128-set derivative's own kit, design description, macro and netlist.
 SETS128     := $(filter sfc_sets128,$(PRODUCT))
-DESIGN_JSON := $(if $(SETS128),design.sfc_sets128.json,design.json)
+PATCHED     := $(filter sfc_eco1 sfc_mo1,$(PRODUCT))
+DESIGN_JSON := $(if $(SETS128)$(PATCHED),design.$(PRODUCT).json,design.json)
 MACRO       := $(if $(SETS128),fakeregfile_128x64,fakeregfile_64x64)
 
 KIT           := $(BUILD)/kit$(if $(SETS128),_sets128)
-SYNTH_DIR     := $(BUILD)/$(if $(SETS128),sfc_sets128,$(TOP))
+SYNTH_DIR     := $(BUILD)/$(if $(SETS128)$(PATCHED),$(PRODUCT),$(TOP))
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 DESIGN        := $(BUILD)/$(PRODUCT)
 STAMPS        := $(BUILD)/stamps
-SYNTH_STAMP   := $(STAMPS)/$(if $(SETS128),sfc_sets128/)synth.sum
+SYNTH_STAMP   := $(STAMPS)/$(if $(SETS128)$(PATCHED),$(PRODUCT)/)synth.sum
 LOGS          := $(DESIGN)/logs
 
 # The derivative's simulator runs keep to a folder of their own, since
@@ -43,8 +45,8 @@ endif
 # would hide unknown macro content from the four-state check.
 XCHECK_MODEL_ARGS := $(if $(SETS128),+macro_unknown)
 
-# The ECOs' four-state check reads their patched RTL.
-ifneq ($(filter sfc_eco1 sfc_mo1,$(PRODUCT)),)
+# The patched products' four-state check reads their patched RTL.
+ifneq ($(PATCHED),)
 XCHECK_LIST := $(DESIGN)/xcheck.f
 endif
 
@@ -113,21 +115,21 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_STAMP) $(KIT)/kit.mk
 	@cat $(SYNTH_DIR)/synth/flops.rpt
 
 # FLOORPLAN, POWER GRID, SCAN AND PLACEMENT
-# The ECO patches 1.0's routed layout by script instead.
-ifeq ($(PRODUCT),sfc_eco1)
-include eco/eco.mk
-else ifeq ($(PRODUCT),sfc_mo1)
-include metal/metal.mk
-else
--include flow/flow.mk
+# The patched products first make their copies of the sources. The ECO
+# stages that patched 1.0's routed layout (eco/eco.mk) and wired a fix onto
+# the spare-cell base's spares (metal/metal.mk) are no longer part of the
+# build; they run at commit c1ebd11.
+ifneq ($(PATCHED),)
+include eco/sources.mk
 endif
+-include flow/flow.mk
 
 # SPARE CELLS
-# The spare-cell base's own check and map, and the trial of a metal-only
-# fix on its routed layout.
+# The spare-cell base's own check and map. The trial of the metal-only fix
+# on its routed layout (flow/fitness.mk) followed 1.0's netlist gate by
+# gate and is no longer part of the build; it runs at commit c1ebd11.
 ifeq ($(PRODUCT),sfc_spare)
 -include flow/spare.mk
--include flow/fitness.mk
 endif
 
 # BEHAVIOURAL MODEL
@@ -251,19 +253,15 @@ SIGNOFF_OPTIONS ?=
 OWN_CHECKS := check-slvt check-floorplan check-slack check-route scan-sim xcheck check-lef check-views check-handoff-sdc \
 	trial-top
 
-# The speed grade, the ECO and the spare-cell base also keep release 1.0's
-# pins.
+# The speed grade, the patched products and the spare-cell base also keep
+# release 1.0's pins.
 ifneq ($(filter sfc_1133 sfc_eco1 sfc_spare sfc_mo1,$(PRODUCT)),)
 OWN_CHECKS += check-pins
 endif
 
-# The spare-cell base's clusters, ties, clocks and chains, on the base and
-# on the metal-only fix, which is also held to the base's layout and masks.
-ifneq ($(filter sfc_spare sfc_mo1,$(PRODUCT)),)
+# The spare-cell base's clusters, ties, clocks and chains.
+ifeq ($(PRODUCT),sfc_spare)
 OWN_CHECKS += check-spares
-endif
-ifeq ($(PRODUCT),sfc_mo1)
-OWN_CHECKS += compare-base mask-list
 endif
 
 own-checks: $(OWN_CHECKS)
@@ -282,24 +280,14 @@ signoff-product: $(SIGNOFF_INPUTS)
 SIGNOFF_PRODUCTS ?= $(PRODUCTS)
 PRODUCT_MAKE      = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
-# The ECOs start from the routed layouts of 1.0 and of the spare-cell base,
-# so they are laid out after the others.
-ECO_PRODUCTS    = sfc_eco1 sfc_mo1
-LAYOUT_PRODUCTS = $(filter-out $(ECO_PRODUCTS),$(SIGNOFF_PRODUCTS))
-
 signoff:
 	$(PRODUCT_MAKE) synth
 	status=0; pids=; \
-	for product in $(LAYOUT_PRODUCTS); do \
+	for product in $(SIGNOFF_PRODUCTS); do \
 	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-inputs > $(BUILD)/flow_$$product.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for product in $(LAYOUT_PRODUCTS); do tail -n 3 $(BUILD)/flow_$$product.log; done; \
-	test $$status -eq 0 || exit 1; \
-	for product in $(filter $(ECO_PRODUCTS),$(SIGNOFF_PRODUCTS)); do \
-	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-inputs > $(BUILD)/flow_$$product.log 2>&1 || status=1; \
-	    tail -n 3 $(BUILD)/flow_$$product.log; \
-	done; \
+	for product in $(SIGNOFF_PRODUCTS); do tail -n 3 $(BUILD)/flow_$$product.log; done; \
 	test $$status -eq 0 || exit 1; \
 	for product in $(SIGNOFF_PRODUCTS); do \
 	    $(PRODUCT_MAKE) PRODUCT=$$product signoff-product SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" || status=1; \

@@ -170,7 +170,9 @@ CHECK_VIEWS_DIR     ?= $(VIEWS_DIR)
 CHECK_VIEWS_ROUTED  ?= $(LAYOUT_DIR)
 CHECK_VIEWS_OUT     ?= $(LAYOUT_DIR)/check_views
 
-VIEW_UNREAD_INPUTS := apb_paddr[0] apb_paddr[1] $(foreach bit,$(shell seq 3 31),apb_pwdata[$(bit)])
+# Write data bit 3 is read in sfc_eco1 and bits 3 and 4 in sfc_mo1.
+VIEW_FIRST_UNREAD  := $(if $(filter sfc_mo1,$(PRODUCT)),5,$(if $(filter sfc_eco1,$(PRODUCT)),4,3))
+VIEW_UNREAD_INPUTS := apb_paddr[0] apb_paddr[1] $(foreach bit,$(shell seq $(VIEW_FIRST_UNREAD) 31),apb_pwdata[$(bit)])
 
 check-views: $(CHECK_VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib) \
 	$(CHECK_VIEWS_ROUTED)/final.v $(CHECK_VIEWS_ROUTED)/6_final.spef
