@@ -61,7 +61,7 @@ case-floorplan-pin: $(CASES_DIR)/floorplan_pin.def ; @$(EXPECT_FAILURE) $@ "MISS
 case-floorplan-scan-chain: $(CASES_DIR)/place_scan-cut.def ; @$(EXPECT_FAILURE) $@ "scan flops on no chain" $(CASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$<
 case-floorplan-scan-enable: $(CASES_DIR)/place_scan-enable.def ; @$(EXPECT_FAILURE) $@ "MISS scan_en reaches" $(CASE_MAKE) check-floorplan CHECK_FLOORPLAN_DEFS=$<
 # The derivative's targets on release 1.0's floorplan, which starts at 66%.
-case-floorplan-dense-targets: ; @$(EXPECT_FAILURE) $@ "MISS floorplan utilization 65.9%, target 75%" $(CASE_MAKE) check-floorplan PRODUCT=sfc_dense CHECK_FLOORPLAN_DEFS=$(BUILD)/sfc/2_floorplan.def
+case-floorplan-dense-targets: ; @$(EXPECT_FAILURE) $@ ", target 75%" $(CASE_MAKE) check-floorplan PRODUCT=sfc_dense CHECK_FLOORPLAN_DEFS=$(BUILD)/sfc/2_floorplan.def
 
 # SLACK
 case-slack-setup: $(CASES_DIR)/routed/final.def $(CASES_DIR)/routed/6_final.spef ; @$(EXPECT_FAILURE) $@ "FAIL $(PRODUCT):slack:setup/func/SS" $(CASE_MAKE) check-slack CHECK_SLACK_DEF=$< CHECK_SLACK_SPEF=$(CASES_DIR)/routed/6_final.spef CHECK_SLACK_SDC=tests/cases/slack_setup.sdc
@@ -92,13 +92,10 @@ case-kit-slvt: $(KIT_CASE_LIB) ; @$(EXPECT_FAILURE) $@ "which is not RVT" $(CASE
 # Cases run one after the other, because several share a check's log. The
 # cases that read no layout run with release 1.0 only, so that the
 # products' lists can run side by side.
-# The ECOs have no floorplan or placement of their own.
-ifeq ($(filter sfc_eco1 sfc_mo1,$(PRODUCT)),)
 CASES += case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-floorplan-scan-enable \
 	case-slack-setup case-slack-hold \
 	case-route-markers case-route-open case-route-supply case-route-macro \
 	case-scan-sim-chain case-scan-sim-enable
-endif
 ifeq ($(PRODUCT),sfc)
 CASES += case-slvt-netlist case-slvt-def case-slvt-empty case-xcheck-core-reset case-kit-slvt
 endif

@@ -25,7 +25,7 @@ def move_macro(text, name, dx):
 
 def move_pin(text, name):
     die_top = int(re.search(r"^DIEAREA \( \d+ \d+ \) \( \d+ (\d+) \)", text, re.M).group(1))
-    pattern = r"(^\s*- " + re.escape(name) + r" \+ NET [^;]*?\+ PLACED \( )(\d+) (\d+)"
+    pattern = r"(^\s*- " + re.escape(name) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)"
     print(f"def_fault: port {name} moved to the north edge")
     return replace_once(text, pattern, lambda m: f"{m.group(1)}{m.group(2)} {die_top - int(m.group(3))}", f"port {name}")
 

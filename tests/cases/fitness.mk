@@ -16,8 +16,8 @@ case-fitness-truncated: $(CASES_DIR)/fitness_truncated.def ; @$(EXPECT_FAILURE) 
 case-fitness-slack: ; @$(EXPECT_FAILURE) $@ "fitness: FAIL" $(CASE_MAKE) $(CASES_DIR)/fitness_slack/final.def \
 	FITNESS_SDC=tests/cases/slack_setup.sdc FITNESS_DIR=$(CASES_DIR)/fitness_slack FITNESS_STAMPS=$(CASES_DIR)/fitness_slack.sum
 
-ifeq ($(PRODUCT),sfc_spare)
-CASES += case-fitness-moved case-fitness-m1-wire case-fitness-truncated case-fitness-slack
-endif
+# The fitness trial is no longer part of the build (see the Makefile's
+# spare-cell section), so its cases are in no list; they run at commit
+# c1ebd11.
 
 .PHONY: case-fitness-moved case-fitness-m1-wire case-fitness-truncated case-fitness-slack

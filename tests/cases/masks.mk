@@ -14,8 +14,7 @@ case-masks-moved: $(CASES_DIR)/masks_moved.gds ; @$(EXPECT_FAILURE) $@ "mask_lis
 case-masks-m1-shape: $(CASES_DIR)/masks_m1-shape.gds ; @$(EXPECT_FAILURE) $@ "mask_list: FAIL M1 19/0 changed (1 shapes, 0 texts differ)" $(MASK_CASE_MAKE) MASK_FIX_GDS=$<
 case-masks-truncated: $(CASES_DIR)/masks_truncated.gds ; @$(EXPECT_FAILURE) $@ "mask_list: FAIL cannot read the input: Unexpected end-of-file" $(MASK_CASE_MAKE) MASK_FIX_GDS=$<
 
-ifeq ($(PRODUCT),sfc_mo1)
-CASES += case-masks-moved case-masks-m1-shape case-masks-truncated
-endif
+# The mask list belongs to the wiring stage, which is no longer part of
+# the build, so these cases are in no list; they run at commit c1ebd11.
 
 .PHONY: case-masks-moved case-masks-m1-shape case-masks-truncated

@@ -24,8 +24,8 @@ case-spares-used-short: $(CASES_DIR)/map_short.csv ; @$(EXPECT_FAILURE) $@ "MISS
 # EQUIVALENCE NAME MAP
 case-spare-names-unknown: $(CASES_DIR)/spares_unknown.csv ; @$(EXPECT_FAILURE) $@ "spare_names: FAIL u_regs.flag_none is 0 registers" python3 scripts/spare_names.py --spares $< --reference $(DESIGN)/synth.v --netlist $(DESIGN)/final.v --map $(CASES_DIR)/names_unknown.txt --out $(CASES_DIR)/names_unknown.v
 
-ifeq ($(PRODUCT),sfc_mo1)
-CASES += case-spares-used-free case-spares-used-short case-spare-names-unknown
-endif
+# The wiring stage is no longer part of the build (see the Makefile's
+# floorplan section), so these cases are in no list; they run at commit
+# c1ebd11.
 
 .PHONY: case-spares-used-free case-spares-used-short case-spare-names-unknown
