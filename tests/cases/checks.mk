@@ -80,6 +80,30 @@ case-scan-sim-enable: $(CASES_DIR)/netlist_scan-enable.v ; @$(EXPECT_FAILURE) $@
 # FOUR-STATE RESET
 case-xcheck-core-reset: $(CASES_DIR)/xcheck/xcheck.f ; @$(EXPECT_FAILURE) $@ "XCHECK FAIL" $(CASE_MAKE) xcheck XCHECK_LIST=$<
 
+# APB ANSWER ACROSS A CORE RESET
+# A copy of rtl/ whose core reset clears the registers' APB answer at its
+# first edge, with a design description that names the copy. It runs
+# under the product's defines and PERIOD_NS.
+REGS_RESET_CASE := $(CASES_DIR)/regs_reset
+
+# The product's own description is named here, because the run below gets
+# the copy's as DESIGN_JSON.
+REGS_RESET_JSON := $(if $(SETS128),design.sfc_sets128.json,design.json)
+
+$(REGS_RESET_CASE)/design.json: $(REGS_RESET_JSON) $(wildcard rtl/*.sv) tests/cases/regs_reset_answer.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -d $(@D) -p0 -s --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/regs_reset_answer.patch
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	    d['files'] = [f.replace('rtl/', sys.argv[2] + '/rtl/', 1) if f.startswith('rtl/') else f for f in d['files']]; \
+	    json.dump(d, open(sys.argv[2] + '/design.json', 'w'), indent=2)" $(REGS_RESET_JSON) $(@D)
+
+# The run prints only its last lines, so its error lines are shown from the log.
+case-apb-core-reset-answer: $(REGS_RESET_CASE)/design.json
+	@$(EXPECT_FAILURE) $@ "PSLVERR 0, PRDATA 00000000" bash -c '$(CASE_MAKE) sim TEST=apb_core_reset \
+	    DESIGN_JSON=$< SIM_DIR=$(REGS_RESET_CASE)/sim; status=$$?; grep "^ERROR cycle" $(REGS_RESET_CASE)/sim/apb_core_reset.log; exit $$status'
+
 # EQUIVALENCE
 # The proof writes its results into the build's equivalence folder, which
 # this case leaves holding the failed proof.
@@ -100,7 +124,7 @@ CASES += case-floorplan-macro case-floorplan-pin case-floorplan-scan-chain case-
 	case-scan-sim-chain case-scan-sim-enable
 endif
 ifeq ($(PRODUCT),sfc)
-CASES += case-slvt-netlist case-slvt-def case-slvt-empty case-xcheck-core-reset case-kit-slvt
+CASES += case-slvt-netlist case-slvt-def case-slvt-empty case-xcheck-core-reset case-apb-core-reset-answer case-kit-slvt
 endif
 ifeq ($(PRODUCT),sfc_dense)
 CASES += case-floorplan-dense-targets
