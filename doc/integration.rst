@@ -8,24 +8,34 @@ built on ASAP7 with RVT and LVT cells only and has two clocks, ``clk_core`` at
 holds 21 register files (``fakeregfile_64x64``) and 10,342 scan flops on 32
 chains. The port behaviour is specified in *Anchor-SFC interface*.
 
-The block comes as seven products of one cell: release 1.0, the dense
-derivative ``sfc_dense``, which has a smaller die, the speed grade
-``sfc_1133``, which is 1.0's outline and pins closed at a core clock of
-882.35 ps, the functional ECO ``sfc_eco1``, the spare-cell base
-``sfc_spare``, which is 1.0 laid out again with spare cells for metal-only
-fixes, the metal-only ECO ``sfc_mo1`` on that base, and the 128-set
-derivative ``sfc_sets128``, which has twice the table and filter in a
-larger die. The sections up to `Scan`_ describe release 1.0, and the later
-sections give what differs in each of the others. `Power make-up`_ gives
-the power figures of the first three by their parts, and the 128-set
-derivative's section gives its own.
+The block comes as seven products of one cell:
 
-Every figure of release 1.0 comes from the layout of run r04 unless another
-source is named. The sign-off run of record, r05, rebuilt that layout byte
-for byte from a clean clone and signed it off with the same figures. Paths
-through the register files rest on the kit's typical-only macro view
-(derated by 10% either way), so every timing and power figure that involves
-them is an estimate.
+- release 1.0 (``sfc``),
+- the dense derivative ``sfc_dense``, which has a smaller die,
+- the speed grade ``sfc_1133``, which is 1.0's outline and pins closed at a
+  core clock of 882.35 ps,
+- ``sfc_eco1``, which adds the control bit PARTIAL_OFF on 1.0's outline and
+  pins,
+- the spare-cell base ``sfc_spare``, which is 1.0 laid out again with spare
+  cells for metal-only fixes,
+- ``sfc_mo1``, which adds PARTIAL_OFF and FLAG_ALL on 1.0's outline and
+  pins,
+- the 128-set derivative ``sfc_sets128``, which has twice the table and
+  filter in a larger die.
+
+The sections up to `Scan`_ describe release 1.0, and the later sections
+give what differs in each of the others. `Power make-up`_ gives the power
+figures of the first three by their parts, and the 128-set derivative's
+section gives its own.
+
+The port timing tables and the model columns of the clock arrival tables
+are read from the committed models in ``views/``, which CI built from the
+layouts of commit 825238c. Every other figure of release 1.0 comes from the
+layout of run r04 unless another source is named. The sign-off run of
+record, r05, rebuilt that layout byte for byte from a clean clone and
+signed it off with the same figures. Paths through the register files rest
+on the kit's typical-only macro view (derated by 10% either way), so every
+timing and power figure that involves them is an estimate.
 
 
 Hand-off views
@@ -189,17 +199,17 @@ the port paths, by that mean arrival. A difference that is left over adds to
 or takes from the core's share of each budget, and at FF it also moves the
 hold margin.
 
-.. table:: Clock arrival at the block's registers from its clock pin, in ps (run r04)
+.. table:: Clock arrival at the block's registers from its clock pin, in ps (run r04, model columns from the models of the CI build of 825238c)
 
    ============  ======  ============  ================  ==============  ==============
    Clock         Corner  Mean arrival  Sign-off figure   Model min tree  Model max tree
    ============  ======  ============  ================  ==============  ==============
-   ``clk_core``  SS      225.2         224.4             204.0           242.5
-   ``clk_core``  TT      167.3         167.0             152.8           183.0
-   ``clk_core``  FF      135.4         135.3             122.5           149.1
-   ``clk_apb``   SS      234.6         232.9             228.2           240.2
-   ``clk_apb``   TT      170.2         169.1             167.4           175.5
-   ``clk_apb``   FF      132.7         132.0             131.3           137.4
+   ``clk_core``  SS      225.2         224.4             200.7           236.8
+   ``clk_core``  TT      167.3         167.0             151.8           176.4
+   ``clk_core``  FF      135.4         135.3             123.1           143.9
+   ``clk_apb``   SS      234.6         232.9             226.6           240.0
+   ``clk_apb``   TT      170.2         169.1             166.2           175.3
+   ``clk_apb``   FF      132.7         132.0             130.2           136.9
    ============  ======  ============  ================  ==============  ==============
 
 - The mean arrival was measured in flat timing of the routed netlist with
@@ -211,8 +221,8 @@ hold margin.
 - The model columns are the ``min_clock_tree_path`` and
   ``max_clock_tree_path`` rise values of the Liberty models at a 20 ps clock
   transition. They span the earliest to the latest register arrival and are
-  written without derate. At a 0 ps transition they equal the flat range
-  without derate exactly (198.1 to 236.7 ps on ``clk_core`` at SS).
+  written without derate. At a 0 ps transition they give the flat range
+  without derate (194.8 to 230.9 ps on ``clk_core`` at SS).
 - Sign-off gives 23.5 ps of register clock skew (``clock_skew_ns``). The
   registers on port paths are within 13.0 ps of the mean on ``clk_core`` at
   SS (11.2 ps at TT, 10.3 ps at FF) and within 0.5 ps on ``clk_apb``
@@ -233,39 +243,39 @@ from the hand-off models ``views/sfc_SS.lib``, ``sfc_TT.lib`` and
 ``sfc_FF.lib``. It interpolates them linearly at a clock pin transition of
 20 ps, a data pin transition of 20 ps and 5 fF of load on each output's net.
 As a timer does, it adds the output pin's own capacitance to those 5 fF
-(11.5 fF on ``sfc_ready`` at SS), and the model's early timing groups give
+(5.0 fF on ``sfc_ready`` at SS), and the model's early timing groups give
 the low end of each clock to output range. OpenSTA timed a wrapper around
 each model at the same conditions and agreed to within 2.8 ps at SS and
 1.7 ps at FF, and to within 0.5 ps on every clock to output range.
 
-.. table:: Inputs, worst requirement at the pin in ps (run r04 models)
+.. table:: Inputs, worst requirement at the pin in ps (models of the CI build of 825238c)
 
    ================================  =====  ========  ========  ========  =======  =======  =======
    Ports                             Clock  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
    ================================  =====  ========  ========  ========  =======  =======  =======
-   Loads (``ld*``)                   core   20.1      -10.3     -21.8     148.1    115.4    96.3
-   Stores (``st*``)                  core   54.5      12.5      -7.7      159.2    123.1    101.8
-   Commit, done, retire, squash      core   11.6      -15.3     -26.9     141.9    114.7    98.7
-   APB inputs                        apb    -73.2     -62.4     -53.2     175.3    131.6    106.0
-   ``scan_en``                       core   143.7     89.8      65.4      142.5    107.0    89.8
-   ``scan_en``                       apb    -51.9     -42.6     -31.5     191.4    135.1    105.4
-   ``scan_in[30:0]``                 core   -13.1     -27.0     -32.5     144.8    114.1    97.7
-   ``scan_in[31]``                   apb    -49.5     -49.2     -43.5     136.2    105.8    86.8
-   ``rst_core_n``                    core   -136.8    -109.3    -91.2     none     none     none
-   ``rst_apb_n``                     apb    -149.2    -111.9    -88.2     none     none     none
+   Loads (``ld*``)                   core   25.7      -6.9      -19.9     139.3    112.2    97.3
+   Stores (``st*``)                  core   23.9      -4.6      -17.3     137.4    110.7    96.1
+   Commit, done, retire, squash      core   12.1      -14.6     -26.1     147.9    114.7    96.6
+   APB inputs                        apb    -82.8     -70.2     -61.0     176.2    132.1    106.2
+   ``scan_en``                       core   156.1     99.7      72.9      139.9    107.4    92.3
+   ``scan_en``                       apb    -29.3     -25.3     -24.7     191.3    136.0    107.4
+   ``scan_in[30:0]``                 core   11.4      -12.8     -24.5     134.1    109.2    94.8
+   ``scan_in[31]``                   apb    -76.3     -65.6     -54.8     158.9    120.9    96.5
+   ``rst_core_n``                    core   -134.3    -106.9    -89.3     none     none     none
+   ``rst_apb_n``                     apb    -149.3    -112.2    -88.5     none     none     none
    ================================  =====  ========  ========  ========  =======  =======  =======
 
-.. table:: Outputs, clock to output in ps at 5 fF (run r04 models)
+.. table:: Outputs, clock to output in ps at 5 fF (models of the CI build of 825238c)
 
    ========================  =====  ==============  ==============  ==============
    Ports                     Clock  SS              TT              FF
    ========================  =====  ==============  ==============  ==============
-   Responses (``rsp*``)      core   341.2 to 463.2  247.4 to 325.9  193.8 to 247.1
-   Flags (``rex*``)          core   365.9 to 454.5  265.7 to 321.3  208.7 to 244.8
-   ``sfc_ready``             core   418.9 to 466.6  301.9 to 328.0  233.8 to 250.8
-   APB outputs               apb    333.2 to 397.4  238.9 to 277.3  183.4 to 207.9
-   ``scan_out[30:0]``        core   343.5 to 396.4  245.3 to 282.8  189.0 to 218.2
-   ``scan_out[31]``          apb    354.8 to 373.1  252.9 to 263.3  193.5 to 200.0
+   Responses (``rsp*``)      core   334.8 to 471.2  241.8 to 335.0  188.7 to 256.2
+   Flags (``rex*``)          core   347.4 to 415.3  252.9 to 291.7  198.6 to 222.4
+   ``sfc_ready``             core   404.8 to 437.4  286.9 to 306.7  219.3 to 232.4
+   APB outputs               apb    332.4 to 392.8  238.4 to 274.0  182.9 to 205.3
+   ``scan_out[30:0]``        core   333.1 to 408.0  243.1 to 289.6  191.5 to 222.7
+   ``scan_out[31]``          apb    353.9 to 373.1  252.5 to 263.2  193.3 to 199.7
    ========================  =====  ==============  ==============  ==============
 
 - The setup and hold values already include the block's derates. The clock
@@ -622,17 +632,17 @@ every channel. It is an estimate for the same reason as 1.0's.
 Clock arrival of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. table:: Clock arrival at the block's registers from its clock pin, in ps (run r08 layout, rebuilt in CI)
+.. table:: Clock arrival at the block's registers from its clock pin, in ps (run r08 layout, rebuilt in CI, model columns from the models of the CI build of 825238c)
 
    ============  ======  ============  ===========================  ==============  ==============
    Clock         Corner  Mean arrival  Sign-off figure              Model min tree  Model max tree
    ============  ======  ============  ===========================  ==============  ==============
-   ``clk_core``  SS      229.3         227.9                          208.6           242.6
-   ``clk_core``  TT      171.8         171.1                          158.1           183.8
-   ``clk_core``  FF      139.9         139.6                          127.2           150.8
-   ``clk_apb``   SS      233.8         232.5                          227.2           240.7
-   ``clk_apb``   TT      169.5         168.7                          166.6           175.6
-   ``clk_apb``   FF      132.0         131.4                          130.5           137.0
+   ``clk_core``  SS      229.3         227.9                        205.7           243.8
+   ``clk_core``  TT      171.8         171.1                        155.4           185.1
+   ``clk_core``  FF      139.9         139.6                        125.5           151.8
+   ``clk_apb``   SS      233.8         232.5                        231.1           243.1
+   ``clk_apb``   TT      169.5         168.7                        169.3           177.3
+   ``clk_apb``   FF      132.0         131.4                        132.8           138.2
    ============  ======  ============  ===========================  ==============  ==============
 
 - The mean arrival was measured as for 1.0, in flat timing of the routed
@@ -663,40 +673,41 @@ The tables are printed by ``make model-ports PRODUCT=sfc_dense`` from
 `Port timing`_. OpenSTA (``sta``) timed a wrapper around each model at the
 same conditions and agreed to within 2.9 ps at SS and 1.7 ps at FF.
 
-.. table:: Inputs of the derivative, worst requirement at the pin in ps (run r08 layout, rebuilt in CI)
+.. table:: Inputs of the derivative, worst requirement at the pin in ps (models of the CI build of 825238c)
 
    ================================  =====  ========  ========  ========  =======  =======  =======
    Ports                             Clock  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
    ================================  =====  ========  ========  ========  =======  =======  =======
-   Loads (``ld*``)                   core   20.1      -11.5     -25.8     144.6    116.6    101.3
-   Stores (``st*``)                  core   15.5      -13.6     -27.3     150.4    121.2    104.1
-   Commit, done, retire, squash      core   12.0      -17.0     -28.9     138.7    113.4    99.7
-   APB inputs                        apb    -87.5     -72.4     -60.4     176.6    133.7    105.8
-   ``scan_en``                       core   152.1     98.3      69.0      155.3    117.2    99.6
-   ``scan_en``                       apb    -41.4     -33.5     -23.7     212.9    151.1    118.7
-   ``scan_in[30:0]``                 core   -9.2      -26.5     -34.2     144.2    119.2    106.4
-   ``scan_in[31]``                   apb    -53.9     -51.8     -45.3     139.8    108.6    88.2
-   ``rst_core_n``                    core   -146.1    -116.6    -97.9     none     none     none
-   ``rst_apb_n``                     apb    -153.0    -114.6    -90.4     none     none     none
+   Loads (``ld*``)                   core   18.4      -9.9      -22.4     142.1    116.9    102.2
+   Stores (``st*``)                  core   33.2      -0.4      -15.9     146.6    116.7    99.8
+   Commit, done, retire, squash      core   19.0      -12.3     -24.8     131.1    109.7    98.9
+   APB inputs                        apb    -95.4     -77.8     -64.2     177.4    132.8    106.5
+   ``scan_en``                       core   144.7     91.8      65.7      160.9    118.4    97.7
+   ``scan_en``                       apb    -71.3     -52.6     -41.1     206.9    148.2    117.3
+   ``scan_in[30:0]``                 core   -12.2     -28.2     -35.6     135.2    111.3    100.4
+   ``scan_in[31]``                   apb    -76.5     -65.8     -55.1     159.5    121.4    96.9
+   ``rst_core_n``                    core   -144.2    -115.1    -96.9     none     none     none
+   ``rst_apb_n``                     apb    -153.3    -114.8    -90.2     none     none     none
    ================================  =====  ========  ========  ========  =======  =======  =======
 
-.. table:: Outputs of the derivative, clock to output in ps at 5 fF (run r08 layout, rebuilt in CI)
+.. table:: Outputs of the derivative, clock to output in ps at 5 fF (models of the CI build of 825238c)
 
    ========================  =====  ==============  ==============  ==============
    Ports                     Clock  SS              TT              FF
    ========================  =====  ==============  ==============  ==============
-   Responses (``rsp*``)      core   337.3 to 467.7  246.8 to 328.7  194.9 to 251.7
-   Flags (``rex*``)          core   367.9 to 447.3  268.3 to 316.7  211.1 to 243.1
-   ``sfc_ready``             core   477.0 to 519.3  338.6 to 364.1  259.2 to 276.5
-   APB outputs               apb    336.7 to 381.9  241.1 to 267.0  184.8 to 200.7
-   ``scan_out[30:0]``        core   347.1 to 412.0  252.4 to 295.4  197.9 to 229.7
-   ``scan_out[31]``          apb    359.5 to 378.6  255.9 to 266.8  195.6 to 202.1
+   Responses (``rsp*``)      core   331.9 to 511.6  241.9 to 374.0  190.7 to 293.8
+   Flags (``rex*``)          core   354.2 to 440.9  259.4 to 313.5  205.3 to 242.1
+   ``sfc_ready``             core   491.6 to 536.4  353.4 to 385.3  274.4 to 298.7
+   APB outputs               apb    337.0 to 384.8  241.5 to 269.5  185.1 to 202.5
+   ``scan_out[30:0]``        core   336.6 to 414.2  245.7 to 296.5  193.5 to 229.7
+   ``scan_out[31]``          apb    357.3 to 376.3  254.6 to 265.3  194.6 to 200.8
    ========================  =====  ==============  ==============  ==============
 
-Against 1.0's tables, the stores need 19.6 to 39.0 ps less setup and
-``sfc_ready`` comes 25.4 to 58.1 ps later at every corner, while each other
-figure moves by at most 21.5 ps (the hold of ``scan_en`` on ``clk_apb`` at
-SS) and 60 of the 90 by less than 8 ps.
+Against 1.0's tables, ``sfc_ready`` comes 55.1 to 99.0 ps later and the
+slowest response 37.6 to 40.4 ps later at every corner, and ``scan_en``
+needs 16.4 to 42.0 ps less setup on ``clk_apb``. Every other figure moves
+by at most 25.6 ps (the slowest flag at SS), and 59 of the 90 by less than
+8 ps.
 
 The comparison run of the views in the same CI run (``make check-views
 PRODUCT=sfc_dense``) compared 1,076 ports a corner at SS and FF, all within
@@ -759,21 +770,21 @@ Clock and constraints of the grade
 Clock arrival of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. table:: Clock arrival at the grade's registers from its clock pin, in ps (run r11)
+.. table:: Clock arrival at the grade's registers from its clock pin, in ps (run r11, model columns from the models of the CI build of 825238c)
 
    ============  ======  ===============  ==============  ==============
    Clock         Corner  Sign-off figure  Model min tree  Model max tree
    ============  ======  ===============  ==============  ==============
-   ``clk_core``  SS      222.8            201.8           242.1
-   ``clk_core``  TT      166.7            152.2           185.3
-   ``clk_core``  FF      135.6            123.7           153.3
-   ``clk_apb``   SS      234.1            229.1           242.1
-   ``clk_apb``   TT      169.9            167.8           176.8
-   ``clk_apb``   FF      132.4            131.4           138.0
+   ``clk_core``  SS      222.8            206.0           255.9
+   ``clk_core``  TT      166.7            159.7           196.9
+   ``clk_core``  FF      135.6            132.8           163.7
+   ``clk_apb``   SS      234.1            244.8           257.9
+   ``clk_apb``   TT      169.9            179.4           188.1
+   ``clk_apb``   FF      132.4            140.5           146.7
    ============  ======  ===============  ==============  ==============
 
 - The sign-off figures are the mean arrival at the registers
-  (``clock_arrival_*``, r11 sign-off); the model columns are the rise
+  (``clock_arrival_*``, r11 sign-off). The model columns are the rise
   values of the clock tree paths in ``sfc_1133_SS.lib``, ``_TT.lib`` and
   ``_FF.lib`` at a 20 ps clock transition (``make model-ports
   PRODUCT=sfc_1133``).
@@ -793,55 +804,46 @@ PRODUCT=sfc_1133``, run r11) timed a wrapper around each model against flat
 timing of the routed block: all 1,076 compared ports a corner within 2.9 ps
 at SS and 1.8 ps at FF.
 
-.. table:: Inputs of the grade, worst requirement at the pin in ps (run r11 models)
+.. table:: Inputs of the grade, worst requirement at the pin in ps (models of the CI build of 825238c)
 
    ================================  =====  ========  ========  ========  =======  =======  =======
    Ports                             Clock  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
    ================================  =====  ========  ========  ========  =======  =======  =======
-   Loads (``ld*``)                   core   -11.6     -27.1     -33.1     147.5    118.5    101.5
-   Stores (``st*``)                  core   12.1      -15.5     -27.8     146.8    116.3    101.5
-   Commit, done, retire, squash      core   -10.0     -28.2     -36.0     152.0    122.0    104.3
-   APB inputs                        apb    -94.0     -76.9     -63.7     177.9    134.7    107.2
-   ``scan_en``                       core   118.5     83.4      64.4      153.7    113.9    94.8
-   ``scan_en``                       apb    -58.0     -47.5     -37.9     203.8    147.8    113.8
-   ``scan_in[30:0]``                 core   -27.7     -37.7     -40.9     148.6    119.5    104.0
-   ``scan_in[31]``                   apb    -72.0     -59.5     -50.2     147.6    114.7    93.0
-   ``rst_core_n``                    core   -136.3    -108.7    -90.8     none     none     none
-   ``rst_apb_n``                     apb    -161.0    -120.1    -91.9     none     none     none
+   Loads (``ld*``)                   core   3.7       -20.1     -34.6     161.2    129.9    111.7
+   Stores (``st*``)                  core   5.6       -22.4     -33.8     149.5    125.9    112.2
+   Commit, done, retire, squash      core   4.4       -18.9     -30.1     149.1    119.7    109.3
+   APB inputs                        apb    -103.3    -82.6     -70.7     194.9    146.5    116.5
+   ``scan_en``                       core   117.4     74.4      54.3      153.7    120.2    101.5
+   ``scan_en``                       apb    -93.2     -70.8     -53.5     233.1    165.7    129.7
+   ``scan_in[30:0]``                 core   -30.1     -43.5     -46.9     148.6    122.0    108.4
+   ``scan_in[31]``                   apb    -114.6    -91.4     -74.1     196.8    146.7    115.6
+   ``rst_core_n``                    core   -148.2    -119.8    -101.2    none     none     none
+   ``rst_apb_n``                     apb    -167.7    -125.4    -98.6     none     none     none
    ================================  =====  ========  ========  ========  =======  =======  =======
 
-.. table:: Outputs of the grade, clock to output in ps at 5 fF (run r11 models)
+.. table:: Outputs of the grade, clock to output in ps at 5 fF (models of the CI build of 825238c)
 
    ========================  =====  ==============  ==============  ==============
    Ports                     Clock  SS              TT              FF
    ========================  =====  ==============  ==============  ==============
-   Responses (``rsp*``)      core   337.3 to 461.9  245.2 to 326.7  192.2 to 249.3
-   Flags (``rex*``)          core   359.8 to 431.0  262.0 to 304.5  205.8 to 233.7
-   ``sfc_ready``             core   365.6 to 398.3  264.6 to 283.2  206.2 to 218.2
-   APB outputs               apb    319.4 to 373.8  231.5 to 262.0  179.6 to 197.2
-   ``scan_out[30:0]``        core   328.3 to 402.8  240.8 to 287.1  191.0 to 221.6
-   ``scan_out[31]``          apb    387.2 to 404.8  275.1 to 287.1  210.0 to 218.1
+   Responses (``rsp*``)      core   354.0 to 477.8  260.1 to 339.0  204.8 to 258.7
+   Flags (``rex*``)          core   370.0 to 452.9  273.5 to 324.7  218.4 to 252.5
+   ``sfc_ready``             core   342.3 to 367.6  255.3 to 271.1  204.8 to 215.7
+   APB outputs               apb    350.4 to 392.0  251.2 to 275.1  192.7 to 207.1
+   ``scan_out[30:0]``        core   330.1 to 420.7  246.7 to 300.9  198.5 to 236.2
+   ``scan_out[31]``          apb    423.8 to 439.3  297.9 to 308.7  225.0 to 232.5
    ========================  =====  ==============  ==============  ==============
 
-Against 1.0's tables, every input but ``rst_core_n`` needs 1.0 to 42.4 ps
-less setup (the stores 42.4 ps and the loads 31.7 ps less at SS), because
-the tighter period made the repairs size those paths up; ``rst_core_n``
-needs 0.6 ps more. The hold requirements move by -12.4 to +12.7 ps, the most
-on ``scan_en`` (up to 12.7 ps more), ``scan_in[31]`` (11.4 ps) and the
-commit side (10.1 ps). The flags and APB outputs come out up to 23.6 ps
-earlier (at SS) and ``sfc_ready`` 27.6 to 68.3 ps earlier. The responses and
-the core chains' scan outputs stay within 15.2 ps of 1.0's, and
-``scan_out[31]`` comes up to 32.4 ps later. A top that keeps 1.0's hold
-margins at the block's inputs should recheck the ``scan_en``,
-``scan_in[31]`` and commit-side paths with the grade's models.
-
-The grade's output table was first printed by an earlier ``make
-model-ports``, which read clock to output at 5 fF in all, without the output
-pin's own capacitance, and from the late timing groups only. Its ranges were
-0.2 to 41.2 ps from what a timer reads from the same models, the most on
-``sfc_ready`` at SS. 1.0's and the derivative's output tables had been read
-the way a timer reads them and are unchanged. The grade's table and the
-comparison above were printed again with the corrected command.
+Against 1.0's tables, every input needs 4.0 to 63.9 ps less setup, the most
+on ``scan_en`` on ``clk_apb`` (63.9 ps at SS) and on the core chains' scan
+inputs (41.5 ps at SS). Every hold requirement rises, by 1.2 to 41.8 ps, the
+most on ``scan_en`` on ``clk_apb`` (41.8 ps), ``scan_in[31]`` (37.9 ps) and
+the loads (21.9 ps), all at SS. ``sfc_ready`` comes 14.5 to 69.8 ps earlier,
+while the flags come 19.8 to 37.6 ps later and ``scan_out[31]`` 31.7 to
+69.9 ps later. The responses, the APB outputs and the core chains' scan
+outputs move by at most 19.2 ps (the fastest response at SS). A top that
+keeps 1.0's hold margins at the block's inputs must recheck every input's
+hold with the grade's models, ``scan_en`` and ``scan_in[31]`` first.
 
 Static IR drop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,19 +868,27 @@ and inversion of `Scan`_; test patterns must come from its own routed
 netlist.
 
 
-Functional ECO sfc_eco1
------------------------
+PARTIAL_OFF product sfc_eco1
+----------------------------
 
-``sfc_eco1`` is release 1.0 with one new control bit, CONTROL[3]
-PARTIAL_OFF, patched into 1.0's routed layout. It is the same cell ``sfc``
-with the same ports, outline, pins, blockages and supply straps: ``make
-check-pins PRODUCT=sfc_eco1`` found all 1,111 pins (1,189 shapes) of its
-abstract equal to ``views/sfc.lef``, and sign-off's [frozen] check found
-ports, pins, pin order, outline, placement and the M8 and M9 straps
-unchanged from 1.0's routed layout (run r13). It drops into the core's
-floorplan in place of 1.0. The sections on 1.0 above hold for it, with the
-differences below. ``make handoff PRODUCT=sfc_eco1`` writes the same set
-of files as 1.0's, named ``sfc_eco1.*``, to ``build/handoff/sfc_eco1/``.
+``sfc_eco1`` is release 1.0 with one more control bit, CONTROL[3]
+PARTIAL_OFF. It is synthesized from a copy of 1.0's RTL with the bit
+patched in (``eco/sources.mk``) and laid out by 1.0's flow. It is the same
+cell ``sfc`` with the same ports, on 1.0's outline and pins. Its floorplan
+holds 1.0's 354 rows and places every pin where 1.0's committed abstract
+has it, and ``make check-pins PRODUCT=sfc_eco1`` finds all 1,111 pins
+(1,189 shapes, supply straps included) of its abstract equal to
+``views/sfc.lef``. It therefore drops into the core's floorplan in place of
+1.0, with the same routing to its pins, the same blockages (`Routing
+blockages and keep-outs`_) and the same supply straps. The sections on 1.0
+above hold for it, with the differences below. ``make handoff
+PRODUCT=sfc_eco1`` writes the same set of files as 1.0's, named
+``sfc_eco1.*``, to ``build/handoff/sfc_eco1/``.
+
+The scan chains are stitched in the product's own layout, so test patterns
+must come from its own routed netlist. The earlier ``sfc_eco1`` of releases
+1.3 to 1.5, patched by script into 1.0's routed layout, is recorded in runs
+r13 and r14, and its patch stage runs at commit c1ebd11.
 
 Register map change
 ~~~~~~~~~~~~~~~~~~~
@@ -886,10 +896,10 @@ Register map change
 CONTROL (0x000) gains bit 3, PARTIAL_OFF, read-write, reset to 0 by the
 core reset and kept through an APB reset. While it is 1, a load that would
 be answered partial is answered replay (data 0, byte valids 0, S = C - 1)
-and counted in REPLAYS. The interface document gives the rule in full
-(section Partial forwarding off). In ``sfc``, ``sfc_dense`` and
-``sfc_1133`` the bit reads 0 and ignores writes, so software can test for
-the ECO by writing the bit and reading it back.
+and counted in REPLAYS. *Anchor-SFC interface*, section "Partial forwarding
+off", gives the rule in full. In every product but ``sfc_eco1`` and
+``sfc_mo1`` the bit reads 0 and ignores writes, so software can test for it
+by writing the bit and reading it back.
 
 How software uses the bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -897,49 +907,50 @@ How software uses the bit
 - Set it with a read-modify-write of CONTROL that keeps bits 0 and 1 and
   writes 0 to bit 2 (CLEAR_COUNTERS), for example ``(CONTROL & 0x3) |
   0x8``. Loads presented after the cycle in which ``apb_pready`` ends the
-  write follow the new value; loads in flight may get either answer.
-- The core needs no change: a partial answer already had to be handled,
-  and a replay answer was already presented again. With the bit at 1 a load
-  that overlaps a store in part waits until that store's L1 write is done
-  and then reads the L1 cache. Throughput falls only where such overlaps
-  occur.
+  write follow the new value. Loads in flight may get either answer.
+- The core needs no change, because a partial answer already had to be
+  handled and a replay answer was already presented again. With the bit at
+  1 a load that overlaps a store in part waits until that store's L1 write
+  is done and then reads the L1 cache. Throughput falls only where such
+  overlaps occur.
 - Clear it the same way. A core reset clears it, so software that wants
   it set must set it again after every core reset.
-
-Cells and nets changed
-~~~~~~~~~~~~~~~~~~~~~~
-
-.. table:: The ECO against release 1.0's routed layout (run r13)
-
-   =====================================  =========================================
-   Figure                                 Value
-   =====================================  =========================================
-   Logic cells added                      21: four scan flops, 17 gates and buffers
-   Logic cells removed, resized, moved    0, 0, 0
-   Fillers removed and added              115 removed under the new cells, 9 added
-   Nets routed again                      66 (sign-off's count)
-   Clock tree                             four more sinks on existing leaves
-   Scan                                   four chains one flop longer, same ports
-   =====================================  =========================================
-
-The new flops are CONTROL[3] and write data bit 3's registers, from the pin
-capture in the bridge to the core side's held copy: 1.0's synthesis had
-removed bit 3's path, which no register read. In each load pipe one AO21
-takes the place of the replay term at the zeroing gate of the response
-data and at status[1]'s gate. The plan's section on the ECO lists every
-cell.
 
 What differs in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``apb_pwdata[3]`` is now read, so the models time it like bits 0 to 2: the
-APB inputs' worst hold requirement is 176.9, 133.9 and 107.5 ps at SS, TT
-and FF (1.0: 175.3, 131.6 and 106.0). ``clk_apb``'s tree paths are up to
-0.4 ps longer, and every other figure of ``make model-ports`` is within
-2.7 ps of 1.0's (the largest, ``scan_out[30:0]`` at SS, 399.1 ps against
-396.4, from a chain that now ends one flop later). The abstract is 1.0's,
-pin for pin. Power and IR drop are 1.0's within the run-to-run noise of
-sign-off's figures (run r13).
+``apb_pwdata[3]`` is read, so the models time it like bits 0 to 2 (a setup
+requirement of -93.4 ps and a hold requirement of 172.6 ps at the pin at
+SS). The 30 APB inputs that no register reads (``apb_paddr[1:0]``,
+``apb_pwdata[31:4]``) have no arcs. The abstract is 1.0's, pin for pin, but
+the layout is one of its own, so its models differ from 1.0's elsewhere
+too. A top that was timed with 1.0's views must be timed again with the
+product's. ``make model-ports PRODUCT=sfc_eco1`` on the committed models
+gives these changes:
+
+.. table:: Changes of 10 ps or more at SS in sfc_eco1's port models against 1.0's, ps
+
+   ==================================================  ===================  ===================
+   Figure                                              ``sfc_eco1``         ``sfc``
+   ==================================================  ===================  ===================
+   ``scan_in[31]``, setup requirement                  -98.3                -76.3
+   ``scan_in[31]``, hold requirement                   178.5                158.9
+   ``scan_en`` on ``clk_apb``, setup requirement       -41.7                -29.3
+   ``scan_en`` on ``clk_apb``, hold requirement        211.6                191.3
+   ``scan_en`` on ``clk_core``, setup requirement      134.8                156.1
+   ``scan_en`` on ``clk_core``, hold requirement       152.6                139.9
+   ``scan_in[30:0]``, setup requirement                -0.2                 11.4
+   Commit, done, retire, squash, hold requirement      131.0                147.9
+   Flags (``rex*``), clock to output                   393.4 to 448.1       347.4 to 415.3
+   ``sfc_ready``, clock to output                      467.9 to 521.1       404.8 to 437.4
+   APB outputs, clock to output                        332.0 to 411.7       332.4 to 392.8
+   ``scan_out[30:0]``, clock to output                 331.6 to 396.2       333.1 to 408.0
+   ``scan_out[31]``, clock to output                   386.2 to 403.9       353.9 to 373.1
+   ==================================================  ===================  ===================
+
+At TT and FF the same figures move the same way by less. The largest change
+is on ``sfc_ready``, which comes out 55.5 to 83.7 ps later than in 1.0 at
+every corner.
 
 Spare-cell base sfc_spare
 -------------------------
@@ -1018,38 +1029,10 @@ the pins or the outline.
 Trial of a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make fitness PRODUCT=sfc_spare`` made the PARTIAL_OFF change of
-``sfc_eco1`` (21 cells: four flops, two on each clock, and 17 gates and
-buffers) on a scratch copy of the routed base, with spares and signal metal
-only (run r16). Every cell found a spare of its exact function in clusters
-g08, a0 and a1 (the register block and the bridge) and g25, g27 and g30
-(the load pipes); 56 nets were routed again with 497.2 um of added wire and
-no router violation. The trial's layout has the base's cells, pins, die,
-supply nets and M1, M8 and M9 (``make fitness-compare``).
-
-.. table:: Slack in ps of the changed cones, base and trial, setup at SS and hold at FF, functional mode (run r16)
-
-   ================================  ==============  ==============  ==============  ==============
-   Cone (endpoints)                  Setup, base     Setup, trial    Hold, base      Hold, trial
-   ================================  ==============  ==============  ==============  ==============
-   Port 0 data and byte valids (72)  +303.6          +152.3          +15.1           +15.1
-   Port 1 data and byte valids (72)  +275.4          +149.3          +26.9           +26.9
-   Port 2 data and byte valids (72)  +323.6          +97.6           +26.4           +26.4
-   Port 0 status (2)                 +509.3          +382.4          +31.0           +43.0
-   Port 1 status (2)                 +493.3          +408.8          +47.3           +50.7
-   Port 2 status (2)                 +443.0          +333.8          +51.0           +57.5
-   CONTROL (1, then 2)               +456.6          +425.1          +57.9           +58.4
-   read_data[3] (1)                  +314.0          +257.9          +38.0           +56.7
-   Write data bit 3 (3)              no path         +484.8          no path         +9.2
-   ================================  ==============  ==============  ==============  ==============
-
-The block's worst setup (+21.9 ps) and hold (+5.1 ps) in the flow's own
-timing are the base's in the trial too. The pipes lose more setup than in
-the ECO (port 2's data 226 ps against 147 ps), because PARTIAL_OFF runs
-98 um from the register block to the buffer spare and each answer gate
-sits 7 to 14 um from its zeroing gate. A fix on the load pipes' response
-path with less slack than the table's would need spares nearer than the
-grid gives.
+The trial of a metal-only fix (``make fitness PRODUCT=sfc_spare``) made the
+PARTIAL_OFF change of ``sfc_eco1`` with spares and signal metal only on a
+scratch copy of release 1.5's base (run r16). It is not part of the build
+now and has not been made on the present base. It runs at commit c1ebd11.
 
 What differs in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1064,38 +1047,47 @@ changes:
    ==================================================  ===================  ===================
    Figure                                              ``sfc_spare``        ``sfc``
    ==================================================  ===================  ===================
-   ``scan_in[31]``, setup requirement                  -100.1               -49.5
-   ``scan_in[31]``, hold requirement                   177.9                136.2
-   ``scan_en`` on ``clk_apb``, setup requirement       -41.1                -51.9
-   ``scan_en`` on ``clk_apb``, hold requirement        173.4                191.4
-   ``scan_en`` on ``clk_core``, hold requirement       132.1                142.5
-   Stores (``st*``), setup requirement                 9.2                  54.5
-   Stores (``st*``), hold requirement                  146.5                159.2
-   Loads (``ld*``), setup requirement                  6.0                  20.1
-   Flags (``rex*``), clock to output                   364.2 to 438.1       365.9 to 454.5
-   ``sfc_ready``, clock to output                      410.4 to 440.1       418.9 to 466.6
+   ``scan_in[31]``, hold requirement                   148.8                158.9
+   ``scan_en`` on ``clk_apb``, setup requirement       -52.6                -29.3
+   ``scan_en`` on ``clk_apb``, hold requirement        214.2                191.3
+   ``scan_en`` on ``clk_core``, setup requirement      130.6                156.1
+   ``scan_in[30:0]``, setup requirement                -29.4                11.4
+   Stores (``st*``), hold requirement                  150.1                137.4
+   Loads (``ld*``), setup requirement                  7.8                  25.7
+   Commit, done, retire, squash, setup requirement     1.7                  12.1
+   Flags (``rex*``), clock to output                   348.4 to 428.1       347.4 to 415.3
+   APB outputs, clock to output                        316.4 to 377.7       332.4 to 392.8
+   ``scan_out[31]``, clock to output                   384.7 to 402.4       353.9 to 373.1
    ==================================================  ===================  ===================
 
-At TT and FF the same figures move the same way by less, except
-``scan_en``'s setup requirement on ``clk_core`` at FF (78.2 ps against
-65.4). The largest is ``scan_in[31]``, the APB chain's input, which needs
-41.7 ps more hold at the pin at SS than in 1.0.
+At TT and FF the same figures move the same way by less, except two. The
+slowest flag comes out 12.8 to 13.3 ps later at every corner, and
+``scan_en``'s setup requirement on ``clk_core`` at FF is 0.4 ps above
+1.0's (73.3 ps against 72.9). The largest change is on the core chains'
+scan inputs, which need 40.8 ps less setup at SS than in 1.0.
 
-Metal-only ECO sfc_mo1
-----------------------
+PARTIAL_OFF and FLAG_ALL product sfc_mo1
+----------------------------------------
 
-``sfc_mo1`` is the spare-cell base with two control bits made in signal
-metal alone: CONTROL[3] PARTIAL_OFF as in ``sfc_eco1``, and CONTROL[4]
-FLAG_ALL. Every cell of the base, fill included, keeps its master, place
-and orientation, and M1, V7, M8, V8, M9, the supply nets, the pins and the
-outline are the base's. Only the masks of M2 to M7 and V1 to V6 are made
-again. It is the same cell ``sfc``: ``make check-pins PRODUCT=sfc_mo1``
-found all 1,111 pins (1,189 shapes) of its abstract equal to
-``views/sfc.lef``. The sections on the base above hold for it, with the
-differences below. ``make handoff PRODUCT=sfc_mo1`` writes the base's set
-of files named ``sfc_mo1.*``, the spare map ``sfc_mo1.spares.csv`` with a
-column ``now`` that names the cell of the fix each used spare has become,
-and the mask list ``sfc_mo1.masks.csv``.
+``sfc_mo1`` is release 1.0 with two more control bits, CONTROL[3]
+PARTIAL_OFF as in ``sfc_eco1`` and CONTROL[4] FLAG_ALL. It is synthesized
+from a copy of 1.0's RTL with both bits patched in (``eco/sources.mk``) and
+laid out by 1.0's flow, as ``sfc_eco1`` is. It is the same cell ``sfc``
+with the same ports, on 1.0's outline and pins. Its floorplan holds 1.0's
+354 rows and places every pin where 1.0's committed abstract has it, and
+``make check-pins PRODUCT=sfc_mo1`` finds all 1,111 pins (1,189 shapes,
+supply straps included) of its abstract equal to ``views/sfc.lef``. It
+therefore drops into the core's floorplan in place of 1.0, like
+``sfc_eco1``. It has no spare cells. The sections on 1.0 above hold for it,
+with the differences below. ``make handoff PRODUCT=sfc_mo1`` writes the
+same set of files as 1.0's, named ``sfc_mo1.*``, to
+``build/handoff/sfc_mo1/``.
+
+The scan chains are stitched in the product's own layout, so test patterns
+must come from its own routed netlist. The earlier ``sfc_mo1`` of release
+1.5, wired onto the spare-cell base's spares in signal metal alone, is
+recorded in runs r20 and r21 with its spares, nets and masks, and its
+wiring stage runs at commit c1ebd11.
 
 Register map change
 ~~~~~~~~~~~~~~~~~~~
@@ -1106,105 +1098,62 @@ an APB reset. While FLAG_ALL is 1, every retire check whose load had a
 store in flight (L different from S) is answered with ``rexK_flag`` = 1,
 in the same cycle r+3 as any flag, and counted in FLAGS. A load with
 S = L is never flagged by it, so the oldest load retires and the core
-makes progress. The bit is sampled in the check's cycle r+2. The interface
-document gives the rule in full (section Flag all). In every other
+makes progress. The bit is sampled in the check's cycle r+2. *Anchor-SFC
+interface*, section "Flag all", gives the rule in full. In every other
 product CONTROL[4] reads 0 and ignores writes, so software can test for
-the fix by writing the bit and reading it back.
+the bit by writing it and reading it back.
+
+How software uses the bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PARTIAL_OFF is used as in ``sfc_eco1`` (see `How software uses the bit`_).
 
 FLAG_ALL is a safety valve. If the filter's hash or pointer rules were
 ever found to miss a hazard in a system, software sets it, and the core
 then runs again from the L1 cache every load that forwarding could have
 touched, at a cost in throughput. Set and clear it with a read-modify-write
 of CONTROL that keeps bits 0, 1 and 3 and writes 0 to bit 2, for example
-``(CONTROL & 0xB) | 0x10``.
-
-Masks and spares
-~~~~~~~~~~~~~~~~
-
-.. table:: The fix against the base's routed layout (run r20)
-
-   =====================================  ===============================================
-   Figure                                 Value
-   =====================================  ===============================================
-   Cells added, removed, resized, moved   0, 0, 0, 0 (fill included)
-   Spares used                            41 of 576: 8 flops (all 4 on ``clk_apb``, 4 of
-                                          68 on ``clk_core``), 33 gates and buffers
-   Nets routed again                      92 (33 new, 59 with other pins)
-   Wire added                             1,202 um on M2 to M7
-   Masks changed                          M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6
-   Masks unchanged                        every other layer of the GDS, M1 included
-   Clock tree, scan                       the base's: used flops keep leaf and chain place
-   =====================================  ===============================================
-
-The mask list gives each GDS layer with ``changed`` or ``unchanged`` and
-its count of differing shapes. A new connection to a spare pin is a VIA12
-whose M1 enclosure lies inside the pin, so M1 does not change.
-
-.. table:: Spares left for a later fix, by kind (36 of each in the base)
-
-   ==========================================  ====  ==========================================  ====
-   Kind                                        Left  Kind                                        Left
-   ==========================================  ====  ==========================================  ====
-   ``clk_apb`` flops (a0, a1)                  0     ``clk_core`` flops                          64
-   ``inv1``                                    32    ``inv2``                                    35
-   ``buf2``                                    34    ``buf12``                                   34
-   ``hold``                                    34    ``nand2``                                   36
-   ``nor2``                                    33    ``or2``                                     34
-   ``and4``                                    34    ``and5``                                    33
-   ``ao21``                                    30    ``oa21``                                    36
-   ``oai22``                                   32    ``ao33``                                    34
-   ==========================================  ====  ==========================================  ====
-
-No ``clk_apb`` flop is left, so a later fix that needs a register on the
-APB clock needs a new base. a1's hold cell is kept free next to the
-bridge's address capture, whose hold path from ``scan_in[31]`` is the
-block's tightest. After the fix, ``make check-spares`` reaches every
-standard cell outside the channels from a free spare of each kind within
-39.3 um (AO21 and NOR2 beside the filter group, where three of each were
-used, OAI22 and AND5 beside the bridge), and nine of the fourteen gate
-kinds still within 20 um (run r20).
-
-Changed cones
-~~~~~~~~~~~~~
-
-.. table:: Setup at SS of the changed cones in the flow's timing, ps (base, trial r16, ``sfc_eco1`` r13 on 1.0, fix r20)
-
-   ================================  ========  ========  ==========  ========
-   Cone                              Base      Trial     sfc_eco1    Fix
-   ================================  ========  ========  ==========  ========
-   Port 0 data and byte valids       +303.6    +152.3    +195.1      +150.7
-   Port 1 data and byte valids       +275.4    +149.3    +183.8      +146.9
-   Port 2 data and byte valids       +323.6    +97.6     +47.5       +98.2
-   Port 0 / 1 / 2 status             +509.3 /  +382.4 /  +426.2 /    +380.5 /
-                                     +493.3 /  +408.8 /  +395.3 /    +406.3 /
-                                     +443.0    +333.8    +312.8      +334.5
-   Flags 0 / 1 / 2                   +51.7 /   as base   as 1.0      +9.3 /
-                                     +60.4 /                         +14.9 /
-                                     +171.0                          +120.8
-   CONTROL                           +456.6    +425.1    +451.1      +401.5
-   read_data[3] / [4]                +314.0 /  +257.9 /  +274.0 /    +258.9 /
-                                     +322.1    as base   as 1.0      +259.1
-   Write data bit 3 / bit 4          none      +484.8 /  +504.0 /    +417.9 /
-                                               none      none        +432.3
-   ================================  ========  ========  ==========  ========
-
-Hold at FF of the changed cones is +15.1 ps or more in the fix; the new
-write data paths have +9.0 ps (bit 3) and +21.7 ps (bit 4). At sign-off
-the fix's worst setup path is flag 0's, +20.7 ps (the base: +32.0 ps), and
-its worst hold path the base's, +4.7 ps from ``scan_in[31]`` (run r21).
-Power and IR drop are the base's (163.12 mW, 1.60%), because FLAG_ALL and
-PARTIAL_OFF are at 0 in the workload test.
+``(CONTROL & 0xB) | 0x10``. A core reset clears it, as it clears
+PARTIAL_OFF.
 
 What differs in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``apb_pwdata[4]`` is now read, so the models time it like bits 0 to 3. Its
-path runs from a1's port buffer through g08's hold cell back to its pin
-capture in a1, so the APB inputs' worst setup requirement at the pin rises
-from -79.7 to -60.6 ps at SS (-68.3 to -56.1 at TT, -59.5 to -50.1 at FF).
-It stays negative, so the pins may still change after the clock edge.
-Every other figure
-of ``make model-ports`` is within 1 ps of the base's.
+``apb_pwdata[3]`` and ``apb_pwdata[4]`` are read, so the models time them
+like bits 0 to 2 (setup requirements of -83.7 and -84.1 ps and hold
+requirements of 160.6 and 161.0 ps at the pin at SS). The 29 APB inputs
+that no register reads (``apb_paddr[1:0]``, ``apb_pwdata[31:5]``) have no
+arcs. The abstract is 1.0's, pin for pin, but the layout is one of its own,
+so its models differ from 1.0's elsewhere too. A top that was timed with
+1.0's views must be timed again with the product's. ``make model-ports
+PRODUCT=sfc_mo1`` on the committed models gives these changes:
+
+.. table:: Changes of 10 ps or more at SS in sfc_mo1's port models against 1.0's, ps
+
+   ==================================================  ===================  ===================
+   Figure                                              ``sfc_mo1``          ``sfc``
+   ==================================================  ===================  ===================
+   APB inputs, setup requirement                       -50.2                -82.8
+   APB inputs, hold requirement                        164.5                176.2
+   ``scan_en`` on ``clk_apb``, hold requirement        164.4                191.3
+   ``scan_en`` on ``clk_core``, hold requirement       153.8                139.9
+   ``scan_in[30:0]``, setup requirement                -9.4                 11.4
+   ``rst_apb_n``, setup requirement                    -138.5               -149.3
+   Responses (``rsp*``), clock to output               332.1 to 457.3       334.8 to 471.2
+   Flags (``rex*``), clock to output                   394.5 to 449.5       347.4 to 415.3
+   ``sfc_ready``, clock to output                      384.8 to 412.7       404.8 to 437.4
+   APB outputs, clock to output                        320.1 to 378.8       332.4 to 392.8
+   ``scan_out[30:0]``, clock to output                 343.0 to 418.8       333.1 to 408.0
+   ``scan_out[31]``, clock to output                   339.7 to 358.5       353.9 to 373.1
+   ==================================================  ===================  ===================
+
+At TT and FF the same figures move the same way by less, except the hold
+requirement of ``scan_en`` on ``clk_core`` at FF, which is 1.4 ps below
+1.0's (90.9 ps against 92.3). The APB inputs' worst setup requirement,
+set by ``apb_paddr[11]``, rises to -50.2 ps at SS (-47.3 at TT, -42.6 at
+FF). It stays negative, so the pins may still change after the clock edge.
+The largest change is on the flags, which come out 20.5 to 47.1 ps later
+than in 1.0 at every corner.
 
 
 128-set derivative sfc_sets128
@@ -1490,8 +1439,9 @@ and every rule of *Anchor-SFC interface* are 1.0's. In particular:
   the same data, byte valids and S.
 - **Registers.** Release 1.0's register map at the same addresses, with C
   and A (10 bits) in WINDOW and R (16 bits) in FILTER. The derivative is
-  built from 1.0's RTL without the ECOs, so CONTROL[3] and CONTROL[4] read
-  0 and ignore writes, as in ``sfc``. No register tells the derivative from
+  built from 1.0's RTL, not from the patched copies of ``sfc_eco1`` and
+  ``sfc_mo1``, so CONTROL[3] and CONTROL[4] read 0 and ignore writes, as in
+  ``sfc``. No register tells the derivative from
   1.0.
 
 Register files' abstract
