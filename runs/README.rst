@@ -323,6 +323,16 @@ macros. Each run's record has the paths and reports behind its row.
      - 0 router, 0 deck
      - 21,071
      - 66.0%
+   * - :doc:`r29_reset_answer`
+     - af612f7
+     - sign-off of record, seven products laid out again
+     - +36.5 / +40.2 / +21.8 / +45.5 / +48.7 / +30.9 / +17.9
+     - 0.0
+     - +7.1 / +3.2 / +5.9 / +6.1 / +4.4 / +4.5 / +6.7
+     - 0
+     - 0 router, 0 deck
+     - 13,085 / 13,135 / 13,330 / 13,095 / 13,178 / 13,056 / 21,054
+     - 65.8% / 74.8% / 65.8% / 65.9% / 65.8% / 65.8% / 65.9%
 
 For r01 and r02 the overflow comes from a global route run outside the
 flow on the placed database, with a 0.25 layer adjustment, so it is an
@@ -356,3 +366,7 @@ of the register file's abstract, with the flow's timing, not committed.
 r26 gives the flow's routed timing of the pin-access attempt that was
 kept, r27 sign-off's figures on the layout that it gives, and r28 the
 derivative's record run on a clean clone, which gave the same layout.
+r29 is the layout pass of the register block's reset change: all seven
+products in the order ``sfc``, ``sfc_dense``, ``sfc_1133``, ``sfc_eco1``,
+``sfc_spare``, ``sfc_mo1``, ``sfc_sets128``, each signed off in a record
+run on one build.
