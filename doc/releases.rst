@@ -3,11 +3,15 @@ Anchor-SFC releases
 
 Anchor-SFC is built as several products of one cell, ``sfc``, from one RTL
 and with the same ports and pin edges. Release 1.0, the dense derivative,
-the speed grade and the spare-cell base share one synthesized netlist. The
-functional ECO is made on release 1.0's routed layout, and the metal-only
-ECO on the spare-cell base's routed layout in signal metal alone. The
-derivative with 128 sets is built from the same sources with a define. It
-is signed off in its record run, r28, and is not yet part of a release.
+the speed grade and the spare-cell base share one synthesized netlist.
+``sfc_eco1`` and ``sfc_mo1`` are synthesized from patched copies of the
+RTL, and the derivative with 128 sets from the same sources with a define.
+Every product is laid out by the flow; each holds its row count and places
+its pins where its committed abstract has them, so outlines and pins stay
+as released. The releases below list the layouts as they were released.
+Since the reset change (section `Reset-answer layout pass`_) every product
+is laid out again and signed off in its own record run, and no release has
+been cut from that pass yet.
 
 The repository keeps no tags, so releases are named by commit. Each release
 added one product beside the earlier ones, which stayed unchanged and were
@@ -59,6 +63,105 @@ with no timing model in between.
 
 Release history
 ---------------
+
+Reset-answer layout pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block's reset change (14dc95a) is carried by every product in
+one layout pass, recorded as run r29. A core reset used to clear the core
+side's handshake state, acknowledge, read data and error at its first
+edge, while the acknowledge could still be inside the bridge's
+synchronizer, so the bridge could take the cleared words: a read of
+CONTROL holding 3 ended with data 0 and no error, and a write of a
+read-only register ended with no error. Once the acknowledge is high a
+core reset now keeps them until the synchronized request falls, and still
+clears every register, counter and the rest of the core state. The
+crossing entries of every product's sign-off configuration and the
+constraints' crossing comment say so.
+
+The pass needed three flow changes, each found on a CI build of the change:
+every product holds its row count, so the outline does not follow the
+cell area (1.0 had rounded to 353 rows and a die of 194.94 x 97.47 um);
+every product places its pins where its committed abstract has them, so
+the pin placer's order on the new netlist does not move them; and
+``sfc_eco1`` and ``sfc_mo1`` are synthesized from their patched RTL and
+laid out by the flow on 1.0's outline and pins, since the patch and wiring
+stages followed release 1.0's netlist gate by gate and stopped on the new
+one. All seven abstracts came out byte for byte as committed, and only the
+Liberty models changed.
+
+Each product was signed off in a record run, ``make signoff-product
+PRODUCT=... THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_OPTIONS=--record``, on one
+build of a clean clone at af612f7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 10 10 12 14
+
+   * - Product
+     - Verdict
+     - Setup SS, ps
+     - Hold, ps
+     - Power, mW
+     - IR VDD, VSS
+     - Placed cells, run time
+   * - ``sfc``
+     - SIGNOFF PASS sfc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+     - +36.5
+     - +7.1
+     - 162.97
+     - 1.60%, 1.60%
+     - 46,787, 1,405 s
+   * - ``sfc_dense``
+     - SIGNOFF PASS sfc_dense: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+     - +40.2
+     - +3.2
+     - 163.37
+     - 1.20%, 1.26%
+     - 47,016, 1,596 s
+   * - ``sfc_1133``
+     - SIGNOFF PASS sfc_1133: 29 passed; not applicable: frozen, antenna, levels, faults, record
+     - +21.8
+     - +5.9
+     - 173.27
+     - 1.53%, 1.70%
+     - 50,292, 1,495 s
+   * - ``sfc_eco1``
+     - SIGNOFF PASS sfc_eco1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+     - +45.5
+     - +6.1
+     - 162.86
+     - 1.59%, 1.31%
+     - 46,937, 1,930 s
+   * - ``sfc_spare``
+     - SIGNOFF PASS sfc_spare: 29 passed; not applicable: frozen, antenna, levels, faults, record
+     - +48.7
+     - +4.4
+     - 163.13
+     - 1.60%, 1.60%
+     - 47,832, 1,548 s
+   * - ``sfc_mo1``
+     - SIGNOFF PASS sfc_mo1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+     - +30.9
+     - +4.5
+     - 162.81
+     - 1.66%, 1.60%
+     - 46,434, 2,768 s
+   * - ``sfc_sets128``
+     - SIGNOFF PASS sfc_sets128: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+     - +17.9
+     - +6.7
+     - 168.52
+     - 1.56%, 1.68%
+     - 89,577, 2,567 s
+
+Every own check passed after each run. The runs of ``sfc``, ``sfc_dense``
+and ``sfc_sets128`` found no copy of the locked limits beside the clone
+and reported the lock check not applicable; ``--only lock`` on the same
+clone passed for all three afterwards. Mutants are 30 of 30 and 19 of 20
+on every product: the survivor keeps only the error flop through a core
+reset, which the core side reloads before every answer. No release has
+been cut from this pass yet.
 
 Release 1.5
 ~~~~~~~~~~~
@@ -269,12 +372,17 @@ unchanged in release 1.1.
 Products
 --------
 
+The subsections below give each product's targets and results as it was
+released (1.0 to 1.5) or first signed off (the 128-set derivative, r28),
+with those runs' figures. The layouts that make builds now, after the reset
+change, and their sign-off figures are in `Reset-answer layout pass`_.
+
 Every layout target takes ``PRODUCT=sfc`` (the default, release 1.0),
 ``PRODUCT=sfc_dense``, ``PRODUCT=sfc_1133``, ``PRODUCT=sfc_eco1``,
 ``PRODUCT=sfc_spare``, ``PRODUCT=sfc_mo1`` or ``PRODUCT=sfc_sets128``. All
-but the ECOs and the 128-set derivative share ``build/kit`` and the
-synthesized netlist ``build/sfc/synth.v``, and each lays out in
-``build/PRODUCT``. Every product has its own sign-off configuration
+but the 128-set derivative share ``build/kit``; all but it, ``sfc_eco1``
+and ``sfc_mo1`` share the synthesized netlist ``build/sfc/synth.v``; each
+lays out in ``build/PRODUCT``. Every product has its own sign-off configuration
 (``signoff/PRODUCT.toml``) and, once released, its own hand-off set.
 
 Every target of release 1.0 holds for the later products, each with the
@@ -1204,27 +1312,22 @@ Open on the derivative
 Flow, CI and own checks
 -----------------------
 
-- The RTL is frozen at commit 8b45108, where the set count and the
-  filter's size became parameters chosen per product (the derivative with
-  128 sets). Built for 64 sets it gives release 1.5's synthesized netlists
-  byte for byte, so every released layout rebuilds unchanged. Before it
-  the RTL was frozen at 5504752. A later RTL change needs a reason from a
-  report, a review or a failing test, named in its commit message.
-- The flow builds release 1.0, the dense derivative, the grade and the
-  spare-cell base from a clean checkout to GDS side by side at four
-  threads each, and the two ECOs after them. CI runs all six at full size
-  through detailed routing (or the ECOs' patch and wiring stages) and GDS
-  with early sign-off and the own checks on each, and the 128-set
-  derivative beside them on its own synthesis with the same checks and
-  hand-off. On clean clones with nothing else running it passed 160 steps
-  in 1,970 s on 2487733, where the derivative's branch took 1,828 s, 487 s
-  of it waiting on early sign-off, and 160 steps in 1,712 s on 12327b0,
-  which runs early sign-off beside each branch's later checks. It passed
-  156 steps in 1,953 s on a clean clone of c64b80f, partly beside r25.
-  Before the
-  derivative it passed 137 steps in 1,817 s on 7a4487d beside the release
-  run r22, and took about 870 s for five products on an idle machine
-  (r19).
+- The RTL changed last at commit 14dc95a: a core reset keeps an APB answer
+  whose acknowledge is high until the synchronized request falls (the
+  bridge could otherwise take read data and error that the reset had just
+  cleared). Before it the RTL was frozen at 8b45108, where the set count and
+  the filter's size became parameters chosen per product, and at 5504752
+  before that. A later RTL change needs a reason from a report, a review or
+  a failing test, named in its commit message.
+- The flow builds all seven products from a clean checkout to GDS side by
+  side at four threads each, each on its own outline, row count and pin
+  places. The patch stage of ``sfc_eco1`` on 1.0's routed layout, the
+  wiring stage of ``sfc_mo1`` on the spare-cell base's, and the base's
+  trial of a metal-only fix followed release 1.0's netlist gate by gate;
+  they are kept in ``eco/``, ``metal/`` and ``flow/fitness.mk``, outside
+  the build and CI, and run at commit c1ebd11. CI runs all seven at full
+  size through detailed routing and GDS with early sign-off and the own
+  checks on each. CI on a clean clone of af612f7 with an empty HOME passed 161 steps, 0 failed, in 2,049 s, beside the last two record runs.
 - Own checks stand beside sign-off, each seen to fail on a bad input kept
   in ``tests/cases/`` (``make cases PRODUCT=...``). They cover SLVT cells
   (``check-slvt``), the floorplan and scan targets of each product
@@ -1235,25 +1338,19 @@ Flow, CI and own checks
   routed DEF (``check-lef``), the timing models against flat timing at SS,
   TT and FF (``check-views``), the stand-alone hand-off constraints against
   the committed ones (``check-handoff-sdc``) and a trial top routed around
-  the abstract (``trial-top``). For the grade, the ECO and the spare-cell
-  base they add the abstract's pins against 1.0's (``check-pins``), for the
-  base its spares (``check-spares``) and the trial's slack verdict and
-  comparison with the base (``fitness``, ``fitness-compare``), and for the
-  metal-only ECO the spare check with its map, the comparison with the base
-  (``compare-base``), the mask list (``mask-list``) and the equivalence
-  name map.
+  the abstract (``trial-top``). For the grade, ``sfc_eco1``, ``sfc_mo1``
+  and the spare-cell base they add the abstract's pins against 1.0's
+  (``check-pins``), and for the base its spares (``check-spares``). The
+  fitness trial's, the wiring stage's and the mask list's checks and cases
+  stay with those stages at c1ebd11.
 
 CI's test command, ``bash .ci/run``, runs the testbench (also at the
-grade's period and on the ECOs' patched copies), coverage, mutants and the
-four-state reset check beside the four products' flows at full size to
-GDS, the ECO's patch stage on 1.0's routed layout and the metal-only ECO's
-wiring on the base's, early sign-off, the own checks, the views and their
-checks, the stand-alone constraints, the trial top, the hand-off set,
-equivalence of each routed netlist with its RTL, the pin checks against
-1.0's, the spare checks, the mask list, and every product's quick
-bad-input cases but the first ECO's. For the 128-set derivative it runs the
-bench, coverage, mutants and four-state check, and its layout through GDS,
-early sign-off, layout checks, views, scan shift and equivalence.
+grade's period, on the patched copies and at 128 sets), coverage, mutants
+and the four-state reset check beside the seven products' flows at full
+size to GDS, early sign-off, the own checks, the views and their checks,
+the stand-alone constraints, the trial top, the hand-off set, equivalence
+of each routed netlist with its RTL, the pin checks against 1.0's, the
+spare check, and the quick bad-input cases of the four base products.
 
 Further make targets:
 
@@ -1270,26 +1367,18 @@ Further make targets:
      - The stand-alone hand-off SDCs against the committed constraints,
        without the sign-off helper
    * - ``make check-pins PRODUCT=sfc_1133``
-     - The grade's (or the ECO's) abstract against 1.0's: outline and every
+     - The grade's (or another product's) abstract against 1.0's: outline and every
        pin's layer, shape and place
    * - ``make check-spares PRODUCT=sfc_spare``
      - The spare check on the routed base: clusters and kinds, reach, ties and
        open outputs, the spare flops' clocks and chains
-   * - ``make fitness PRODUCT=sfc_spare``
-     - The trial of a metal-only fix: the PARTIAL_OFF change on the routed
-       base's spares with signal metal only, timed, and compared with the base
-       (``fitness-compare``); ``make spare-map`` and ``make spare-picture``
-       write the hand-off map and the picture
-   * - ``make wire PRODUCT=sfc_mo1``
-     - The metal-only ECO's mapping onto the base's free spares, wiring and
-       routing of the changed nets (``make map`` prints the mapping and the
-       base's slack alone); ``make compare-base``, ``mask-list``,
-       ``check-spares``, ``spare-map`` and ``picture`` hold the fix to the
-       base, write its mask list and spare map, and draw it
-   * - ``make patch PRODUCT=sfc_eco1``
-     - The ECO's patch stage on 1.0's routed layout: netlist patch, placement
-       in the fill, routing of the changed nets; ``make picture
-       PRODUCT=sfc_eco1`` marks its cells on the layout
+   * - ``make spare-map PRODUCT=sfc_spare``, ``spare-picture``
+     - The base's hand-off spare map and its picture
+   * - ``make fitness``, ``wire``, ``patch`` (at commit c1ebd11)
+     - The base's trial of a metal-only fix, the metal-only ECO's wiring onto
+       the base's spares with its base comparison and mask list, and the
+       functional ECO's patch stage on 1.0's routed layout, as they ran for
+       release 1.5; no longer part of the build
    * - ``make setup-classes``, ``setup-classes-signoff``, ``array-hold``,
        ``power-makeup``, ``cell-mix``, ``model-ports``
      - Closure and integration reports: setup endpoints by class in the flow's
