@@ -432,8 +432,7 @@ either order.
   its registers keep their values.
 - A core reset alone leaves the APB side running. Which transfers it fails
   and which it lets end normally is in *Anchor-SFC interface*, section
-  "Registers and resets", rows "Core reset alone, in traffic" and "APB
-  transfer overlapping a core reset".
+  "Registers and resets", row "APB transfer overlapping a core reset".
 
 The cycle-exact behaviour is in *Anchor-SFC interface*, section "Resets and
 sfc_ready".

@@ -757,7 +757,7 @@ A transfer fails (``apb_pslverr`` = 1, nothing changed, read data 0) when:
 
 - the address is not in the register map,
 - it writes a read-only register,
-- it overlaps a core reset and was not performed before the reset.
+- a core reset fails it (see `Registers and resets`_).
 
 Register map
 ~~~~~~~~~~~~
@@ -1029,23 +1029,23 @@ Registers and resets
    * - Counter read during traffic
      - Returns the value at some core cycle inside the transfer.
    * - Core reset alone, in traffic
-     - See `Resets and sfc_ready`_. The APB side runs on. A transfer fails
-       with ``apb_pslverr`` = 1 after the reset when the core domain is in
-       reset as the bridge raises its request, about four ``clk_apb`` cycles
-       after the setup phase, or, when the bridge was itself in reset, as it
-       raises the request once it runs again. Otherwise it is served
-       normally. FORWARD_OFF, COUNT_OFF, PARTIAL_OFF and
-       FLAG_ALL are 0 from the edge that clears the core state, so a load
-       presented in the first cycle with ``sfc_ready`` high may be answered
-       partial.
+     - See `Resets and sfc_ready`_. The APB side runs on. Which transfers
+       the reset fails is in the row "APB transfer overlapping a core
+       reset". FORWARD_OFF, COUNT_OFF, PARTIAL_OFF and FLAG_ALL are 0 from
+       the edge that clears the core state, so a load presented in the
+       first cycle with ``sfc_ready`` high may be answered partial.
    * - APB transfer overlapping a core reset
-     - One outcome, decided in the core domain. The transfer ends normally
-       when its answer left the core domain before the reset, and otherwise
-       with ``apb_pslverr`` = 1 once the core domain is out of reset. An
-       answer that has left keeps its data and error bit through the reset
-       until the bridge has taken it. A request already raised when the
-       core domain leaves reset is never performed, and every register
-       holds its reset value afterwards.
+     - One outcome, decided in the core domain, whose reset lasts while
+       ``sfc_ready`` is low. The transfer ends normally when its answer
+       left the core domain before the reset, or when its request reaches
+       the core domain after the reset has ended: about four ``clk_apb``
+       cycles after the setup phase or, when the bridge was itself in
+       reset, once it runs again. Otherwise it ends with ``apb_pslverr`` = 1
+       once the core domain is out of reset. An answer that has left keeps
+       its data and error bit through the reset until the bridge has taken
+       it. A request already raised when the core domain leaves reset is
+       never performed, and every register holds its reset value
+       afterwards.
    * - APB transfer after that
      - Served normally.
    * - APB reset alone, in traffic
