@@ -51,15 +51,14 @@ IR drop is the static drop on VDD and VSS.
 | `sfc_mo1` | 937.5 ps | 19,106 um2 | 36,914 synthesized, 46,434 placed | +30.9 ps, +4.5 ps | 162.8 mW | 1.66%, 1.60% | pass | SIGNOFF PASS | r29, af612f7 |
 | `sfc_sets128` | 937.5 ps | 29,524.5 um2 (243.00 x 121.50 um, goal at most 29,530) | 65,723 synthesized, 89,577 placed (limit 120,000) | +17.9 ps, +6.7 ps | 168.5 mW | 1.56%, 1.68% | pass | SIGNOFF PASS | r29, af612f7 |
 
-Every product was laid out again at af612f7's flow after the register
-block's reset change (commit 14dc95a: a core reset keeps an APB answer
-whose acknowledge is high until the synchronized request falls), on its
-released outline and with every pin where its committed abstract has it;
-all seven abstracts came out byte for byte as committed. Each product was
-then signed off in its own record run, r29, on one build of a clean
-clone. No release has been cut from this pass yet: release 1.5, commit
-9010685, holds the six layouts as they were released, with the reset
-fault. Power and IR drop rest on the register files' typical-only view,
+In r29 every product was laid out at af612f7's flow on its released
+outline and with every pin where its committed abstract has it; all seven
+abstracts came out byte for byte as committed. Each product was then
+signed off in its own record run on one build of a clean clone. No
+release has been cut from these layouts: release 1.5, commit 9010685,
+holds the six layouts as they were released, whose register block clears
+an APB answer that the bridge may still be taking when a core reset
+comes. Power and IR drop rest on the register files' typical-only view,
 so they are estimates. CI on a clean clone of af612f7 with an empty HOME
 passed 161 steps, 0 failed, in 2,049 s, beside the last two record runs.
 
@@ -72,12 +71,14 @@ Closed:
   clone at af612f7, each with every own check after it; equivalence of
   each routed netlist with its RTL passed in the CI build that the runs
   used.
-- A core reset no longer clears an APB answer that the bridge may still be
-  taking: a read of CONTROL no longer ends with data 0 and no error, and a
-  refused write no longer succeeds. The testbench sweeps a core reset
-  across reads and writes at every core cycle of a transfer
-  (`apb_core_reset`), and it fails on the old register block, which is
-  kept as a wrong copy (`make case-apb-core-reset-answer`).
+- An APB transfer that meets a core reset has one outcome, normal or
+  `apb_pslverr` = 1, by the rule of the interface (section "Registers and
+  resets", row "APB transfer overlapping a core reset"); an answer whose
+  acknowledge is high is kept through the reset until the bridge has
+  taken it. The testbench sweeps a core reset across reads and writes at
+  every core cycle of a transfer (`apb_core_reset`) and fails on a kept
+  wrong copy of the register block that clears the answer in the reset
+  (`make case-apb-core-reset-answer`).
 - Outlines and pins are held by the flow, so the new layouts drop into the
   released products' places; check-pins holds the speed grade, the base,
   `sfc_eco1` and `sfc_mo1` to 1.0's pins.
@@ -105,9 +106,12 @@ Open:
   the base; `sfc_mo1` has no spare cells. The patch and wiring stages and
   the base's trial of a metal-only fix run at c1ebd11 and were not tried
   on the new layouts.
-- At power-on both resets must now stay low together for three `clk_apb`
-  cycles, because the core side's handshake waits for the bridge's
-  request to be known.
+- At power-on both resets stay low together for at least three `clk_apb`
+  cycles (interface, "Resets and sfc_ready"), because the core side's
+  handshake needs the bridge's request to be known when the core reset
+  ends. That a core reset released first also settles, once the bridge's
+  reset drops the request, is argued and not shown: four-state simulation
+  cannot show it.
 - The 128-set derivative keeps its released pin places, which came from
   the pin placer; 1.0's exact order cut a scan chain for a cause not
   traced (r23c).
