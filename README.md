@@ -132,6 +132,11 @@ Open:
 - The dense derivative closes at the outline that 75% gave, and a smaller
   one was not tried.
 - The speed grade's worst path is RTL logic depth (the stage-3 age pick).
+- CI aims at 30 minutes. A clean clone of 17fca4e (documents only after
+  af612f7) took 3,958 s on this machine, 161 passed, 0 failed, about twice
+  the 2,049 s above; its longest steps were the benches of `sfc_mo1`
+  (2,685 s) and `sfc_eco1` (1,965 s), which run beside the seven layouts.
+  The cause was not traced.
 - A flat re-timing of the hand-off SDC in the router's timer gave output
   slacks up to 35.8 ps below sign-off's, for a cause not traced.
 
